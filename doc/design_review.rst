@@ -1,0 +1,127 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in it and were given only the
+requirements and the plan. Each worked concrete cases through it and reported only faults it could show.
+A second review of the plan later added five cases (C1 to C5). The table keeps every finding with its
+failing case, its severity, the fix taken into the specification and the test or run that covers it.
+Bench runs are named by their plusargs (``test=...``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - All slices sleep after reset. A QP setup over the ring needs the slice's gated clock, and nothing
+       opens it, so either the ring hangs or the first header for the QP reaches the slice before its
+       setup.
+     - critical
+     - Setups become command entries in the hub's queue, inserted ahead of the west input for one
+       cycle, so queue occupancy wakes the slice and queue order fixes setup against header. No ring
+       access waits for a core clock.
+     - ``test=ring`` (idle 300 cycles, a setup into each sleeping slice, first header in the next cycle)
+   * - R2
+     - The 16-cycle idle timer puts a slice to sleep during its sweep, with a ring operation in the loop,
+       or with a header still in the hub's output register.
+     - high
+     - ``queue_busy`` covers every entry that the hub holds for the slice. The slice acknowledges sleep
+       only when its sweep, front, loop and result buffers are empty, and the gate closes only while the
+       request and acknowledge are high and ``queue_busy`` is low.
+     - ``test=latency`` (starts from reset), ``test=sleep`` (a header in each cycle of the handshake and
+       during the sweep)
+   * - R3
+     - The loop cannot stop, so output back-pressure either loses results or costs throughput.
+     - high
+     - A loop operation is admitted only with a reserved entry in each of the slice's three result
+       buffers. Back-pressure stalls the slice front, the hub queue and then ``hdr_ready``.
+     - ``test=backpressure``, ``test=workload``
+   * - R4
+     - The PLL configuration held in a ring register and copied to a reference register diverges under
+       either reset alone, or changes the pins of a running PLL.
+     - high
+     - The configuration lives only in reference-domain registers, reset by ``pll_rst_n``. Software
+       changes it with an acknowledged apply and reads a synchronized copy. A ring reset leaves it.
+     - ``test=reset_ring``, ``test=reset_pll``
+   * - R5
+     - Four QPs of one slice in rotation fill every even read slot, so a setup waiting for a free slot
+       never runs.
+     - medium-high
+     - As R1: a setup waits at most one queue drain (128 cycles).
+     - ``test=ring`` (saturated slice with a pending setup)
+   * - R6
+     - Two 256x128 macros do not stack in a 118 um slice, and pins on one edge only face the next
+       macro's back.
+     - medium-high
+     - Three macro columns per bank group, a pin channel of at least 5 um on the pin side of each column,
+       escapes over the inner macros on M5 and M6, and supply straps that leave those tracks free.
+     - Slice placement and its congestion picture
+   * - R7
+     - A reset arriving 300 ps after an edge leaves ready and valid high at the next edge, so a transfer
+       completes into logic that is being reset.
+     - medium
+     - Every valid and ready is the AND of a register and the domain's registered reset. Together with C2
+       the reset's assertion is synchronized, so the edge at which it takes effect is defined and timed.
+     - ``test=reset_core``, ``test=reset_ring`` (reset in each cycle of a transfer)
+   * - R8
+     - A completion reaches an empty completion merge and leaves before its own placement, which waits
+       behind three others.
+     - medium
+     - A completion of slice *s* leaves only after every placement that slice *s* issued with or before
+       it, by a placement tag counted in the top.
+     - Bench scoreboard in every run, ``test=backpressure``
+   * - R9
+     - At SS and 100 C the leakage of SLVT cells at the 32% cap alone is 15 to 19% of full load.
+     - medium (estimate)
+     - Power and the idle ratio are judged at the typical corner, with the SS ratio reported beside it.
+       Merge branches and the hub's queue side are gated when all slices sleep. Flops and clock buffers
+       use no SLVT cells.
+     - Idle and workload power on the final netlists (not run yet)
+   * - R10
+     - The partners' budgets count from ``core_clk``, which no port carried.
+     - medium
+     - ``core_clk_out`` forwards the core clock on the south side. The integration notes give its latency
+       against the mean register clock arrival.
+     - Generated clock in both modes' constraints, latency in the integration notes (after the clock tree)
+   * - C1
+     - With ``dma_ready`` low, a last placement and its completion wait in the top while every slice
+       sleeps and the queues are empty. Gating the merge then stops the east outputs, so the placement is
+       taken again on every cycle and the completion never leaves.
+     - high
+     - The merge branches are gated only when every capture, merge, ordering and output register of the
+       top is empty as well.
+     - ``test=backpressure`` (traffic ends under long back-pressure on each output)
+   * - C2
+     - ``rst_n`` falls just before an edge. An asynchronously asserted reset reaching synchronously reset
+       flops clears some ``dma_data`` bits but not ``dma_valid``, so a corrupted command is taken.
+     - high
+     - Reset assertion is synchronized as well as release, through a two-flop synchronizer and one more
+       register per domain. That registered reset drives the functional flops and the valid and ready
+       gating, so every reset path is timed.
+     - ``test=reset_core``, and timing of the reset paths in every mode
+   * - C3
+     - A lost PSN with four later single-packet messages fills the four message records. If the
+       retransmission is refused the QP hangs, and if it is accepted one of five completions is lost.
+     - high
+     - Only out-of-order message ends are refused when the records are full. The in-order end completes
+       without a record, and a completion counts 1 to 5 messages.
+     - ``test=window``
+   * - C4
+     - The 22-cycle budget leaves no room for SACK extraction after the write-back, and a sleeping slice
+       adds two cycles of wake-up handshake.
+     - medium
+     - SACK ranges are extracted from the shifted bitmap in the two margin stages, in parallel with the
+       write-back path. The slice's root gate opens in the cycle after ``queue_busy`` rises, well before
+       the header reaches the slice.
+     - ``test=latency`` (from reset with sleeping slices, then awake)
+   * - C5
+     - A new multiplier changes the core clock before the core is reset, and the lock filter could drop
+       the clock good flag only after 64 unlocked cycles.
+     - high
+     - An apply clears the clock good flag first and changes the PLL pins four reference cycles later.
+       The flag clears on the first unlocked sample and sets after 64 consecutive locked ones.
+     - ``test=reset_pll``

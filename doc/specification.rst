@@ -1,0 +1,266 @@
+Tinos-RXV specification
+=======================
+
+Tinos-RXV is the receive validator of one 400GbE port of an RDMA SmartNIC. It takes one RoCE header per
+core cycle at 1.05 GHz, keeps a selective-repeat receive window for each of 2048 queue pairs (QPs), and
+answers every header with a placement command, an ACK or SACK request and, when messages finish, a
+completion. The ports, formats and rules are in the interface page. This page explains how the block is
+built, why it is sized as it is, and how it is clocked, laid out and verified.
+
+Structure
+---------
+
+The block has three levels. The hub partition ``rxv_hub`` (instance ``u_hub``) steers headers by
+``qpn[1:0]`` into four queues. Four copies of the slice partition ``rxv_slice`` (``u_slice0`` to
+``u_slice3``) each own 512 QPs and run the window. The top level ``rxv_top`` holds the core-clock PLL
+``core_pll`` (``u_pll``), the merge of the slices' results onto the three east ports, and the clock,
+reset, sleep and test control. A 48-bit register ring on its own 250 MHz clock passes through every
+partition.
+
+.. code-block:: text
+
+   west pins          hub            slice k              top merge              east pins
+   hdr_* -----> input stage ---> queue k ---> front -> loop -> result buffers ---> capture
+                (steer by qpn)   (64 entries)  (8-cycle bitmap loop)             pair merge
+                                                                                  final merge ---> dma_*, ack_*, cpl_*
+
+Each slice holds eight SRAMs and the hub eight register files, so the block has 40 memories.
+
+.. list-table:: Memories
+   :header-rows: 1
+
+   * - Level
+     - Macro
+     - Count
+     - Use
+   * - slice
+     - ``fakeram_256x128``
+     - 4
+     - Received bitmap, bits 127:0 and 255:128, one pair per bank
+   * - slice
+     - ``fakeram_256x64``
+     - 2
+     - Expected PSN (24 bits), highest PSN (24 bits) and 16 bits of QP state with the valid flag
+   * - slice
+     - ``fakeram_256x64``
+     - 2
+     - Four 16-bit message records
+   * - hub
+     - ``fakeregfile_64x64``
+     - 8
+     - Four 64-entry queues of 128 bits, two register files side by side
+
+Slice
+-----
+
+A slice's local QP is ``qpn[10:2]``. Its top bit selects one of two banks and its low eight bits are the
+word address, so each bank holds 256 QPs in four single-port SRAMs. The slice starts at most one loop
+operation every second cycle. Reads take the even cycles and write-backs the odd cycles, so a
+single-port SRAM never sees a read and a write at one edge.
+
+.. list-table:: Loop stages
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Work
+   * - E0
+     - read issue
+     - Address and read enable at the SRAMs of the bank (even edge)
+   * - E1
+     - SRAM out
+     - Bitmap, expected and highest PSN, state and records registered
+   * - E2
+     - classify
+     - ``d = P - E``, new, duplicate, behind or beyond the window, set bit ``d``
+   * - E3
+     - find first zero
+     - Advance ``n`` over the consecutive set bits from bit 0
+   * - E4
+     - shift and records
+     - Bitmap shifted down by ``n``, ``E + n``, records counted down or completed
+   * - E5, E6
+     - margin
+     - SACK ranges extracted from the shifted bitmap, write data held
+   * - E7
+     - write-back
+     - Bitmap, state and records written (odd edge)
+
+A second operation on the same QP waits in the front until the first has been written back, and is read
+at the next even edge, E8. The same-QP gap is therefore 8 cycles, and there is no bypass. The front
+compares the local QP of the waiting header with the up to four operations in the loop.
+
+The loop cannot stop, because a held stage would move its odd write-back onto an even read slot. The
+front therefore admits an operation only when each of the three result buffers (placement, ACK and
+completion) has an entry reserved for it. The buffers are deep enough to cover the four operations in
+the loop and the handshake to the top. Back-pressure at an east port fills the top's merge, then the
+slice's buffers, then stops the front, the hub's queue and ``hdr_ready``. Nothing is dropped.
+
+After a core reset the slice writes every word of its state SRAMs with the valid flag clear, both banks at
+once, in 256 cycles. Its ``hdr_ready`` stays low meanwhile, and headers wait in the hub's queue.
+
+Hub
+---
+
+The input stage registers the west header, clears the command bit and writes it into queue
+``qpn[1:0]``. Each queue is 64 entries of two register files side by side, followed by an output register
+that offers the head entry to the slice. A QP setup written over the ring crosses into the hub's core
+domain through a four-phase handshake and is inserted into its queue as a command entry, taking the
+input stage for one cycle while ``hdr_ready`` is low. A setup therefore meets headers of its QP in a
+defined order, waits at most one queue drain (64 entries at one every second cycle, 128 cycles), and
+wakes a sleeping slice through ``queue_busy`` like any header.
+
+Top
+---
+
+Each stream has a capture stage at every slice, a pair merge per slice row in the north and south strips,
+and a final round-robin merge at the east edge whose output registers drive the pins. A completion of
+slice *s* carries the count of placements that slice had issued up to and including its own header. The
+top counts the placements of each slice delivered at the ``dma`` pins, and lets the completion pass only
+when that count has caught up, so the host never sees a completion before its data is placed.
+
+Latency
+-------
+
+A header's results leave within 22 cycles of the west handshake when nothing else is in the way.
+
+.. list-table:: Latency budget
+   :header-rows: 1
+
+   * - Level
+     - Cycles
+     - Path
+   * - hub
+     - 5
+     - Input register, queue write, queue read, output register, slice capture
+   * - slice
+     - 11
+     - Front and even-slot wait (up to 2), loop E0 to E7 (8), result register (1)
+   * - top
+     - 6
+     - Capture, pair merge, final merge and output register, with margin for the completion's order wait
+
+A sleeping slice adds nothing. The hub raises ``queue_busy`` one cycle after the header enters, the
+slice's root gate opens for the next edge, and ``sleep_req`` falls with it, so the slice is clocked and
+ready two or three cycles before the header leaves the hub's queue.
+
+Clocks and modes
+----------------
+
+``core_clk`` is the PLL output, 150 MHz times 7 (952 ps), with 60 ps of source latency. It is timed at SS
+(0.63 V, 100 C) and FF with 30 ps of setup uncertainty, 8 ps of hold uncertainty and 5% on-chip
+variation. ``ring_clk`` (4 ns) and ``ref_clk`` (6.667 ns) are asynchronous to the core and to each
+other. Every crossing passes a synchronizer wrapper and is bounded by a maximum delay in the constraints.
+
+The clock tree starts at the PLL output at the east end of the hub row. The root gates of the four slices
+and of the merge branches stand just outside the PLL's 5 um halo, so each slice's tree can be stopped at
+its root. The hub and the top's control logic take the free clock. ``core_clk_out`` forwards the core
+clock to the parser, the DMA engine and the scheduler on the south side, and every port budget counts
+from the mean clock arrival at the block's registers.
+
+In the ``shift`` mode ``test_mode`` selects the PLL bypass, so ``core_clk`` is the tester's ``ref_clk``
+at 100 MHz. ``ring_clk`` also runs at 100 MHz, every clock gate is open and ``scan_en`` is a timed
+input. Every level has full scan with chains of at most 400 flops. Only the reset and clock-domain
+synchronizers stay off the chains.
+
+Resets
+------
+
+Each domain has its own reset (``rst_n``, ``ring_rst_n`` and ``pll_rst_n``). Inside every partition a
+reset passes a two-flop synchronizer and one more register, so its assertion and its release are both
+timed. Functional flops reset synchronously, and every valid and ready is the AND of a register and the
+registered reset. The core is also held in reset while the reference domain's clock good flag is low,
+which covers lock loss and a PLL apply. The minimum lengths and the port behaviour are in the interface
+page.
+
+Floorplan
+---------
+
+The die is a 1.6:1 rectangle, long side east-west. Slices 0 and 1 lie north of the hub and slices 2 and
+3 south of it, mirrored about the x axis, so every slice takes headers on the edge that faces the hub and
+sends results from its outer edge into the top's north or south strip. The hub is a spine between the
+slice rows with queue *k* beside slice *k*. The PLL sits at the east end of the spine row, and the final
+merge and the output registers fill a column along the east edge.
+
+.. list-table:: First size estimate
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Cell area (0.15 um2 each)
+     - Macro area
+     - Outline at 62%
+   * - slice
+     - 55,000
+     - 8,250 um2
+     - 8,427 um2
+     - 26,900 um2, about 227 x 118 um
+   * - hub
+     - 30,000
+     - 4,500 um2
+     - 1,873 um2
+     - 10,280 um2, about 300 x 34 um
+   * - top
+     - 30,000
+     - 4,500 um2
+     - 1,200 um2 (PLL)
+     - about 500 x 312 um for the die
+
+A slice's bank group is three macro columns (a 256x128, a 256x128, and the two 256x64 stacked, each
+84 um tall), because two 256x128 macros do not stack within 118 um. The fakeram pins are all on one
+vertical edge on M4, so every column has a pin channel of at least 5 um on that side, and escapes run over
+the inner macros on M5 and M6 (the macros obstruct M1 to M4 only). The slice's logic region is therefore
+denser than 62%, near 70%, and its congestion is judged with the channels counted.
+
+Partitions route M1 to M6 with their supply pins on M6. The top routes signals on M1 to M7 and carries the
+grid to M9, where the bumps are, on a 40 um pitch. No top signal crosses the PLL below M8, and its
+halo holds no cells. The outline is fixed at RTL freeze from the synthesized areas.
+
+Power
+-----
+
+Fine clock gates sit on every register group with an enable. Each slice's whole tree is gated at its root
+when the slice sleeps. When all four slices sleep and the top's merge is empty, the top gates its merge
+branches and the hub its queue side, which leaves only the hub's input stage, the sleep control and the
+ring clocked. Flops and clock buffers use no SLVT cells, and SLVT stays at or below 32% of cells. Idle
+standard-cell power must be at most 15% of full load, judged at the typical corner with the SS figure
+reported beside it. The PLL has its own 0.7 V supply ``VDDPLL`` from a dedicated bump. Static IR drop is
+at most 2% on every supply, split as 0.5% inside a partition and 1.5% at the top. SRAM power for IR is
+6 mW per 256x128, 4 mW per 256x64 and 2 mW per 64x64 register file. These figures and the typical-only
+SRAM views make every power and IR result an estimate.
+
+Verification
+------------
+
+The protocol and the slice loop were model-checked in Murphi before the slice RTL was written (see
+``model/murphi``). A Python reference model (``model/``) checks the testbench's transaction traces. The
+self-checking top-level testbench (``tb/``) was written from this specification and the interface page,
+apart from the RTL. It drives all four slices, and the partitions are tested where they stand.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+
+   * - Run
+     - Purpose
+   * - ``test=workload``
+     - One header per cycle on random QPs over all 2048, every output ready. Prints ``throughput_pct`` and
+       gives the activity for power.
+   * - ``test=latency``
+     - Single headers to each slice from reset and then awake. Prints ``latency_cycles``.
+   * - ``test=same_qp``
+     - Back-to-back headers on one QP. Prints ``qp_gap_cycles``.
+   * - ``test=idle``
+     - A long idle stretch with every slice asleep, for idle power.
+   * - ``test=backpressure``
+     - Long and random back-pressure on each output, and traffic that ends under back-pressure.
+   * - ``test=window``
+     - PSN wrap, window edges, duplicates, SACK ranges, message records, invalid QPs.
+   * - ``test=ring``
+     - Every register, QP setups against headers, setups into sleeping and saturated slices.
+   * - ``test=sleep``
+     - Sleep and wake, a header in each cycle of the handshake and during the sweep.
+   * - ``test=reset_core``, ``test=reset_ring``, ``test=reset_pll``
+     - Each reset alone in mid-traffic, at its minimum length, with an access in the first cycle after,
+       and asserted in each cycle of a transfer.
+   * - ``test=reset_all``
+     - All resets together from a random start state.
