@@ -314,12 +314,14 @@ follows.
 
 A new header sets bit ``d``. When ``d = 0`` the cumulative point then advances by ``n``, the number of
 consecutive set bits from bit 0 (find-first-zero), and the bitmap shifts down by ``n``. ``H`` becomes
-``P`` when the header is new and ``P`` lies above ``H`` (``(P - E) mod 2^24`` greater than
-``(H - E) mod 2^24``, or ``H`` lies behind ``E``).
+``P`` when the header is new and ``P`` lies above ``H``, both measured from ``E`` before the advance
+(``(P - E) mod 2^24`` greater than ``(H - E) mod 2^24``, or ``H`` lies behind ``E``). A refused header
+changes no state.
 
-ACK policy. A new in-order header produces an ACK request when ``ack_req`` is set or when SACK ranges
-remain after its update. Every other header produces exactly one ACK, NAK or duplicate request, as the
-table says. The request carries the state after the header's update.
+ACK policy. A new in-order header produces an ACK request when ``ack_req`` is set or when any bit of
+the bitmap is still set after its update (SACK ranges remain). Every other header produces exactly one ACK, NAK or duplicate request, as the
+table says. The request carries the state after the header's update. A NAK for an invalid QP carries only
+``qpn``, ``kind`` and ``syndrome``, and every other field is zero.
 
 Message records. A message ends at a packet with ``last`` set. A QP holds up to four records of message
 ends that have arrived above the cumulative point. Each record holds the distance from the cumulative
@@ -356,6 +358,8 @@ asleep. The budget is 5 cycles in the hub, 11 in the slice and 6 in the top.
 Ordering
 --------
 
+* A slice runs the entries of its queue in queue order. A header that waits for its QP's write-back
+  holds the entries behind it.
 * Results of one QP leave each output in the order of their headers.
 * A completion from slice *s* leaves only after every placement command that slice *s* issued with or
   before it. Inside the block the slice tags each completion, in bits 63:58, with the count modulo 64
