@@ -72,7 +72,8 @@ Bench runs are named by their plusargs (``test=...``).
        behind three others.
      - medium
      - A completion of slice *s* leaves only after every placement that slice *s* issued with or before
-       it, by a placement tag counted in the top.
+       it. The slice marks the placement of a header that completes messages, and the top pairs each
+       completion with a marked placement taken at the pins.
      - Bench scoreboard in every run, ``test=backpressure``
    * - R9
      - At SS and 100 C the leakage of SLVT cells at the 32% cap alone is 15 to 19% of full load.

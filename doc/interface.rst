@@ -201,9 +201,13 @@ Result formats
    * - 114:0
      - header fields
      - ``address``, ``length``, ``qpn``, ``psn``, ``first``, ``last`` and ``ack_req`` as in the header
-   * - 127:115
+   * - 126:115
      - reserved
      - Zero
+   * - 127
+     - reserved at the pins
+     - Zero at ``dma_data``. Inside the block this bit marks a placement whose header also completes
+       messages (see Ordering).
 
 .. list-table:: ``ack_data`` (ACK, SACK or NAK request)
    :header-rows: 1
@@ -262,12 +266,9 @@ the cumulative point is by definition missing.
    * - 39:16
      - ``last_psn``
      - PSN of the last packet of the newest message completed
-   * - 57:40
+   * - 63:40
      - reserved
      - Zero
-   * - 63:58
-     - reserved at the pins
-     - Zero at ``cpl_data``. Inside the block these bits carry the placement tag (see Ordering).
 
 Header processing
 -----------------
@@ -362,9 +363,12 @@ Ordering
   holds the entries behind it.
 * Results of one QP leave each output in the order of their headers.
 * A completion from slice *s* leaves only after every placement command that slice *s* issued with or
-  before it. Inside the block the slice tags each completion, in bits 63:58, with the count modulo 64
-  of the placements it has issued up to and including that header's. The top lets the completion go once
-  it has delivered that many placements of slice *s*.
+  before it. A header that completes messages is always placed, so inside the block the slice sets bit
+  127 of that header's placement and hands over the completion after it. The completions and marked
+  placements of one slice then pair up in order. The top counts, per slice, the marked placements taken
+  at the ``dma`` pins, and a completion of slice *s* leaves only while that count is above the number of
+  slice *s* completions already sent. No count can wrap, because the count is bounded by the
+  completions in flight.
 * Results of different QPs, and ACK requests against placements, may leave in any order.
 
 Requests that meet
@@ -694,7 +698,7 @@ Partition ports
    * - ``res_dma_valid``, ``res_dma_data``, ``res_dma_ready``
      - 1, 128, 1
      - out, out, in
-     - Placement commands
+     - Placement commands, with bit 127 marking one whose header completes messages
    * - ``res_ack_valid``, ``res_ack_data``, ``res_ack_ready``
      - 1, 128, 1
      - out, out, in
@@ -702,7 +706,7 @@ Partition ports
    * - ``res_cpl_valid``, ``res_cpl_data``, ``res_cpl_ready``
      - 1, 64, 1
      - out, out, in
-     - Completions, with the placement tag in bits 63:58
+     - Completions
    * - ``sleep_req``
      - 1
      - in

@@ -114,10 +114,13 @@ Top
 ---
 
 Each stream has a capture stage at every slice, a pair merge per slice row in the north and south strips,
-and a final round-robin merge at the east edge whose output registers drive the pins. A completion of
-slice *s* carries the count of placements that slice had issued up to and including its own header. The
-top counts the placements of each slice delivered at the ``dma`` pins, and lets the completion pass only
-when that count has caught up, so the host never sees a completion before its data is placed.
+and a final round-robin merge at the east edge whose output registers drive the pins. A header that
+completes messages is always placed, so the slice marks that placement and hands over the completion
+after it. The top counts the marked placements of each slice taken at the ``dma`` pins, and a completion
+passes the final merge only when its slice has a marked placement that no completion has used yet. The
+host therefore never sees a completion before its data is placed. A first design compared a 6-bit
+placement tag carried with the completion, which wrapped when completions were held back while more
+than 31 placements passed, and hung the completion port.
 
 Latency
 -------

@@ -9,8 +9,8 @@ QP_COUNT = 2048
 SLICE_COUNT = 4
 RECORD_COUNT = 4
 SACK_RANGE_COUNT = 4
-TAG_MODULUS = 64
 DEFAULT_WINDOW = 256
+COMPLETION_FOLLOWS_BIT = 127
 WINDOW_CHOICES = (64, 128, 256)
 
 # ack_data kind
@@ -168,24 +168,21 @@ class Completion:
     count: int
     last_psn: int
     status: int = 0
-    tag: int = 0
 
     def encode(self):
         return (put_bits(self.qpn, 10, 0, "qpn")
                 | put_bits(self.count, 13, 11, "count")
                 | put_bits(self.status, 15, 14, "status")
-                | put_bits(self.last_psn, 39, 16, "last_psn")
-                | put_bits(self.tag, 63, 58, "tag"))
+                | put_bits(self.last_psn, 39, 16, "last_psn"))
 
     @classmethod
     def decode(cls, word):
         check_word(word, 64, "completion")
-        require_zero(word, 57, 40, "completion")
+        require_zero(word, 63, 40, "completion")
         return cls(qpn=get_bits(word, 10, 0),
                    count=get_bits(word, 13, 11),
                    status=get_bits(word, 15, 14),
-                   last_psn=get_bits(word, 39, 16),
-                   tag=get_bits(word, 63, 58))
+                   last_psn=get_bits(word, 39, 16))
 
 
 @dataclass(frozen=True)
@@ -225,7 +222,6 @@ class Results:
     placement: Placement = None
     ack: AckRequest = None
     completion: Completion = None
-    placement_tag: int = 0
 
     @property
     def dma_word(self):
@@ -239,11 +235,11 @@ class Results:
     def cpl_word(self):
         return None if self.completion is None else self.completion.encode()
 
-    def slice_completion(self):
-        # word at the slice's res_cpl port
-        if self.completion is None:
+    def slice_placement(self):
+        # word at the slice's res_dma port, with the completion mark in bit 127
+        if self.placement is None:
             return None
-        return replace(self.completion, tag=self.placement_tag)
+        return self.placement.encode() | ((self.completion is not None) << COMPLETION_FOLLOWS_BIT)
 
 
 # Per-QP state
@@ -319,12 +315,10 @@ class Receiver:
             raise ValueError(f"WINDOW = {window}, expected one of {WINDOW_CHOICES}")
         self.window = window
         self.queue_pairs = [QueuePair() for _ in range(QP_COUNT)]
-        self.placement_counts = [0] * SLICE_COUNT
 
     def reset(self):
         for queue_pair in self.queue_pairs:
             queue_pair.invalidate()
-        self.placement_counts = [0] * SLICE_COUNT
 
     def setup(self, qpn, psn):
         if not 0 <= qpn < QP_COUNT:
@@ -391,7 +385,5 @@ class Receiver:
         placement = None
         if placed:
             placement = Placement(header)
-            self.placement_counts[header.slice] += 1
         return Results(header=header, classification=classification, placement=placement,
-                       ack=ack, completion=completion,
-                       placement_tag=self.placement_counts[header.slice] % TAG_MODULUS)
+                       ack=ack, completion=completion)

@@ -48,8 +48,9 @@ package rxv_pkg;
   localparam int CPL_COUNT_LSB = 11;
   localparam int CPL_STATUS_LSB = 14;
   localparam int CPL_LAST_PSN_LSB = 16;
-  localparam int CPL_TAG_LSB = 58;
-  localparam int TAG_BITS = 6;
+
+  // Inside the block a placement marks that a completion follows it
+  localparam int DMA_COMPLETION_FOLLOWS = 127;
 
   // Ring frame
   localparam int RING_VALID = 47;

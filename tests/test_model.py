@@ -93,9 +93,9 @@ def test_completion_layout():
     assert model.Completion.decode(0x000000abcdef2fff) == completion
 
 
-def test_completion_tag_bits():
-    tagged = model.Completion(qpn=5, count=1, last_psn=0x103, tag=63)
-    assert tagged.encode() == 0xfc00000001030805
+def test_completion_reserved_bits():
+    with pytest.raises(ValueError):
+        model.Completion.decode(0xfc00000001030805)
 
 
 def test_completion_decode_rejects_reserved_bits():
@@ -365,28 +365,13 @@ def test_last_psn_is_the_newest_message_in_sequence():
     assert results.completion == model.Completion(qpn=4, count=2, last_psn=3)
 
 
-def test_placement_tag_counts_per_slice():
-    receiver = model.Receiver()
-    receiver.setup(1, 0)
-    receiver.setup(5, 0)
-    receiver.setup(2, 0)
-    for psn in range(40):
-        receiver.process_header(header(1, psn))
-        receiver.process_header(header(2, psn))
-    for psn in range(24):
-        receiver.process_header(header(5, psn))
-    results = receiver.process_header(header(1, 40, last=True))
-    assert results.placement_tag == 65 % 64
-    assert results.completion.tag == 0
-    assert results.slice_completion().encode() == results.cpl_word | (1 << 58)
-
-
-def test_placement_tag_restarts_after_reset():
+def test_placement_marks_completion():
     receiver = receiver_with(1, 0)
-    receiver.process_header(header(1, 0))
-    receiver.reset()
-    receiver.setup(1, 0)
-    assert receiver.process_header(header(1, 0, last=True)).placement_tag == 1
+    plain = receiver.process_header(header(1, 0))
+    assert plain.slice_placement() == plain.dma_word
+    ending = receiver.process_header(header(1, 1, last=True))
+    assert ending.slice_placement() == ending.dma_word | (1 << 127)
+    assert ending.completion == model.Completion(qpn=1, count=1, last_psn=1)
 
 
 # Trace checker
