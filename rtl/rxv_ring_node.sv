@@ -44,6 +44,7 @@ module rxv_ring_node
     end
   end
 
-  assign frame_out = {frame[RING_VALID] & rst_n, frame[RING_VALID-1:0]};
+  // Idle frames from the edge at which the reset takes effect
+  assign frame_out = frame & {48{rst_n}};
 
 endmodule
