@@ -1,0 +1,64 @@
+# rxv_top, functional mode
+
+# Clocks
+create_clock -name ref_clk -period 6667 [get_ports ref_clk]
+create_clock -name ring_clk -period 4000 [get_ports ring_clk]
+# The PLL output is the core clock's source; its data sheet gives 60 ps from the reference edge.
+create_clock -name core_clk -period 952 [get_pins u_pll/clk_out]
+set_clock_latency -source 60 [get_clocks core_clk]
+# The reference clock reaches the PLL output only through the bypass arc, which is off in this mode.
+set_sense -type clock -stop_propagation -clocks [get_clocks ref_clk] [get_pins u_pll/clk_out]
+# Forwarded clock for the parser, DMA engine and scheduler
+create_generated_clock -name core_clk_out -source [get_pins u_pll/clk_out] -divide_by 1 [get_ports core_clk_out]
+
+# Test controls
+# PLL in use, clock gates and reset synchronizers in functional use.
+set_case_analysis 0 [get_ports test_mode]
+# Scan shift stays off in functional use.
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] rxv_common.sdc]
+
+# Port budgets
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set ring [at_mean_arrival ring_clk]
+
+# West headers, 380 ps
+set_input_delay {*}$core -max 380 [get_ports {hdr_valid hdr_data*}]
+set_input_delay {*}$core -min 0 [get_ports {hdr_valid hdr_data*}]
+set_output_delay {*}$core -max 380 [get_ports hdr_ready]
+set_output_delay {*}$core -min 0 [get_ports hdr_ready]
+
+# Placement commands, 520 ps
+set_input_delay {*}$core -max 520 [get_ports dma_ready]
+set_input_delay {*}$core -min 0 [get_ports dma_ready]
+set_output_delay {*}$core -max 520 [get_ports {dma_valid dma_data*}]
+set_output_delay {*}$core -min 0 [get_ports {dma_valid dma_data*}]
+
+# ACK requests, 470 ps
+set_input_delay {*}$core -max 470 [get_ports ack_ready]
+set_input_delay {*}$core -min 0 [get_ports ack_ready]
+set_output_delay {*}$core -max 470 [get_ports {ack_valid ack_data*}]
+set_output_delay {*}$core -min 0 [get_ports {ack_valid ack_data*}]
+
+# Completions, 430 ps
+set_input_delay {*}$core -max 430 [get_ports cpl_ready]
+set_input_delay {*}$core -min 0 [get_ports cpl_ready]
+set_output_delay {*}$core -max 430 [get_ports {cpl_valid cpl_data*}]
+set_output_delay {*}$core -min 0 [get_ports {cpl_valid cpl_data*}]
+
+# Register ring, 1800 ps
+set_input_delay {*}$ring -max 1800 [get_ports ring_in*]
+set_input_delay {*}$ring -min 0 [get_ports ring_in*]
+set_output_delay {*}$ring -max 1800 [get_ports ring_out*]
+set_output_delay {*}$ring -min 0 [get_ports ring_out*]
+
+# Scan outputs
+# They carry no functional data, and their paths are timed in the shift mode.
+set_false_path -to [get_ports scan_out*]
+
+source [file join [file dirname [info script]] rxv_top_crossings.sdc]
+
+# Raw resets to the synchronizers here and at the partitions' pins: 550 ps of the 950 ps reset budget
+bound_reset [concat [reset_synchronizer_pins] [get_pins {u_hub/rst_n u_hub/ring_rst_n u_slice*/rst_n u_slice*/ring_rst_n}]] 550

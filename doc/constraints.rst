@@ -1,0 +1,184 @@
+Timing constraints
+==================
+
+Each level has one SDC file for each mode in ``constraints/``: ``rxv_top_func.sdc``,
+``rxv_top_shift.sdc``, ``rxv_hub_func.sdc``, ``rxv_hub_shift.sdc``, ``rxv_slice_func.sdc`` and
+``rxv_slice_shift.sdc``. They source ``rxv_common.sdc`` (uncertainty, derates, port drive and load) and
+the level's crossing file. Times are in ps and loads in fF. Every file names ports and leaf pins only, so
+it reads the same on the synthesized netlist and on the flat layout.
+
+Clocks and margins
+------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Functional mode
+     - Shift mode
+   * - ``core_clk``
+     - ``u_pll/clk_out`` at the top, port ``clk`` in a partition
+     - 952 ps, 60 ps source latency at the top
+     - 10 ns, the reference clock through the PLL bypass
+   * - ``ref_clk``
+     - port ``ref_clk`` (top only)
+     - 6667 ps
+     - 10 ns
+   * - ``ring_clk``
+     - port ``ring_clk``
+     - 4000 ps
+     - 10 ns
+   * - ``core_clk_out``
+     - port ``core_clk_out``, generated from ``u_pll/clk_out``
+     - as ``core_clk``
+     - as ``core_clk``
+
+Every clock has 30 ps of setup and 8 ps of hold uncertainty. Cells and nets are derated by 5% early and
+late. The SRAMs and register files have a typical view only, so they are derated by 10%. Every input,
+clock ports included, is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 4 fF.
+
+In the functional mode ``test_mode`` and ``scan_en`` are held at 0. The reference clock is stopped at the
+PLL output, since its only path there is the bypass arc. In the shift mode ``test_mode`` is held at 1 and
+``scan_en`` is an ordinary input. The tester is taken to drive ``ref_clk`` and ``ring_clk`` in phase, so
+shift paths between the two domains are timed as synchronous ones.
+
+Port budgets count from the mean clock arrival at the level's registers, through the sign-off helper's
+``at_mean_arrival``. A budget is the time that the outside of a level takes, written as the input or
+output delay.
+
+Top-level budgets
+-----------------
+
+The top's functional budgets are the specification's: 380 ps on the west header port, 520 ps on the
+placement port, 470 ps on the ACK port, 430 ps on the completion port and 1800 ps on the ring, with a
+minimum of 0. In the shift mode every timed port has 3000 ps on each side. Scan, reset and header ports
+are timed against ``core_clk`` there, which is the tester's reference clock behind the bypass. The PLL's
+configuration pins are timed by its Liberty (150 ps setup and 50 ps hold to ``ref_clk``), and ``lock`` by
+its 300 ps arc.
+
+Partition budgets
+-----------------
+
+A boundary path starts at a register in one level, leaves through its pin, crosses the top's wires and
+ends at a register in another level. Every partition output is a register output and every partition
+input feeds a register, so each such path has one source part, one wire and one destination part. We
+split the 952 ps period as follows.
+
+.. list-table:: Split of a boundary path at 952 ps
+   :header-rows: 1
+
+   * - Part
+     - ps
+     - Reason
+   * - Uncertainty
+     - 30
+     - Counted once on the flat path
+   * - Skew between the levels' mean clock arrivals
+     - 20
+     - Left to the top's clock tree, which balances the partitions' insertion delays
+   * - Source level, clock pin to output pin
+     - 250
+     - Clock to output of a flop (about 70 ps at SS), the AND with the registered reset on valids and
+       readies, and an output buffer
+   * - Top wire
+     - 200
+     - About 350 um of buffered M5 or M6 at SS with the 5% derate (about 0.55 ps per um), against up
+       to 250 um between a hub queue and its slice
+   * - Destination level, input pin to register
+     - 452
+     - The rest, for input buffers, the fan-out of readies and the logic before the register
+
+A partition output then has an output delay of 952 - 30 - 250 = 672 ps, and an input has an input delay
+of 250 + 200 + 20 = 470 ps. A path that meets both budgets meets the period flat, because
+250 + 200 + 20 + 452 + 30 = 952.
+
+The same budgets hold for all four slices. Slices 2 and 3 are mirrored about the x axis, so their header
+pins face the hub and their result pins face the south strip, exactly as slices 0 and 1 face the hub and
+the north strip. The longest wire of any placement is within the 200 ps allowance, so no budget depends
+on which edge a slice sits at.
+
+The hub's west header port takes its input straight from the top's pins. Its budget is the 380 ps
+outside the block, 120 ps for the top's input buffer and about 100 um of wire to the hub's west end, and
+20 ps of skew, which gives 520 ps on ``hdr_valid``, ``hdr_data`` and ``hdr_ready``. That leaves 402 ps
+inside the hub.
+
+.. list-table:: Partition budgets
+   :header-rows: 1
+
+   * - Ports
+     - Functional mode
+     - Shift mode
+   * - Hub ``hdr_*``
+     - 520 in and out
+     - 4020 in and out
+   * - Scan ports, ``scan_en`` and raw resets
+     - not timed (held or asynchronous)
+     - 4020 in and out
+   * - Other core ports, inputs
+     - 470
+     - 4020
+   * - Other core ports, outputs
+     - 672
+     - 7970
+   * - ``ring_in``
+     - 2020
+     - 4020
+   * - ``ring_out``
+     - 2970
+     - 7970
+
+The ring uses the same split at 4000 ps, with 1000 ps for the source level, 1000 ps of wire and 20 ps of
+skew. The shift mode uses 2000 ps for the source level and 2000 ps of wire at 10 ns. Ports that come
+straight from the top's pins in shift have the 3000 ps budget, 1000 ps of wire and 20 ps of skew.
+
+Crossings and resets
+--------------------
+
+Every crossing goes through a two-flop synchronizer, whose first stage is named ``sync_first``, or is
+data held still by a four-phase handshake. Each keeps a ``set_max_delay -ignore_clock_latency`` of the
+shorter of the two clock periods and has no hold check. These are the crossings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - From
+     - To
+     - What
+   * - hub
+     - ``ring_clk``
+     - ``core_clk``
+     - QP setup request, and the held QP and PSN (``u_ring.setup_qpn``, ``u_ring.setup_psn``)
+   * - hub
+     - ``core_clk``
+     - ``ring_clk``
+     - Setup acknowledge and the core reset state
+   * - top
+     - ``ring_clk``
+     - ``ref_clk``
+     - PLL apply request, and the held value (``u_ring.apply_value``)
+   * - top
+     - ``ref_clk``
+     - ``ring_clk``
+     - Apply acknowledge, multiplier and lock status
+   * - top
+     - ``core_clk``
+     - ``ring_clk``
+     - Clock gate state
+   * - slice
+     - ``core_clk``
+     - ``ring_clk``
+     - Sweep and sleep status
+
+The held data is stable from before the request rises until the acknowledge has fallen, and the request
+passes two flops of the receiving clock first, so a bound of one period of the faster clock leaves at
+least one period of margin.
+
+A raw reset may change at any time and reaches the first stage of its reset synchronizer. Its delay is
+bounded at 950 ps in all, less than one core period: 550 ps at the top, from the pin or the clock good
+register to the top's own synchronizers and to the partitions' reset pins, and 400 ps inside a partition.
+In the shift mode the synchronizers are bypassed and the resets are ordinary inputs with the shift budget.
+
+The scan outputs carry no functional data, so paths to them are cut in the functional mode and timed in
+the shift mode.
