@@ -321,8 +321,14 @@ changes no state.
 
 ACK policy. A new in-order header produces an ACK request when ``ack_req`` is set or when any bit of
 the bitmap is still set after its update (SACK ranges remain). Every other header produces exactly one ACK, NAK or duplicate request, as the
-table says. The request carries the state after the header's update. A NAK for an invalid QP carries only
+table says. The request carries the state after the header's update. NAK and duplicate requests carry
+``cumulative``, ``ranges`` and ``highest`` as an ACK would. A NAK for an invalid QP carries only
 ``qpn``, ``kind`` and ``syndrome``, and every other field is zero.
+
+Because an in-order header without ``ack_req`` and with nothing above the cumulative point gets no
+response, a sender that loses the last ACK of a stream learns of its delivery from the duplicate
+request that answers its retransmission. PSN comparisons assume that no copy of a packet arrives more
+than 2\ :sup:`23` PSNs behind the cumulative point, since an older copy would read as ahead of it.
 
 Message records. A message ends at a packet with ``last`` set. A QP holds up to four records of message
 ends that have arrived above the cumulative point. Each record holds the distance from the cumulative
@@ -338,7 +344,9 @@ A header that completes at least one message produces one completion, whose ``co
 messages completed (its own end included, so at most 5) and whose ``last_psn`` is the end PSN of the
 newest of them. A header that completes none produces no completion.
 
-QP setup. A setup for QP *q* with starting PSN *S* sets the valid flag, ``E = S``, ``H = S - 1``, clears
+QP setup. A setup runs through the slice like a header: it waits behind an operation on its QP in the
+loop and reserves an entry in each result buffer, although it produces no result. A setup for QP *q*
+with starting PSN *S* sets the valid flag, ``E = S``, ``H = S - 1``, clears
 the bitmap and frees every record. It produces no result. A setup of a QP already in use replaces its
 state in the same way: messages pending in its records are dropped without a completion.
 
@@ -470,7 +478,8 @@ for one cycle, whichever node answers it (``RING_LATENCY`` = 8 in ``rxv_pkg``).
      - 0x010
      - ``PLL_APPLY``
      - RW
-     - Write bits 3:0 with a new multiplier to start an apply. Reads the last value written.
+     - Write bits 3:0 with a new multiplier (1 to 15) to start an apply. Reads the value of the last
+       apply that was accepted.
    * - top
      - 0x011
      - ``PLL_STATUS``
@@ -523,7 +532,7 @@ A ring reset never changes it. An apply runs in the reference domain in this ord
 #. The apply is acknowledged to the ring domain once the new value is on the pins, and
    ``PLL_STATUS.busy`` clears.
 
-The clock good flag is cleared on the first reference cycle at which ``lock`` is sampled low, and set
+A multiplier of 0 never locks, so the core stays in reset until ``pll_rst_n``. The clock good flag is cleared on the first reference cycle at which ``lock`` is sampled low, and set
 after 64 consecutive cycles sampled high. The PLL's own reset pin is held while the reference domain is
 in reset and released at the first reference edge after.
 
@@ -538,7 +547,8 @@ the registered reset.
 
 A reset takes effect at the third clock edge after the pin falls (the fourth when the pin falls inside
 the synchronizer's setup window). From that edge on every valid and ready of the domain is low, so no
-transfer completes at a later edge, and at the next edge every functional flop is cleared. A transfer
+transfer completes at a later edge, and at the next edge every valid flag, counter and state register
+is cleared. Data registers behind a valid flag are not reset. A transfer
 that completed at the edge at which the reset took effect is discarded with the rest of the state. The
 reset ends in the same way at the third (or fourth) edge after the pin rises. Every clock gate is open
 while the core is in reset, so that gated slices see the reset.
@@ -646,7 +656,7 @@ Partition ports
    * - ``hdr_valid``, ``hdr_data``, ``hdr_ready``
      - 1, 128, 1
      - in, in, out
-     - West header input (from the top's input register)
+     - West header input, straight from the west pins
    * - ``slice<k>_valid``, ``slice<k>_data``
      - 1, 128
      - out

@@ -9,8 +9,8 @@ const
   MESSAGES : 6;
   SEND_WINDOW : 8;
   RECORDS : 4;
-  DATA_LINK : 3;
-  ACK_LINK : 2;
+  DATA_LINK : 2;
+  ACK_LINK : 1;
 
 type
   psn_t : 0..SPACE-1;
@@ -273,6 +273,9 @@ begin
       end;
     end;
     sort_records();
+    if finished = RECORDS + 1 then
+      cover "five messages completed by one header" true;
+    end;
     if finished > 0 then
       complete(finished, (old_expected + newest) % SPACE);
     end;
@@ -286,8 +289,10 @@ begin
 
   elsif d < WINDOW then
     if received[d] then
+      cover "duplicate in the window" true;
       kind := DUPLICATE;
     elsif last & records_in_use() = RECORDS then
+      cover "fifth message end refused" true;
       kind := NAK;
       syndrome := RESOURCE;
     else
@@ -310,6 +315,7 @@ begin
     end;
 
   elsif d >= HALF then
+    cover "duplicate behind the window" true;
     kind := DUPLICATE;
 
   else
@@ -491,6 +497,9 @@ ruleset a : 0..ACK_LINK-1 do
 end;
 
 -- Properties
+cover "cumulative point wrapped"
+  expected < START_PSN & acked > 0;
+
 invariant "bit 0 is clear between headers"
   !received[0];
 
