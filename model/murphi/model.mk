@@ -1,7 +1,8 @@
 # Protocol model check
 
 MODEL_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
-MODEL_BUILD ?= /var/cache/rxv/murphi
+BUILD ?= build
+MODEL_BUILD ?= $(BUILD)/murphi
 MODEL_THREADS ?= 2
 MODEL_TIMEOUT ?= 300
 MODEL_NAMES := messages slice_loop
