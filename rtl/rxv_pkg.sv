@@ -9,7 +9,7 @@ package rxv_pkg;
   localparam int RECORDS = 4;
 
   // Scan chains per level, set from the first synthesis so that no chain exceeds 400 flops
-  localparam int SLICE_SCAN_CHAINS = 16;
+  localparam int SLICE_SCAN_CHAINS = 13;
   localparam int HUB_SCAN_CHAINS = 4;
   localparam int OWN_SCAN_CHAINS = 18;
   localparam int TOP_SCAN_CHAINS = OWN_SCAN_CHAINS + HUB_SCAN_CHAINS + SLICES * SLICE_SCAN_CHAINS;
