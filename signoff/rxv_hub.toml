@@ -1,0 +1,25 @@
+include = "signoff/rxv_hub.limits.toml"
+design = "designs/rxv_hub.json"
+
+[files]
+synth = "build/rxv_hub/synth/rxv_hub.v"
+def = "build/rxv_hub/layout/final.def"
+gds = "build/rxv_hub/layout/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rxv_hub_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rxv_hub_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["views/models/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"

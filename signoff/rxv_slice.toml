@@ -1,0 +1,29 @@
+include = "signoff/rxv_slice.limits.toml"
+design = "designs/rxv_slice.json"
+
+[files]
+synth = "build/rxv_slice/synth/rxv_slice.v"
+def = "build/rxv_slice/layout/final.def"
+gds = "build/rxv_slice/layout/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rxv_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rxv_slice_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["views/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["views/models/fakeram_256x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"
