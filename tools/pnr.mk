@@ -1,0 +1,150 @@
+# Layout through placement with laypnr, one session per stage
+
+PNR_THREADS ?= 8
+PNR ?= laypnr
+PNR_RUN = $(PNR) -no_splash -threads $(PNR_THREADS) -exit
+IMAGE_RUN ?= openroad -no_splash -exit
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON ?= python3
+
+PNR_LEVELS := rxv_hub rxv_slice rxv_top
+PNR_PARTITIONS := rxv_hub rxv_slice
+PNR_CORNERS := SS TT FF
+
+# Inputs of a level
+NETLIST_rxv_hub ?= build/rxv_hub/synth/rxv_hub.v
+NETLIST_rxv_slice ?= build/rxv_slice/synth/rxv_slice.v
+NETLIST_rxv_top ?= build/rxv_top/synth/rxv_top.v
+FUNC_SDC_rxv_hub ?= constraints/rxv_hub_func.sdc
+FUNC_SDC_rxv_slice ?= constraints/rxv_slice_func.sdc
+FUNC_SDC_rxv_top ?= constraints/rxv_top_func.sdc
+SHIFT_SDC_rxv_hub ?= constraints/rxv_hub_shift.sdc
+SHIFT_SDC_rxv_slice ?= constraints/rxv_slice_shift.sdc
+SHIFT_SDC_rxv_top ?= constraints/rxv_top_shift.sdc
+
+PARTITION_VIEWS := $(foreach p,$(PNR_PARTITIONS),build/$(p)/abstract/$(p).lef \
+  $(foreach c,$(PNR_CORNERS),build/$(p)/abstract/$(p)_$(c).lib))
+PLL_VIEWS := $(wildcard views/core_pll/core_pll*)
+
+# Level inputs beyond the flow scripts
+pnr_inputs_rxv_hub = $(NETLIST_rxv_hub) $(FUNC_SDC_rxv_hub)
+pnr_inputs_rxv_slice = $(NETLIST_rxv_slice) $(FUNC_SDC_rxv_slice)
+pnr_inputs_rxv_top = $(NETLIST_rxv_top) $(FUNC_SDC_rxv_top) $(PARTITION_VIEWS) $(PLL_VIEWS)
+
+pnr_env = LEVEL=$(1) LAYOUT_DIR=build/$(1)/layout PLATFORM_DIR=$(PLATFORM_DIR) \
+  THREADS=$(PNR_THREADS) NETLIST=$(NETLIST_$(1)) FUNC_SDC=$(FUNC_SDC_$(1)) \
+  SHIFT_SDC=$(SHIFT_SDC_$(1)) VIEWS_DIR=build/$(1)/abstract
+
+# A stage runs again only when the content of its inputs changes. Its hash file is
+# rewritten only then, so its date moves only then.
+pnr_settings = $(PNR_THREADS) $(PLATFORM_DIR) $(shell $(PNR) -version 2>/dev/null)
+define pnr_hash
+	@mkdir -p $(@D)
+	@{ echo '$(pnr_settings) $(2)'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Stage rules: level, stage, previous stage
+define pnr_stage
+build/$(1)/layout/$(2).hash: $(if $(3),build/$(1)/layout/$(3).odb,$(pnr_inputs_$(1))) FORCE
+	$$(call pnr_hash,flow/setup.tcl flow/$(1).tcl flow/$(2).tcl $(FUNC_SDC_$(1)) $(if $(3),build/$(1)/layout/$(3).odb,$(pnr_inputs_$(1))),$(NETLIST_$(1)) $(FUNC_SDC_$(1)))
+
+build/$(1)/layout/$(2).odb: build/$(1)/layout/$(2).hash
+	@mkdir -p build/$(1)/layout/logs
+	@echo "$(1): $(2)"
+	@start=$$$$(date +%s); \
+	$(call pnr_env,$(1)) $(PNR_RUN) -log build/$(1)/layout/logs/$(2).log flow/$(2).tcl \
+	  > build/$(1)/layout/logs/$(2).out 2>&1 || { tail -n 20 build/$(1)/layout/logs/$(2).out; exit 1; }; \
+	echo "$(2) $$$$(( $$$$(date +%s) - start ))" >> build/$(1)/layout/logs/times
+	@test -f $$@
+endef
+
+PNR_STAGE_PAIRS := pins:floorplan taps:pins grid:taps scan:grid global_place:scan \
+  repair_design:global_place placed:repair_design
+$(foreach level,$(PNR_LEVELS),\
+  $(eval $(call pnr_stage,$(level),floorplan,)) \
+  $(foreach pair,$(PNR_STAGE_PAIRS),\
+    $(eval $(call pnr_stage,$(level),$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair)))))))
+
+# Timing and congestion report at the slow corner
+define pnr_report
+build/$(1)/layout/timing.hash: build/$(1)/layout/placed.odb FORCE
+	$$(call pnr_hash,flow/setup.tcl flow/$(1).tcl flow/timing.tcl $(FUNC_SDC_$(1)) build/$(1)/layout/placed.odb,)
+
+build/$(1)/layout/reports/timing.rpt: build/$(1)/layout/timing.hash
+	@echo "$(1): timing"
+	@start=$$$$(date +%s); \
+	$(call pnr_env,$(1)) $(PNR_RUN) -log build/$(1)/layout/logs/timing.log flow/timing.tcl \
+	  > build/$(1)/layout/logs/timing.out 2>&1 || { tail -n 20 build/$(1)/layout/logs/timing.out; exit 1; }; \
+	echo "timing $$$$(( $$$$(date +%s) - start ))" >> build/$(1)/layout/logs/times
+	@test -f $$@
+endef
+$(foreach level,$(PNR_LEVELS),$(eval $(call pnr_report,$(level))))
+
+# Partition views for the top: abstract and one timing view per corner, each in its own session
+define pnr_views
+build/$(1)/abstract/$(1).hash: build/$(1)/layout/placed.odb FORCE
+	$$(call pnr_hash,flow/setup.tcl flow/$(1).tcl flow/abstract.tcl build/$(1)/layout/placed.odb,)
+
+build/$(1)/abstract/$(1).lef: build/$(1)/abstract/$(1).hash
+	@mkdir -p build/$(1)/layout/logs
+	@echo "$(1): abstract"
+	@$(call pnr_env,$(1)) VIEW=lef $(PNR_RUN) -log build/$(1)/layout/logs/abstract_lef.log flow/abstract.tcl \
+	  > build/$(1)/layout/logs/abstract_lef.out 2>&1 || { tail -n 20 build/$(1)/layout/logs/abstract_lef.out; exit 1; }
+
+build/$(1)/abstract/$(1)_%.lib: build/$(1)/abstract/$(1).hash
+	@mkdir -p build/$(1)/layout/logs
+	@echo "$(1): timing view $$*"
+	@$(call pnr_env,$(1)) VIEW=$$* $(PNR_RUN) -log build/$(1)/layout/logs/abstract_$$*.log flow/abstract.tcl \
+	  > build/$(1)/layout/logs/abstract_$$*.out 2>&1 || { tail -n 20 build/$(1)/layout/logs/abstract_$$*.out; exit 1; }
+endef
+$(foreach level,$(PNR_PARTITIONS),$(eval $(call pnr_views,$(level))))
+
+# Floorplan and scan rules on the placed design
+CHECK_LEFS := $(foreach f,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(f)_1x_220121a.lef) \
+  $(wildcard $(PLATFORM_DIR)/lef/fakeram_256x*.lef) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+check_lefs_rxv_top = views/core_pll/core_pll.lef $(foreach p,$(PNR_PARTITIONS),build/$(p)/abstract/$(p).lef)
+
+build/%/layout/reports/floorplan_check.txt: build/%/layout/placed.odb scripts/check_floorplan.py flow/%.tcl
+	@PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_floorplan.py --level $* --def build/$*/layout/placed.def \
+	  --settings flow/$*.tcl --limits signoff/$*.limits.toml $(if $(filter $*,$(PNR_PARTITIONS)),--partition) \
+	  $(addprefix --lef ,$(CHECK_LEFS) $(check_lefs_$*)) > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+
+# Pictures
+build/%/images/placed.png: build/%/layout/placed.odb flow/images.tcl
+	@mkdir -p $(@D)
+	LEVEL=$* LAYOUT_DIR=build/$*/layout PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DIR=$(@D) \
+	  VIEWS_DIR=build/$*/abstract QT_QPA_PLATFORM=offscreen \
+	  $(IMAGE_RUN) -log build/$*/layout/logs/images.log flow/images.tcl > /dev/null
+
+# Targets
+.PHONY: place images FORCE $(foreach l,$(PNR_LEVELS),floorplan-$(l) place-$(l))
+FORCE:
+
+$(foreach l,$(PNR_LEVELS),$(eval floorplan-$(l): build/$(l)/layout/floorplan.odb))
+$(foreach l,$(PNR_LEVELS),$(eval place-$(l): build/$(l)/layout/reports/timing.rpt build/$(l)/layout/reports/floorplan_check.txt))
+
+place: $(foreach l,$(PNR_LEVELS),place-$(l))
+images: $(foreach l,$(PNR_LEVELS),build/$(l)/images/placed.png)
+
+# The floorplan check on kept inputs: the small block passes, each bad copy fails on its fault
+FLOORPLAN_CASES := sram_r90:orientation plain_flop:plain pin_side:'pins res_' pin_channel:'pin channel'
+CASE_CHECK = PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_floorplan.py --level small --partition \
+  --limits signoff/rxv_slice.limits.toml --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+
+.PHONY: check-floorplan-cases
+check-floorplan-cases:
+	@$(CASE_CHECK) --def tests/cases/floorplan_small.def --settings tests/cases/floorplan_small.tcl > /dev/null \
+	  || { echo "floorplan_small: failed a good input"; exit 1; }
+	@for entry in $(FLOORPLAN_CASES); do \
+	  case=$${entry%%:*}; fault=$${entry#*:}; \
+	  if $(CASE_CHECK) --def tests/cases/floorplan_$$case.def --settings tests/cases/floorplan_small.tcl > build/floorplan_$$case.txt; then \
+	    echo "floorplan_$$case: passed a bad input"; exit 1; fi; \
+	  grep -q "^FAIL .*$$fault" build/floorplan_$$case.txt || { echo "floorplan_$$case: no failure on $$fault"; exit 1; }; \
+	done
+	@if $(CASE_CHECK) --def tests/cases/floorplan_small.def --settings tests/cases/floorplan_top_layer_m8.tcl > build/floorplan_top_layer_m8.txt; then \
+	  echo "floorplan_top_layer_m8: passed a bad input"; exit 1; fi
+	@grep -q "^FAIL  top routing layer M8" build/floorplan_top_layer_m8.txt
+	@echo "floorplan cases: 1 good input passed, 5 bad inputs failed"
