@@ -1,0 +1,24 @@
+# Partition views for the top: the abstract, or the timing view of one corner
+
+source [file join [file dirname [info script]] setup.tcl]
+set view $::env(VIEW)
+set views_dir $::env(VIEWS_DIR)
+file mkdir $views_dir
+
+set corner [expr {$view eq "lef" ? "SS" : $view}]
+read_libraries $corner
+read_db $layout_dir/placed.odb
+
+# The views are timed without the constraints' driving cells, since the model would
+# otherwise count the clock port's driver into every arc.
+rename set_driving_cell ""
+proc set_driving_cell {args} {}
+read_sdc $::env(FUNC_SDC)
+source $platform/setRC.tcl
+
+if {$view eq "lef"} {
+  write_abstract_lef -bloat_occupied_layers $views_dir/$level.lef
+} else {
+  estimate_parasitics -placement
+  write_timing_model -library_name ${level}_$view $views_dir/${level}_$view.lib
+}

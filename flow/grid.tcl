@@ -1,0 +1,87 @@
+# Power grid
+
+source [file join [file dirname [info script]] setup.tcl]
+load_stage taps
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+if {[info exists pll_supply]} {
+  lassign $pll_supply pll_net pll_instance
+  add_global_connection -net $pll_net -inst_pattern $pll_instance -pin_pattern ^$pll_net\$ -power
+  global_connect
+  set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power $pll_net
+} else {
+  global_connect
+  set_voltage_domain -name CORE -power VDD -ground VSS
+}
+
+# Standard cell grid
+define_pdn_grid -name core -voltage_domains CORE -pins $grid_pin_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+foreach strap $grid_straps {
+  lassign $strap layer width spacing pitch offset
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch \
+    -offset $offset -nets {VDD VSS}
+}
+foreach connect $grid_connects {
+  lassign $connect lower upper cut_pitch
+  if {$cut_pitch eq ""} {
+    add_pdn_connect -grid core -layers [list $lower $upper]
+  } else {
+    add_pdn_connect -grid core -layers [list $lower $upper] -cut_pitch $cut_pitch
+  }
+}
+
+# Block grids
+foreach {name cells halo connects} $grid_blocks {
+  define_pdn_grid -name $name -voltage_domains CORE -macro -cells $cells -halo $halo
+  foreach connect $connects {
+    lassign $connect lower upper cut_pitch
+    if {$cut_pitch eq ""} {
+      add_pdn_connect -grid $name -layers [list $lower $upper]
+    } else {
+      add_pdn_connect -grid $name -layers [list $lower $upper] -cut_pitch $cut_pitch
+    }
+  }
+}
+
+# PLL supply
+# Its own grid joins the PLL's M7 pins on M8 and rises to the bump strap on M9.
+if {[info exists pll_supply]} {
+  define_pdn_grid -name pll -voltage_domains CORE -macro -instances $pll_instance -halo {0 0 0 0}
+  foreach strap $pll_straps {
+    lassign $strap layer width spacing pitch offset nets
+    add_pdn_stripe -grid pll -layer $layer -width $width -spacing $spacing -pitch $pitch \
+      -offset $offset -nets $nets
+  }
+  add_pdn_connect -grid pll -layers {M7 M8}
+  add_pdn_connect -grid pll -layers {M8 M9} -cut_pitch 0.114
+}
+
+pdngen
+
+# The PLL supply's M9 strap becomes the pin that its bump feeds.
+if {[info exists pll_supply]} {
+  set net [[block] findNet $pll_net]
+  set bterm [odb::dbBTerm_create $net $pll_net]
+  $bterm setSigType POWER
+  $bterm setIoType INOUT
+  set bpin [odb::dbBPin_create $bterm]
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M9"} {
+        odb::dbBox_create $bpin [$wire getTechLayer] [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]
+      }
+    }
+  }
+  $bpin setPlacementStatus FIRM
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+if {[info exists pll_supply]} {
+  check_power_grid -net $pll_net
+}
+
+save_stage grid

@@ -1,0 +1,119 @@
+# Top level: die, partitions, PLL, pins and grid
+
+# Die
+# Two slice columns of 190.30 um with a 12 um channel, a 5 um west margin and a 45 um
+# east column make 442.58 um (8,196 sites). Two slice rows of 95.58 um, the hub's
+# 34.02 um with a 12 um channel on each side and north and south strips of 13.8 um
+# make 276.75 um (1,025 rows), 1.6 to 1. Every channel is as wide as the plan allows:
+# the ring, scan and reset wires run north and south in the one between the slice
+# columns, which overflowed at 6 um, and the wires between the hub, the slices and the
+# sleep control are buffered beside the hub.
+set die_width [expr {8196 * 0.054}]
+set die_height [expr {1025 * 0.27}]
+set west_margin 5.0
+set column_channel 12.0
+set spine_channel 12.0
+
+# Layers
+set min_layer M2
+set max_layer M7
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Views
+set partition_views {rxv_hub rxv_slice}
+set macro_lefs [list views/core_pll/core_pll.lef]
+foreach partition $partition_views {
+  lappend macro_lefs build/$partition/abstract/$partition.lef
+}
+proc macro_liberty {corner} {
+  set files [list views/core_pll/core_pll_[string tolower $corner].lib]
+  foreach partition $::partition_views {
+    lappend files build/$partition/abstract/${partition}_$corner.lib
+  }
+  return $files
+}
+
+# Blocks
+# Slices 0 and 1 sit north of the hub, 2 and 3 south of it, mirrored about the x axis
+# so that every slice's header edge faces the hub. The hub is centred on the channel
+# between the slice columns, and the PLL takes the east end of the spine row with its
+# clock output facing west.
+set pll_halo 5.0
+set macro_plan {}
+proc block_plan {} {
+  foreach master {rxv_slice rxv_hub core_pll} {
+    set size [[[ord::get_db] findMaster $master] getWidth]
+    set width($master) [microns [[[ord::get_db] findMaster $master] getWidth]]
+    set height($master) [microns [[[ord::get_db] findMaster $master] getHeight]]
+  }
+  set spine_height [expr {$height(rxv_hub) + 2 * $::spine_channel}]
+  set strip [expr {($::die_height - 2 * $height(rxv_slice) - $spine_height) / 2}]
+  set west_column $::west_margin
+  set east_column [expr {$west_column + $width(rxv_slice) + $::column_channel}]
+  set south_row $strip
+  set spine_row [expr {$strip + $height(rxv_slice)}]
+  set north_row [expr {$spine_row + $spine_height}]
+  set gap_middle [expr {$east_column - $::column_channel / 2}]
+  set pll_x [expr {$east_column + $width(rxv_slice) - $::pll_halo - $width(core_pll)}]
+  set pll_y [expr {$spine_row + ($spine_height - $height(core_pll)) / 2}]
+  return [list \
+    u_slice0 $west_column $north_row R0 \
+    u_slice1 $east_column $north_row R0 \
+    u_slice2 $west_column $south_row MX \
+    u_slice3 $east_column $south_row MX \
+    u_hub [expr {$gap_middle - $width(rxv_hub) / 2}] [expr {$spine_row + $::spine_channel}] R0 \
+    u_pll $pll_x $pll_y R0]
+}
+
+# Root clock gates
+# They stand in a column just west of the PLL's halo, level with its clock output.
+set root_gates {u_slice_gate0 u_slice_gate1 u_slice_gate2 u_slice_gate3 u_merge_gate}
+set root_gate_block u_pll
+set root_gate_pin clk_out
+
+# No top signal crosses the PLL below M8. Its view already closes M4 but for the pin
+# notches, so the other layers are closed here.
+set routing_keepouts {u_pll {M1 M2 M3 M5 M6 M7}}
+
+# Rows keep 2 um from every block and the PLL's halo from the PLL.
+set macro_row_halo {2.0 2.0}
+set row_keepouts [list u_pll $pll_halo]
+
+# Pins
+# The ring pins gather over the channel between the slice columns, which leads to the
+# hub's ring port. Spread over the north edge, their wires crowded that channel.
+set slice_settings [interp create]
+$slice_settings eval [list set platform $platform]
+$slice_settings eval [list source $flow_dir/rxv_slice.tcl]
+set slice_width [$slice_settings eval {set die_width}]
+interp delete $slice_settings
+set ring_middle [expr {$west_margin + $slice_width + $column_channel / 2}]
+set spine_middle [expr {$die_height / 2}]
+set pin_plan [list \
+  left [expr {$spine_middle - 40.0}] [expr {$spine_middle + 40.0}] {hdr_valid hdr_ready hdr_data*} \
+  right 10.0 [expr {$die_height - 10.0}] {dma_* ack_* cpl_*} \
+  bottom 20.0 [expr {$die_width - 20.0}] {ref_clk pll_rst_n rst_n test_mode scan_en scan_in* scan_out* core_clk_out} \
+  top [expr {$ring_middle - 30.0}] [expr {$ring_middle + 30.0}] {ring_in* ring_out* ring_clk ring_rst_n}]
+
+# Grid
+# The top's cells connect from M2 straight to M7; M7 lands on the partitions' M6 supply
+# pins, and M8 and M9 carry the bump mesh on a 40 um pitch.
+set grid_pin_layer M9
+set grid_straps {
+  {M7 0.544 0.544 10.8 2.7}
+  {M8 1.6 2.4 20.0 5.0}
+  {M9 1.6 18.4 40.0 10.0}
+}
+set grid_connects {{M1 M2} {M2 M7} {M7 M8} {M8 M9 0.114}}
+set grid_blocks {partitions {rxv_hub rxv_slice} {0 0 0 0} {{M6 M7 0.078}}}
+
+# The PLL's supply is a net of its own, fed from a bump of its own above the PLL.
+set pll_supply {VDDPLL u_pll}
+set pll_straps {
+  {M8 1.6 2.4 8.0 2.0 {VDDPLL VSS}}
+  {M9 1.6 0 40.0 19.2 VDDPLL}
+}
+
+# Placement
+set place_density 0.60
