@@ -22,6 +22,16 @@ model = ["views/models/fakeram_256x128.v"]
 name = "fakeram_256x64"
 model = ["views/models/fakeram_256x64.v"]
 
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["views/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "core_pll"
+lef = "views/core_pll/core_pll.lef"
+lib = { slow = "views/core_pll/core_pll_ss.lib", typical = "views/core_pll/core_pll_tt.lib", fast = "views/core_pll/core_pll_ff.lib" }
+model = ["views/core_pll/core_pll.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

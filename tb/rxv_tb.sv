@@ -88,6 +88,7 @@ module rxv_tb;
   bit       trace_on = 1'b0;
   int       seed = 1;
   real      ref_period = 6.667;
+  real      given_period;
   real      watchdog_us = 400.0;
   int       error_count = 0;
   string    first_error = "";
@@ -282,7 +283,7 @@ module rxv_tb;
     model.clear_all();
     core_resets++;
     if (trace_on)
-      $display("TRACE %0d RESET", edge_count);
+      $display("TRACE %0d RESET core", edge_count);
   endfunction
 
   function automatic void clear_lists();
@@ -365,9 +366,10 @@ module rxv_tb;
     bit      found_later = 1'b0;
     string   how;
 
-    if (trace_on)
-      $display("TRACE %0d %s %h", at_edge, stream == DMA ? "DMA" : stream == ACK ? "ACK" : "CPL",
-               stream == CPL ? data[63:0] : data);
+    if (trace_on && stream == CPL)
+      $display("TRACE %0d CPL %h", at_edge, data[63:0]);
+    else if (trace_on)
+      $display("TRACE %0d %s %h", at_edge, stream == DMA ? "DMA" : "ACK", data);
     delivered_total[stream]++;
     last_progress_edge = at_edge;
     if (list_size[stream][q] == 0) begin
@@ -1898,8 +1900,9 @@ module rxv_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    if ($value$plusargs("period_ns=%f", ref_period))
-      ;
+    // A partition's run passes its core clock period; the reference then runs seven times slower.
+    if ($value$plusargs("period_ns=%f", given_period))
+      ref_period = given_period < 2.0 ? given_period * 7.0 : given_period;
     if ($value$plusargs("seed=%d", seed))
       ;
     trace_on = $test$plusargs("trace");
