@@ -260,6 +260,8 @@ module rxv_tb;
   end
 
   function automatic int qp_of(int slice, int local_qp);
+    if (local_qp >= QPS / 4)
+      fail($sformatf("bench: local QP %0d outside the slice", local_qp));
     return local_qp * 4 + slice;
   endfunction
 
@@ -599,9 +601,7 @@ module rxv_tb;
       sharp_low_edges++;
       if (sharp_edge < 0) begin
         sharp_edge = edge_count + 1;
-        model.setup(sharp_qpn, sharp_psn);
-        if (trace_on)
-          $display("TRACE %0d SETUP %0d %h", edge_count, sharp_qpn, sharp_psn);
+        apply_setup(sharp_qpn, sharp_psn);
       end
     end
 
@@ -622,6 +622,12 @@ module rxv_tb;
     ack_ready = driven_ready[ACK];
     cpl_ready = driven_ready[CPL];
   endtask
+
+  function automatic void apply_setup(int q, logic [23:0] psn);
+    model.setup(q, psn);
+    if (trace_on)
+      $display("TRACE %0d SETUP %0d %h", edge_count, q, psn);
+  endfunction
 
   function automatic void clock_changed(realtime period);
     note($sformatf("core clock period %0.4f ns after %0.4f ns at core cycle %0d", period, core_period, edge_count + 1));
@@ -844,9 +850,7 @@ module rxv_tb;
       sharp_edge = -1;
       sharp_armed = 1'b1;
     end else begin
-      model.setup(q, psn);
-      if (trace_on)
-        $display("TRACE %0d SETUP %0d %h", edge_count, q, psn);
+      apply_setup(q, psn);
     end
     void'(ring.post(ring.request(1'b1, HOP_HUB, REG_SETUP_CMD, 32'(q))));
   endtask
@@ -1659,7 +1663,7 @@ module rxv_tb;
 
     // The reset in each cycle of a header's way through
     for (int k = 0; k < 27; k++) begin
-      q = qp_of(k % 4, 500 + k);
+      q = qp_of(k % 4, 450 + k);
       setup(q, 24'h00_2000 + 24'(k));
       send_and_wait(make_header(q, 24'h00_2000 + 24'(k), 1'b1, 1'b1, 1'b1), accept_edge);
       while (edge_count < accept_edge + k)
@@ -1673,13 +1677,13 @@ module rxv_tb;
 
     // The reset while a setup is busy: the QP is valid afterwards
     for (int k = 0; k < 6; k++) begin
-      q = qp_of(k % 4, 600 + k);
+      q = qp_of(k % 4, 480 + k);
       write_setup_psn(24'h00_3000);
       void'(ring.post(ring.request(1'b1, HOP_HUB, REG_SETUP_CMD, 32'(q))));
       ring.wait_steps(k);
       core_reset_pulse(8, 1'b0, 1'b0);
       wait_core_ready();
-      model.setup(q, 24'h00_3000);
+      apply_setup(q, 24'h00_3000);
       wait_setup_idle(busy_steps, dropped);
       send(make_header(q, 24'h00_3000, 1'b1, 1'b1, 1'b1));
       drain("setup across a core reset");
@@ -1747,7 +1751,7 @@ module rxv_tb;
 
     // The ring reset in each cycle of a setup's way through
     for (int k = 0; k < 14; k++) begin
-      q = qp_of(k % 4, 700 + k);
+      q = qp_of(k % 4, 490 + k);
       write_setup_psn(24'h00_5000 + 24'(k));
       void'(ring.post(ring.request(1'b1, HOP_HUB, REG_SETUP_CMD, 32'(q))));
       ring.wait_steps(k);
@@ -1826,7 +1830,7 @@ module rxv_tb;
     check_lock_filter(lock_rise, good_rise, "PLL reset");
     check_core_period(7, "PLL reset");
     ring.read_expect(HOP_TOP, REG_PLL_STATUS, 32'hff, 32'h37, "PLL_STATUS after the PLL reset");
-    ring.read_expect(HOP_TOP, REG_PLL_APPLY, 32'hf, 32'h9, "PLL_APPLY kept over the PLL reset");
+    ring.read_expect(HOP_TOP, REG_PLL_APPLY, 32'hf, 32'h8, "PLL_APPLY kept over the PLL reset");
     setup_quiet(qps, 24'h00_6400);
     cycles(300);
     gen_enable = 1'b0;

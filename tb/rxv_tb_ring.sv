@@ -181,8 +181,6 @@ module rxv_tb_ring
       rxv_tb.fail($sformatf("ring_out %h for frame %h, expected %h (ring cycle %0d%s)", ring_out, slot_frame[slot],
                             expected, step, reset_note()));
     end
-    if (rxv_tb.trace_on)
-      $display("TRACE %0d RING %h %h", step, slot_frame[slot], ring_out);
   endtask
 
   task automatic drive_next();
