@@ -12,7 +12,8 @@ set_timing_derate -late -net_delay 1.05
 
 # Typical-only macros
 # The SRAM and register file views exist for one corner only, so they take twice the usual derate.
-foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_64x64} {
+# The PLL's three views carry the data sheet's single set of figures, so it is treated alike.
+foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_64x64 core_pll} {
     set library_cells [get_lib_cells -quiet */$macro]
     if {[llength $library_cells]} {
         set_timing_derate -early -cell_delay 0.90 $library_cells

@@ -54,6 +54,11 @@ set_input_delay {*}$ring -min 0 [get_ports ring_in*]
 set_output_delay {*}$ring -max 1800 [get_ports ring_out*]
 set_output_delay {*}$ring -min 0 [get_ports ring_out*]
 
+# Scan inputs
+# They carry no functional data; the west budget keeps their wires to the partitions short.
+set_input_delay {*}$core -max 380 [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+
 # Scan outputs
 # They carry no functional data, and their paths are timed in the shift mode.
 set_false_path -to [get_ports scan_out*]

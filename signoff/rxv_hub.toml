@@ -14,6 +14,43 @@ sdc = ["constraints/rxv_hub_func.sdc"]
 name = "shift"
 sdc = ["constraints/rxv_hub_shift.sdc"]
 
+# Partition budgets: a boundary path splits into 250 ps in the sender, 200 ps of
+# top wire and the rest in the receiver (doc/constraints.rst)
+[[timing.port]]
+name = ["hdr_*"]
+modes = ["func"]
+input_ns = [0.0, 0.52]
+output_ns = [0.0, 0.52]
+
+[[timing.port]]
+name = ["ring_in*", "ring_out*"]
+modes = ["func"]
+input_ns = [0.0, 2.02]
+output_ns = [0.0, 2.97]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.672]
+
+[[timing.port]]
+name = ["hdr_*", "scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.02]
+output_ns = [0.0, 4.02]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.02]
+output_ns = [0.0, 7.97]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["views/models/fakeregfile_64x64.v"]

@@ -14,6 +14,12 @@ sdc = ["constraints/rxv_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/rxv_top_shift.sdc"]
 
+# Scan inputs carry no functional data; in the functional mode they take the west budget
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.38]
+
 [[macro]]
 name = "core_pll"
 lef = "views/core_pll/core_pll.lef"
