@@ -1,4 +1,4 @@
-# Settings and loading shared by every layout stage
+# Settings and loading common to every layout stage
 
 set level $::env(LEVEL)
 set flow_dir [file dirname [file normalize [info script]]]

@@ -1,0 +1,7 @@
+run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+1,2026-12-23,fed3f18,rxv_hub,synthesis,,,,,,,4886 cells 1325 flops; estimate meets 952 ps by 21 ps
+1,2026-12-23,fed3f18,rxv_top,synthesis,,,,,,,19279 cells 6454 flops; estimate meets 952 ps by 1 ps
+2,2026-12-23,36fb43e,rxv_slice,synthesis,,,,,,,17334 cells 4791 flops; estimate meets 952 ps by 2 ps
+3,2026-12-23,9d1e7da,rxv_hub,placement,0,0,19.2,104,,8845,core 260.01 x 34.02 um; worst slack +67.6 ps; ideal clocks
+3,2026-12-23,9d1e7da,rxv_slice,placement,0,0,-5.2,0,,18189,core 190.30 x 95.58 um; worst slack +101.9 ps; ideal clocks
+3,2026-12-23,9d1e7da,rxv_top,placement,0,0,13.8,693,,122490,core 442.58 x 276.75 um; worst slack +88.1 ps; ideal clocks; overflow from the trial global route
