@@ -209,6 +209,13 @@ merge and the output registers fill a column along the east edge.
      - 1,200 um2 (PLL)
      - about 500 x 312 um for the die
 
+The first synthesis gave far fewer cells than this estimate (17,334 in a slice, 4,886 in the hub and
+19,279 in the top), and the window already stands at its largest accepted value. At 62% the slice is
+therefore 190.3 x 95.6 um. The hub keeps a width of 260 um at 31% utilization, because slices 0 and 1
+are identical and their header pins lie above the hub only if it spans from one slice's logic region to
+the other's. With 12 um channels and 13.8 um strips the die is 442.6 x 276.8 um, still 1.6:1. These
+outlines are fixed at RTL freeze.
+
 A slice's bank group is three macro columns (a 256x128, a 256x128, and the two 256x64 stacked, each
 84 um tall), because two 256x128 macros do not stack within 118 um. The fakeram pins are all on one
 vertical edge on M4, so every column has a pin channel of at least 5 um on that side, and escapes run over

@@ -167,11 +167,6 @@ module rxv_tb_model;
       result_ack_data[ACK_QPN_LSB +: 11] = 11'(q);
       result_ack_data[ACK_KIND_LSB +: 2] = KIND_NAK;
       result_ack_data[ACK_SYNDROME_LSB +: 2] = SYNDROME_INVALID_QP;
-      // The state fields of an invalid QP are not defined, so they are not compared.
-      result_ack_mask[ACK_CUMULATIVE_LSB +: 24] = '0;
-      result_ack_mask[ACK_RANGES_LSB +: 3] = '0;
-      result_ack_mask[ACK_SACK_LSB +: 64] = '0;
-      result_ack_mask[ACK_HIGHEST_LSB +: 9] = '0;
       class_count[result_class]++;
       return;
     end

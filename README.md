@@ -20,16 +20,16 @@ the RTL. Clock trees, routing, GDS and the whole sign-off run come next. Open it
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Throughput | at least 99 headers per 100 cycles | 100 | bench `test=workload`, commit `HEAD` of the first landing (runs/runs.csv, run 3) |
-| Latency, hub input to east output | at most 22 cycles | 19 (18 with sleeping slices) | bench `test=latency`, run 3 |
-| Same-QP gap | at most 8 cycles | 8 | bench `test=same_qp`, run 3 |
-| Placed WNS at SS, 952 ps, scan flops, 5% OCV | no worse than -48 ps | 0 ps at every level (worst slack +68 hub, +82 slice, +103 top) | run 2, placement |
-| SLVT share of cells | at most 32% | 0.2% hub, 2.5% slice, 1.1% top (placed) | run 2 |
+| Throughput | at least 99 headers per 100 cycles | 100 | bench `test=workload`, commit 9d1e7da (runs/2026-12-23-bench.rst) |
+| Latency, hub input to east output | at most 22 cycles | 19 (18 with sleeping slices) | bench `test=latency`, commit 9d1e7da |
+| Same-QP gap | at most 8 cycles | 8 | bench `test=same_qp`, commit 9d1e7da |
+| Placed WNS at SS, 952 ps, scan flops, 5% OCV | no worse than -48 ps | 0 ps at every level (worst slack +67.6 hub, +101.9 slice, +88.1 top) | runs/runs.csv run 3, commit 9d1e7da |
+| SLVT share of cells | at most 32% | 0.2% hub, 0.6% slice, 1.8% top (placed) | run 3 |
 | Setup and hold in both modes, per level and flat | met | not run (no routed layout yet) | |
 | Idle over full-load standard-cell power | at most 15% at TT | not run | |
 | Static IR drop | at most 2% in total | not run | |
 | PLL pin timing, both modes | met | not run at sign-off | |
-| Size | about 55,000 cells per slice, 30,000 in hub and top | 17,334 slice, 4,886 hub, 19,287 top (estimates; synthesis) | run 1 |
+| Size | about 55,000 cells per slice, 30,000 in hub and top | 17,334 slice, 4,886 hub, 19,279 top (synthesis) | runs 1 and 2 |
 
 Size is an estimate in the specification, and the window already stands at its largest accepted value
 (256), so the slice stays at 17,334 cells. Power and IR figures, once run, rest on typical-only SRAM
