@@ -38,6 +38,15 @@ set_input_delay {*}$ring -min 0 [get_ports ring_in*]
 set_output_delay {*}$ring -max 2970 [get_ports ring_out*]
 set_output_delay {*}$ring -min 0 [get_ports ring_out*]
 
+# Scan inputs
+# Shift data reaches only the SI pins, which ignore it while scan_en is low. Each input is
+# still timed to its chain's clock with a core input's budget: chains 0 to 2 shift on the
+# core clock and chain 3 on the ring clock.
+set_input_delay {*}$core -max 470 [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+set_input_delay {*}$ring -max 470 [get_ports {scan_in[3]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[3]}]
+
 # Scan outputs
 # They carry no functional data, and their paths are timed in the shift mode.
 set_false_path -to [get_ports scan_out*]

@@ -16,13 +16,18 @@ set core [at_mean_arrival core_clk]
 set ring [at_mean_arrival ring_clk]
 
 # From the top pins: 3000 ps outside the block, 1000 ps of top wire, 20 ps of skew
-set_input_delay {*}$core -max 4020 [get_ports {hdr_valid hdr_data* scan_en scan_in* rst_n}]
-set_input_delay {*}$core -min 0 [get_ports {hdr_valid hdr_data* scan_en scan_in* rst_n}]
-set_input_delay {*}$ring -max 4020 [get_ports ring_rst_n]
-set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
+# Chain 3 shifts on the ring clock, the others on the core clock.
+set core_inputs {hdr_valid hdr_data* scan_en scan_in[0] scan_in[1] scan_in[2] rst_n}
+set_input_delay {*}$core -max 4020 [get_ports $core_inputs]
+set_input_delay {*}$core -min 0 [get_ports $core_inputs]
+set_input_delay {*}$ring -max 4020 [get_ports {ring_rst_n scan_in[3]}]
+set_input_delay {*}$ring -min 0 [get_ports {ring_rst_n scan_in[3]}]
 # To the top pins: 3000 ps outside the block, 1000 ps of top wire, 20 ps of skew
-set_output_delay {*}$core -max 4020 [get_ports {hdr_ready scan_out*}]
-set_output_delay {*}$core -min 0 [get_ports {hdr_ready scan_out*}]
+set core_outputs {hdr_ready scan_out[0] scan_out[1] scan_out[2]}
+set_output_delay {*}$core -max 4020 [get_ports $core_outputs]
+set_output_delay {*}$core -min 0 [get_ports $core_outputs]
+set_output_delay {*}$ring -max 4020 [get_ports {scan_out[3]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[3]}]
 
 # From slices and top: 2000 ps in the sending level, 2000 ps of top wire, 20 ps of skew
 set_input_delay {*}$core -max 4020 [get_ports {slice*_ready queue_sleep}]

@@ -33,6 +33,19 @@ set_input_delay {*}$ring -min 0 [get_ports ring_in*]
 set_output_delay {*}$ring -max 2970 [get_ports ring_out*]
 set_output_delay {*}$ring -min 0 [get_ports ring_out*]
 
+# Scan inputs
+# Shift data reaches only the SI pins, which ignore it while scan_en is low. Each input is
+# still timed to its chain's clock with a core input's budget: chains 0 to 11 shift on the
+# core clock and chain 12 on the ring clock.
+set core_scan_inputs {}
+for {set chain 0} {$chain < 12} {incr chain} {
+    lappend core_scan_inputs "scan_in\[$chain\]"
+}
+set_input_delay {*}$core -max 470 [get_ports $core_scan_inputs]
+set_input_delay {*}$core -min 0 [get_ports $core_scan_inputs]
+set_input_delay {*}$ring -max 470 [get_ports {scan_in[12]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[12]}]
+
 # Scan outputs
 # They carry no functional data, and their paths are timed in the shift mode.
 set_false_path -to [get_ports scan_out*]

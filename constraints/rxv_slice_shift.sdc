@@ -16,13 +16,22 @@ set core [at_mean_arrival core_clk]
 set ring [at_mean_arrival ring_clk]
 
 # From the top pins: 3000 ps outside the block, 1000 ps of top wire, 20 ps of skew
-set_input_delay {*}$core -max 4020 [get_ports {scan_en scan_in* rst_n}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in* rst_n}]
-set_input_delay {*}$ring -max 4020 [get_ports ring_rst_n]
-set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
+# Chain 12 shifts on the ring clock, the others on the core clock.
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 12} {incr chain} {
+    lappend core_scan_inputs "scan_in\[$chain\]"
+    lappend core_scan_outputs "scan_out\[$chain\]"
+}
+set_input_delay {*}$core -max 4020 [get_ports [concat scan_en rst_n $core_scan_inputs]]
+set_input_delay {*}$core -min 0 [get_ports [concat scan_en rst_n $core_scan_inputs]]
+set_input_delay {*}$ring -max 4020 [get_ports {ring_rst_n scan_in[12]}]
+set_input_delay {*}$ring -min 0 [get_ports {ring_rst_n scan_in[12]}]
 # To the top pins: 3000 ps outside the block, 1000 ps of top wire, 20 ps of skew
-set_output_delay {*}$core -max 4020 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+set_output_delay {*}$core -max 4020 [get_ports $core_scan_outputs]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_outputs]
+set_output_delay {*}$ring -max 4020 [get_ports {scan_out[12]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[12]}]
 
 # From hub and top: 2000 ps in the sending level, 2000 ps of top wire, 20 ps of skew
 set core_inputs [get_ports {hdr_valid hdr_data* res_dma_ready res_ack_ready res_cpl_ready sleep_req}]

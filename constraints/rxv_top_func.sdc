@@ -23,6 +23,7 @@ source [file join [file dirname [info script]] rxv_common.sdc]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set ring [at_mean_arrival ring_clk]
+set reference [at_mean_arrival ref_clk]
 
 # West headers, 380 ps
 set_input_delay {*}$core -max 380 [get_ports {hdr_valid hdr_data*}]
@@ -55,9 +56,30 @@ set_output_delay {*}$ring -max 1800 [get_ports ring_out*]
 set_output_delay {*}$ring -min 0 [get_ports ring_out*]
 
 # Scan inputs
-# They carry no functional data; the west budget keeps their wires to the partitions short.
-set_input_delay {*}$core -max 380 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
+# Shift data reaches only the SI pins, which ignore it while scan_en is low. Each input is
+# still timed to its chain's clock, and the west budget keeps its wires to the partitions
+# short. The ring clock's chains are the top's chain 16, the hub's last and each slice's
+# last; chain 17 is the reference clock's.
+set ring_scan_chains {16 21 34 47 60 73}
+set reference_scan_chains {17}
+set core_scan_inputs {}
+set ring_scan_inputs {}
+set reference_scan_inputs {}
+for {set chain 0} {$chain < 74} {incr chain} {
+    if {$chain in $ring_scan_chains} {
+        lappend ring_scan_inputs "scan_in\[$chain\]"
+    } elseif {$chain in $reference_scan_chains} {
+        lappend reference_scan_inputs "scan_in\[$chain\]"
+    } else {
+        lappend core_scan_inputs "scan_in\[$chain\]"
+    }
+}
+set_input_delay {*}$core -max 380 [get_ports $core_scan_inputs]
+set_input_delay {*}$core -min 0 [get_ports $core_scan_inputs]
+set_input_delay {*}$ring -max 380 [get_ports $ring_scan_inputs]
+set_input_delay {*}$ring -min 0 [get_ports $ring_scan_inputs]
+set_input_delay {*}$reference -max 380 [get_ports $reference_scan_inputs]
+set_input_delay {*}$reference -min 0 [get_ports $reference_scan_inputs]
 
 # Scan outputs
 # They carry no functional data, and their paths are timed in the shift mode.

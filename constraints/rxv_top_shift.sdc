@@ -22,19 +22,43 @@ set core [at_mean_arrival core_clk]
 set ring [at_mean_arrival ring_clk]
 set reference [at_mean_arrival ref_clk]
 
-set core_inputs [get_ports {hdr_valid hdr_data* dma_ready ack_ready cpl_ready scan_en scan_in* rst_n}]
+# Scan ports by the clock of their chain: the ring clock shifts the top's chain 16, the
+# hub's last and each slice's last, and the reference clock the top's chain 17.
+set ring_scan_chains {16 21 34 47 60 73}
+set reference_scan_chains {17}
+set core_scan_ports {}
+set ring_scan_ports {}
+set reference_scan_ports {}
+for {set chain 0} {$chain < 74} {incr chain} {
+    set ports [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
+    if {$chain in $ring_scan_chains} {
+        lappend ring_scan_ports {*}$ports
+    } elseif {$chain in $reference_scan_chains} {
+        lappend reference_scan_ports {*}$ports
+    } else {
+        lappend core_scan_ports {*}$ports
+    }
+}
+
+set core_inputs [get_ports [concat {hdr_valid hdr_data* dma_ready ack_ready cpl_ready scan_en rst_n} $core_scan_ports] -filter "direction == input"]
 set_input_delay {*}$core -max 3000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
-set core_outputs [get_ports {hdr_ready dma_valid dma_data* ack_valid ack_data* cpl_valid cpl_data* scan_out*}]
+set core_outputs [get_ports [concat {hdr_ready dma_valid dma_data* ack_valid ack_data* cpl_valid cpl_data*} $core_scan_ports] -filter "direction == output"]
 set_output_delay {*}$core -max 3000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
-set_input_delay {*}$ring -max 3000 [get_ports {ring_in* ring_rst_n}]
-set_input_delay {*}$ring -min 0 [get_ports {ring_in* ring_rst_n}]
-set_output_delay {*}$ring -max 3000 [get_ports ring_out*]
-set_output_delay {*}$ring -min 0 [get_ports ring_out*]
+set ring_inputs [get_ports [concat {ring_in* ring_rst_n} $ring_scan_ports] -filter "direction == input"]
+set ring_outputs [get_ports [concat {ring_out*} $ring_scan_ports] -filter "direction == output"]
+set_input_delay {*}$ring -max 3000 $ring_inputs
+set_input_delay {*}$ring -min 0 $ring_inputs
+set_output_delay {*}$ring -max 3000 $ring_outputs
+set_output_delay {*}$ring -min 0 $ring_outputs
 
-set_input_delay {*}$reference -max 3000 [get_ports pll_rst_n]
-set_input_delay {*}$reference -min 0 [get_ports pll_rst_n]
+set reference_inputs [get_ports [concat pll_rst_n $reference_scan_ports] -filter "direction == input"]
+set reference_outputs [get_ports $reference_scan_ports -filter "direction == output"]
+set_input_delay {*}$reference -max 3000 $reference_inputs
+set_input_delay {*}$reference -min 0 $reference_inputs
+set_output_delay {*}$reference -max 3000 $reference_outputs
+set_output_delay {*}$reference -min 0 $reference_outputs
 
 source [file join [file dirname [info script]] rxv_top_crossings.sdc]

@@ -1,7 +1,7 @@
 # Electrical and setup repair after global placement
 
 source [file join [file dirname [info script]] setup.tcl]
-load_stage global_place
+load_stage stitch
 
 estimate_parasitics -placement
 

@@ -76,5 +76,9 @@ set grid_straps {
 set grid_connects {{M1 M2} {M2 M5} {M5 M6}}
 set grid_blocks {sram fakeram_.* {0 0 0 0} {{M4 M5}}}
 
+# Scan
+# Chains for each clock root, in port order. The constraints time each chain's ports to its clock.
+set scan_chain_plan {clk 12 ring_clk 1}
+
 # Placement
 set place_density 0.68

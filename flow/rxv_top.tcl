@@ -115,5 +115,9 @@ set pll_straps {
   {M9 1.6 0 40.0 19.2 VDDPLL}
 }
 
+# Scan
+# Chains for each clock root, in port order. The constraints time each chain's ports to its clock.
+set scan_chain_plan {u_pll/clk_out 16 ring_clk 1 ref_clk 1}
+
 # Placement
 set place_density 0.60
