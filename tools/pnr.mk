@@ -60,7 +60,7 @@ build/$(1)/layout/$(2).odb: build/$(1)/layout/$(2).hash
 endef
 
 PNR_STAGE_PAIRS := pins:floorplan taps:pins grid:taps scan:grid global_place:scan \
-  repair_design:global_place placed:repair_design
+  stitch:global_place repair_design:stitch placed:repair_design
 $(foreach level,$(PNR_LEVELS),\
   $(eval $(call pnr_stage,$(level),floorplan,)) \
   $(foreach pair,$(PNR_STAGE_PAIRS),\
