@@ -48,6 +48,7 @@ def unescape(name):
 class Module:
     def __init__(self, name, body):
         self.name = name
+        self.body = body
         self.ports = {}
         self.order = []
         for direction, msb, lsb, names in DECLARATION.findall(body):
@@ -88,6 +89,48 @@ def read_modules(path):
         name = unescape(match.group(1))
         modules[name] = Module(name, body[:closing])
     return modules
+
+
+CELL_BLOCK = re.compile(r"^\s*(\w+_ASAP7_75t_[A-Z]+)\s+(\\\S+|\w[\w$]*)\s*\((.*?)\);",
+                        re.MULTILINE | re.DOTALL)
+PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)")
+PASS_THROUGH = re.compile(r"^(BUF|HB)")
+INVERTER = re.compile(r"^INV")
+
+
+def clock_gates(module):
+    """Each clock gate's clock root and the source of its test enable.
+
+    Both are traced back through buffers, inverters and other gates to a port, a constant or the
+    first other driver. Returns {gate instance: (clock, opener)}, a source with a leading ~ when an
+    odd number of inverters lies between.
+    """
+    drivers = {}
+    gates = {}
+    for master, instance, pins in CELL_BLOCK.findall(module.body):
+        connections = {pin: net.strip() for pin, net in PIN.findall(pins)}
+        if master.startswith("ICG"):
+            gates[unescape(instance)] = (connections.get("CLK", ""), connections.get("SE", ""))
+            drivers[connections.get("GCLK")] = (connections.get("CLK"), False)
+        elif PASS_THROUGH.match(master) or INVERTER.match(master):
+            drivers[connections.get("Y")] = (connections.get("A"), bool(INVERTER.match(master)))
+        elif master.startswith("TIEHI"):
+            drivers[connections.get("H")] = ("1'b1", False)
+        elif master.startswith("TIELO"):
+            drivers[connections.get("L")] = ("1'b0", False)
+
+    def source(net):
+        inverted = False
+        for _ in range(1000):
+            if net not in drivers:
+                break
+            net, flip = drivers[net]
+            inverted ^= flip
+        if net in ("1'b0", "1'b1") and inverted:
+            return "1'b1" if net == "1'b0" else "1'b0"
+        return ("~" if inverted else "") + unescape(net or "nothing")
+
+    return {gate: (source(clock), source(enable)) for gate, (clock, enable) in gates.items()}
 
 
 def platform_dir():

@@ -29,6 +29,9 @@ TEST_MODE_CLOCKS = {
     "rxv_top": {"u_pll/clk_out": "ref_clk", "core_clk_out": "ref_clk", "clk": "ref_clk"},
 }
 
+# Test enables that open a clock gate for shift
+OPENERS = ("test_mode", "scan_en", "1'b1")
+
 # Pattern
 WALK_CYCLES = 16
 MATCH_WINDOW = 64
@@ -215,6 +218,7 @@ def prepare(args):
     check_members(level, top, chains, own_count)
 
     netlists = [args.netlist]
+    gates = [(level, gate, clock, opener) for gate, (clock, opener) in gate_sim.clock_gates(top).items()]
     partition_chains = {}
     for entry in args.partition:
         name, _, paths = entry.partition("=")
@@ -225,6 +229,8 @@ def prepare(args):
         part_own = constants[LEVEL_CHAINS[name][0]]
         check_scan_ports(name, part_modules[name], part_own)
         partition_chains[name] = read_report(report)
+        gates += [(name, gate, clock, opener)
+                  for gate, (clock, opener) in gate_sim.clock_gates(part_modules[name]).items()]
         check_members(name, part_modules[name], partition_chains[name], part_own)
         netlists.append(netlist)
 
@@ -281,7 +287,7 @@ def prepare(args):
     gate_sim.write_file_list(out / "files.f", files)
 
     plan = {"level": level, "netlists": netlists, "reports": [args.chains] + [e.split(",")[1] for e in args.partition],
-            "clocks": sorted(clocks), "cycles": cycles, "seed": args.seed, "chains": plan_chains,
+            "clocks": sorted(clocks), "gates": gates, "cycles": cycles, "seed": args.seed, "chains": plan_chains,
             "streams": ["".join(map(str, bits)) for bits in streams]}
     (out / "plan.json").write_text(json.dumps(plan, indent=1))
     print(f"{level}: {total} chains, longest {longest}, {cycles} shift cycles on {', '.join(sorted(clocks))}")
@@ -340,6 +346,14 @@ def compare(args):
         rows.append((bit, chain["owner"], chain["chain"], chain["length"],
                      "-" if latency is None else latency, result))
 
+    # A gate that only its functional enable opens may shift by chance with the inputs held.
+    gate_counts = {}
+    for owner, gate, clock, opener in plan["gates"]:
+        key = (owner, clock, opener)
+        gate_counts[key] = gate_counts.get(key, 0) + 1
+        if opener not in OPENERS:
+            failures.append(f"clock gate {gate} of {owner} opens on {opener}, not test_mode or scan_en")
+
     report = out / "scan_shift.rpt"
     with open(report, "w") as handle:
         handle.write(f"level {level}\nnetlists {' '.join(plan['netlists'])}\n")
@@ -348,15 +362,20 @@ def compare(args):
         handle.write("bit\towner\tchain\tflops\tlatency\tresult\n")
         for row in rows:
             handle.write("\t".join(str(field) for field in row) + "\n")
+        handle.write("\nclock gates\nnetlist\tclock\ttest enable\tgates\n")
+        for (owner, clock, opener), count in sorted(gate_counts.items()):
+            handle.write(f"{owner}\t{clock}\t{opener}\t{count}\n")
 
     flops = sum(chain["length"] for chain in plan["chains"])
     longest = max(chain["length"] for chain in plan["chains"])
     if failures:
         for line in failures[:20]:
             print(f"  {line}")
-        fail(level, f"{len(failures)} of {total} chains wrong (report {report})")
+        fail(level, f"{len(failures)} faults in {total} chains and {len(plan['gates'])} clock gates checked "
+                    f"(report {report})")
     print(f"PASS {level} scan shift: {total} chains, {flops} flops, longest {longest}, "
-          f"every latency equal to the chain report (report {report})")
+          f"every latency equal to the chain report, clock gates open in test mode: {len(plan['gates'])} "
+          f"(report {report})")
 
 
 def main():
