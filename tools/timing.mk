@@ -1,0 +1,95 @@
+# Flat timing of the whole hierarchy and the partition budget check, with laypnr
+
+FLAT_THREADS ?= 2
+FLAT_TIMEOUT ?= 1200
+FLAT_PNR ?= laypnr
+FLAT_RUN = timeout $(FLAT_TIMEOUT) $(FLAT_PNR) -no_splash -threads $(FLAT_THREADS) -exit
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON ?= python3
+
+FLAT_DIR := build/flat_timing
+FLAT_LEVELS := rxv_slice rxv_hub rxv_top
+FLAT_MODES := func shift
+FLAT_CORNERS := SS FF
+FLAT_RUNS := $(foreach m,$(FLAT_MODES),$(foreach c,$(FLAT_CORNERS),$(m)_$(c)))
+
+# Inputs
+# Routed netlists once every level has one, with sign-off's extraction where a whole
+# sign-off run left it and the layout flow's SPEF otherwise. Until then the placed
+# databases, with estimated parasitics and ideal clocks, since no tree is built yet.
+FLAT_ROUTED := $(if $(strip $(foreach l,$(FLAT_LEVELS),$(if $(wildcard build/$(l)/layout/final.v),,$(l)))),,yes)
+FLAT_INPUTS ?= $(if $(FLAT_ROUTED),routed,placed)
+FLAT_OUT := $(FLAT_DIR)/$(FLAT_INPUTS)
+
+ifeq ($(FLAT_INPUTS),routed)
+flat_netlist = build/$(1)/layout/final.v
+flat_spef = $(or $(wildcard build/signoff/$(1)/parasitics/$(2).spef),build/$(1)/layout/final.spef)
+flat_spef_source = $(if $(wildcard build/signoff/$(1)/parasitics/$(2).spef),signoff,flow)
+FLAT_CLOCKS := propagated
+else
+flat_netlist = $(FLAT_DIR)/placed/$(1).v
+flat_spef = $(FLAT_DIR)/placed/$(1).spef
+flat_spef_source = estimate
+FLAT_CLOCKS := ideal
+endif
+
+# Placed netlists and estimates, one session a level
+$(FLAT_DIR)/placed/%.v $(FLAT_DIR)/placed/%.spef: build/%/layout/placed.odb scripts/placed_views.tcl
+	@mkdir -p $(FLAT_DIR)/placed
+	@LEVEL=$* LAYOUT_DIR=build/$*/layout PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(FLAT_THREADS) \
+	  OUT_DIR=$(FLAT_DIR)/placed $(FLAT_RUN) -log $(FLAT_DIR)/placed/$*.log scripts/placed_views.tcl \
+	  > $(FLAT_DIR)/placed/$*.out 2>&1 || { tail -n 20 $(FLAT_DIR)/placed/$*.out; exit 1; }
+
+# One session for each mode and corner. The status file holds the session's exit code
+# (124 for a time-out), which the verdict reads, so a failed session still ends the rule.
+flat_session = MODE=$(1) CORNER=$(2) SDC=$(3) OUT_DIR=$(4) PLATFORM_DIR=$(PLATFORM_DIR) \
+  THREADS=$(FLAT_THREADS) INPUTS=$(FLAT_INPUTS) CLOCKS=$(FLAT_CLOCKS) \
+  PARASITICS=$(subst $(space),$(comma),$(strip $(foreach l,$(FLAT_LEVELS),$(l):$(call flat_spef_source,$(l),$(2))))) \
+  $(foreach l,$(FLAT_LEVELS),NETLIST_$(l)=$(call flat_netlist,$(l)) SPEF_$(l)=$(call flat_spef,$(l),$(2))) \
+  $(FLAT_RUN) -log $(4)/session.log scripts/flat_timing.tcl > $(4)/session.out 2>&1; echo $$? > $(4)/status
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+define flat_run
+$(FLAT_OUT)/$(1)_$(2)/status: $(foreach l,$(FLAT_LEVELS),$(call flat_netlist,$(l)) $(call flat_spef,$(l),$(2))) \
+  scripts/flat_timing.tcl constraints/rxv_top_$(1).sdc FORCE
+	@rm -rf $$(@D) && mkdir -p $$(@D)
+	@echo "flat timing: $(1) $(2) ($(FLAT_INPUTS))"
+	@$$(call flat_session,$(1),$(2),constraints/rxv_top_$(1).sdc,$$(@D))
+endef
+$(foreach m,$(FLAT_MODES),$(foreach c,$(FLAT_CORNERS),$(eval $(call flat_run,$(m),$(c)))))
+
+# Checks
+BUDGET_FILES := u_slice0:signoff/rxv_slice.toml u_slice1:signoff/rxv_slice.toml \
+  u_slice2:signoff/rxv_slice.toml u_slice3:signoff/rxv_slice.toml u_hub:signoff/rxv_hub.toml
+# Held or asynchronous in the functional mode, so no port budget covers them there
+UNBUDGETED := 'scan_*' test_mode rst_n ring_rst_n
+budget_args = $(foreach entry,$(1),--budgets $(subst :, ,$(entry))) --unbudgeted $(UNBUDGETED)
+
+.PHONY: flat-timing partition-budgets check-timing-cases FORCE
+FORCE:
+
+flat-timing: $(foreach r,$(FLAT_RUNS),$(FLAT_OUT)/$(r)/status)
+	@$(PYTHON) scripts/flat_timing.py $(foreach r,$(FLAT_RUNS),--run $(r) $(FLAT_OUT)/$(r)) \
+	  > $(FLAT_OUT)/flat_timing.txt; status=$$?; cat $(FLAT_OUT)/flat_timing.txt; exit $$status
+
+partition-budgets: $(FLAT_OUT)/func_SS/status
+	@$(PYTHON) scripts/budgets.py --summary $(FLAT_OUT)/func_SS/summary.txt --status $< \
+	  $(call budget_args,$(BUDGET_FILES)) > $(FLAT_OUT)/budgets.txt; status=$$?; cat $(FLAT_OUT)/budgets.txt; exit $$status
+
+# Bad inputs: each must end in FAIL with its own fault
+TIMING_CASES := $(FLAT_DIR)/cases
+check-timing-cases: $(FLAT_OUT)/func_SS/status
+	@rm -rf $(TIMING_CASES) && mkdir -p $(TIMING_CASES)/tight_uncertainty
+	@$(call flat_session,func,SS,tests/cases/timing_tight_uncertainty.sdc,$(TIMING_CASES)/tight_uncertainty)
+	@if $(PYTHON) scripts/flat_timing.py --run func_SS $(TIMING_CASES)/tight_uncertainty \
+	  > $(TIMING_CASES)/tight_uncertainty.txt; then echo "timing_tight_uncertainty: passed a bad input"; exit 1; fi
+	@grep -q "^FAIL  func_SS: setup WNS" $(TIMING_CASES)/tight_uncertainty.txt \
+	  || { echo "timing_tight_uncertainty: no setup failure"; exit 1; }
+	@if $(PYTHON) scripts/budgets.py --summary $(FLAT_OUT)/func_SS/summary.txt --status $(FLAT_OUT)/func_SS/status \
+	  $(call budget_args,$(subst signoff/rxv_slice.toml,tests/cases/timing_slice_budget.toml,$(BUDGET_FILES))) \
+	  > $(TIMING_CASES)/slice_budget.txt; then echo "timing_slice_budget: passed a bad input"; exit 1; fi
+	@grep -q "^FAIL  u_slice0/.* (input): the top takes .* the budget in tests/cases/timing_slice_budget.toml is 100.0 ps" \
+	  $(TIMING_CASES)/slice_budget.txt || { echo "timing_slice_budget: no input of u_slice0 failed"; exit 1; }
+	@echo "timing cases: a tight SDC and a tight slice budget both failed"
