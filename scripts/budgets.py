@@ -68,6 +68,9 @@ def main():
     faults = []
     try:
         if args.status:
+            missing = Path(args.status).with_name("missing")
+            if missing.is_file():
+                raise SummaryError(f"missing input {' '.join(missing.read_text().split())}")
             code = Path(args.status).read_text().strip()
             if code != "0":
                 reason = "timed out" if code == "124" else f"ended with exit code {code}"

@@ -147,6 +147,11 @@ def main():
             faults.append(f"{name}: no session status in {folder}")
             continue
         code = status.read_text().strip()
+        missing = folder / "missing"
+        if missing.is_file():
+            for line in missing.read_text().split():
+                faults.append(f"{name}: missing input {line}")
+            continue
         if code != "0":
             reason = "timed out" if code == "124" else f"ended with exit code {code}"
             faults.append(f"{name}: the timing session {reason} (log {folder / 'session.log'})")

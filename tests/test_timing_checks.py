@@ -59,6 +59,17 @@ def test_flat_fails_broken_session(tmp_path, status, fault):
     assert fault in result.stdout
 
 
+def test_flat_fails_missing_input(tmp_path):
+    run = tmp_path / "func_SS"
+    run.mkdir()
+    (run / "status").write_text("2\n")
+    (run / "missing").write_text("build/rxv_hub/layout/final.spef\n")
+    result = subprocess.run([sys.executable, SCRIPTS / "flat_timing.py", "--run", "func_SS", run],
+                            capture_output=True, text=True, cwd=ROOT)
+    assert result.returncode == 1
+    assert "FAIL  func_SS: missing input build/rxv_hub/layout/final.spef" in result.stdout
+
+
 # Partition budgets
 
 def test_budgets_pass_within_budget():
