@@ -41,19 +41,28 @@ $(FLAT_DIR)/placed/%.v $(FLAT_DIR)/placed/%.spef: build/%/layout/placed.odb scri
 	  > $(FLAT_DIR)/placed/$*.out 2>&1 || { tail -n 20 $(FLAT_DIR)/placed/$*.out; exit 1; }
 
 # One session for each mode and corner. The status file holds the session's exit code
-# (124 for a time-out), which the verdict reads, so a failed session still ends the rule.
-flat_session = MODE=$(1) CORNER=$(2) SDC=$(3) OUT_DIR=$(4) PLATFORM_DIR=$(PLATFORM_DIR) \
+# (124 for a time-out), and the missing file the inputs that were not there, so that the
+# verdict names the cause and a failed session still ends the rule.
+flat_inputs = $(3) $(foreach l,$(FLAT_LEVELS),$(call flat_netlist,$(l)) $(call flat_spef,$(l),$(2)))
+flat_session = for input in $(call flat_inputs,$(1),$(2),$(3)); do \
+    test -f $$input || echo $$input >> $(4)/missing; done; \
+  if test -f $(4)/missing; then echo 2 > $(4)/status; else \
+  MODE=$(1) CORNER=$(2) SDC=$(3) OUT_DIR=$(4) PLATFORM_DIR=$(PLATFORM_DIR) \
   THREADS=$(FLAT_THREADS) INPUTS=$(FLAT_INPUTS) CLOCKS=$(FLAT_CLOCKS) \
   PARASITICS=$(subst $(space),$(comma),$(strip $(foreach l,$(FLAT_LEVELS),$(l):$(call flat_spef_source,$(l),$(2))))) \
   $(foreach l,$(FLAT_LEVELS),NETLIST_$(l)=$(call flat_netlist,$(l)) SPEF_$(l)=$(call flat_spef,$(l),$(2))) \
-  $(FLAT_RUN) -log $(4)/session.log scripts/flat_timing.tcl > $(4)/session.out 2>&1; echo $$? > $(4)/status
+  $(FLAT_RUN) -log $(4)/session.log scripts/flat_timing.tcl > $(4)/session.out 2>&1; echo $$? > $(4)/status; fi
 empty :=
 space := $(empty) $(empty)
 comma := ,
 
+# Placed views are made here from the databases that exist. A missing input is left to
+# the session's own test, which fails the verdict.
+flat_built = $(if $(filter placed,$(FLAT_INPUTS)),$(foreach l,$(FLAT_LEVELS),\
+  $(if $(wildcard build/$(l)/layout/placed.odb),$(call flat_netlist,$(l)) $(call flat_spef,$(l),$(1)))))
+
 define flat_run
-$(FLAT_OUT)/$(1)_$(2)/status: $(foreach l,$(FLAT_LEVELS),$(call flat_netlist,$(l)) $(call flat_spef,$(l),$(2))) \
-  scripts/flat_timing.tcl constraints/rxv_top_$(1).sdc FORCE
+$(FLAT_OUT)/$(1)_$(2)/status: $(call flat_built,$(2)) scripts/flat_timing.tcl FORCE
 	@rm -rf $$(@D) && mkdir -p $$(@D)
 	@echo "flat timing: $(1) $(2) ($(FLAT_INPUTS))"
 	@$$(call flat_session,$(1),$(2),constraints/rxv_top_$(1).sdc,$$(@D))
