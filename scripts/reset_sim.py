@@ -289,7 +289,7 @@ def main():
     make.add_argument("--netlist", required=True)
     make.add_argument("--partition", action="append", default=[], metavar="NETLIST",
                       help="netlist of a partition that the level instantiates")
-    make.add_argument("--settings", default=str(SETTINGS))
+    make.add_argument("--settings", default=str(SETTINGS.relative_to(Path.cwd()) if SETTINGS.is_relative_to(Path.cwd()) else SETTINGS))
     make.add_argument("--out", required=True)
 
     judge = commands.add_parser("compare", help="judge the results of a run")
