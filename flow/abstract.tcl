@@ -5,20 +5,24 @@ set view $::env(VIEW)
 set views_dir $::env(VIEWS_DIR)
 file mkdir $views_dir
 
+# One corner a session, since with several loaded the fast view would take the slow
+# clock-to-output and hide hold misses at the top.
 set corner [expr {$view eq "lef" ? "SS" : $view}]
 read_libraries $corner
-read_db $layout_dir/placed.odb
+read_db $layout_dir/final.odb
 
 # The views are timed without the constraints' driving cells, since the model would
 # otherwise count the clock port's driver into every arc.
 rename set_driving_cell ""
 proc set_driving_cell {args} {}
+set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
 if {$view eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/$level.lef
 } else {
-  estimate_parasitics -placement
+  read_spef $layout_dir/final.spef
   write_timing_model -library_name ${level}_$view $views_dir/${level}_$view.lib
 }

@@ -26,7 +26,21 @@ foreach port [get_ports *] {
   }
 }
 
+# Pins clear of the lowest straps
+# Those straps reach the rails through via stacks whose landing pads leave no room for a
+# pin's wire beside them, so the top and bottom edges keep pins 0.3 um away from them.
+lassign [lindex $grid_straps 0] layer width spacing pitch offset
+set core [[block] getCoreArea]
+set core_west [microns [$core xMin]]
+set die_east [microns [[[block] getDieArea] xMax]]
+set keepouts {}
+for {set x [expr {$core_west + $offset}]} {$x < $die_east} {set x [expr {$x + $pitch}]} {
+  set begin [format %.3f [expr {$x - 0.3}]]
+  set end [format %.3f [expr {$x + 2 * $width + $spacing + 0.3}]]
+  lappend keepouts -exclude bottom:$begin-$end -exclude top:$begin-$end
+}
+
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
+  -corner_avoidance 2.0 -min_distance $pin_min_distance -min_distance_in_tracks {*}$keepouts
 
 save_stage pins

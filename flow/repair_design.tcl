@@ -6,10 +6,11 @@ load_stage stitch
 estimate_parasitics -placement
 
 # The functional constraints hold scan_en and test_mode by case analysis, which would
-# leave their nets unbuffered, so the repair runs without it. Both need a buffer tree
+# leave their ports and nets unbuffered, so port buffering and the repair run without it. Both need a buffer tree
 # for the shift mode.
 set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
+buffer_ports -inputs -outputs
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 $test_ports
 

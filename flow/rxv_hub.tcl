@@ -54,6 +54,9 @@ set macro_plan [list \
 set macro_row_halo [list $pin_channel 1.0]
 
 # Pins
+# The hub's edges have room, so pins keep three tracks apart, which keeps the ends of
+# neighbouring pin wires out of each other's way.
+set pin_min_distance 3
 # Slice k's port lies straight under slice k's header pins at the top, 9 to 55 um
 # from each end of the spine. The ring passes the middle, toward the channel between
 # the slice columns.

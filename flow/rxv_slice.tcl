@@ -51,6 +51,8 @@ set macro_plan [list \
 set macro_row_halo [list $pin_channel 2.0]
 
 # Pins
+# Pins keep two tracks apart, since the results edge is full.
+set pin_min_distance 2
 # Header pins take the south edge of the logic region, which faces the hub (slices 2
 # and 3 are mirrored at the top), and results its north edge, toward the top's capture
 # registers. Ring and scan pins lie over the macro groups, where only M1 to M4 are

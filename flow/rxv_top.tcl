@@ -81,6 +81,7 @@ set macro_row_halo {2.0 2.0}
 set row_keepouts [list u_pll $pll_halo]
 
 # Pins
+set pin_min_distance 2
 # The ring pins gather over the channel between the slice columns, which leads to the
 # hub's ring port. Spread over the north edge, their wires crowded that channel.
 set slice_settings [interp create]

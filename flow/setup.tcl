@@ -37,6 +37,32 @@ proc cell_liberty {corner} {
   return $files
 }
 
+# Clock tree
+# LVT buffers keep the insertion delay short. Skew stays within the 30 ps that the
+# registers at the ports may lie from the mean arrival, and the slew aim leaves room under
+# the 60 ps limit at the typical corner.
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 25
+set clock_max_slew 45
+
+# Repair margins
+# Routing and extraction cost setup slack, and the partitions lose a few ps of hold when
+# timed flat, so both repairs keep some in hand.
+set setup_margin 20
+set hold_margin 10
+
+# Routing
+set routing_adjustment 0.25
+
+# Fill
+set fill_cells {}
+foreach flavor {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavor
+  }
+}
+
 # Level settings
 source $flow_dir/$level.tcl
 
@@ -57,10 +83,27 @@ proc read_physical {} {
 }
 
 # Stage databases
-proc load_stage {name {corner SS}} {
-  read_libraries $corner
+# Before the clock tree a stage is timed at the slow corner alone. From the tree on, the
+# fast corner is loaded too, so that hold repair sees it, and the constraints are read
+# with ::clock_tree_built set, which puts the port budgets on the tree's mean arrival.
+set timing_corners {SS FF}
+proc load_stage {name {clock_tree 0}} {
+  if {$clock_tree} {
+    define_corners {*}$::timing_corners
+    foreach corner $::timing_corners {
+      foreach file [concat [cell_liberty $corner] [macro_liberty $corner]] {
+        read_liberty -corner $corner $file
+      }
+    }
+  } else {
+    read_libraries SS
+  }
   read_db $::layout_dir/$name.odb
+  set ::clock_tree_built $clock_tree
   read_sdc $::env(FUNC_SDC)
+  if {$clock_tree} {
+    set_propagated_clock [all_clocks]
+  }
   source $::platform/setRC.tcl
   set_dont_use $::dont_use_cells
   set_routing_layers -signal $::min_layer-$::max_layer -clock M4-$::max_layer

@@ -1,0 +1,24 @@
+# Global routing, and repair on its wires
+
+source [file join [file dirname [info script]] setup.tcl]
+load_stage cts 1
+set reports $layout_dir/reports
+
+set_global_routing_layer_adjustment $min_layer-$max_layer $routing_adjustment
+global_route -congestion_report_file $reports/congestion_global.rpt -verbose
+
+# Repair
+# scan_en is left free, as at the clock tree, so that shift paths keep their hold repair.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -global_routing
+repair_design -slew_margin 5 -cap_margin 5
+repair_timing -setup -hold -skip_pin_swap -setup_margin $setup_margin -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -congestion_report_file $reports/congestion_global.rpt -verbose
+
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+save_stage global_route
