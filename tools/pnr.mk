@@ -60,7 +60,8 @@ build/$(1)/layout/$(2).odb: build/$(1)/layout/$(2).hash
 endef
 
 PNR_STAGE_PAIRS := pins:floorplan taps:pins grid:taps scan:grid global_place:scan \
-  stitch:global_place repair_design:stitch placed:repair_design
+  stitch:global_place repair_design:stitch placed:repair_design cts:placed \
+  global_route:cts detailed_route:global_route final:detailed_route
 $(foreach level,$(PNR_LEVELS),\
   $(eval $(call pnr_stage,$(level),floorplan,)) \
   $(foreach pair,$(PNR_STAGE_PAIRS),\
@@ -83,8 +84,8 @@ $(foreach level,$(PNR_LEVELS),$(eval $(call pnr_report,$(level))))
 
 # Partition views for the top: abstract and one timing view per corner, each in its own session
 define pnr_views
-build/$(1)/abstract/$(1).hash: build/$(1)/layout/placed.odb FORCE
-	$$(call pnr_hash,flow/setup.tcl flow/$(1).tcl flow/abstract.tcl build/$(1)/layout/placed.odb,)
+build/$(1)/abstract/$(1).hash: build/$(1)/layout/final.odb FORCE
+	$$(call pnr_hash,flow/setup.tcl flow/$(1).tcl flow/abstract.tcl build/$(1)/layout/final.odb,)
 
 build/$(1)/abstract/$(1).lef: build/$(1)/abstract/$(1).hash
 	@mkdir -p build/$(1)/layout/logs
@@ -99,6 +100,26 @@ build/$(1)/abstract/$(1)_%.lib: build/$(1)/abstract/$(1).hash
 	  > build/$(1)/layout/logs/abstract_$$*.out 2>&1 || { tail -n 20 build/$(1)/layout/logs/abstract_$$*.out; exit 1; }
 endef
 $(foreach level,$(PNR_PARTITIONS),$(eval $(call pnr_views,$(level))))
+
+# GDS
+STREAM_CELL_LEFS := $(foreach f,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(f)_1x_220121a.lef)
+STREAM_CELL_GDS := $(foreach f,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(f)_220121a.gds)
+stream_lefs_rxv_hub := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+stream_lefs_rxv_slice := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+stream_lefs_rxv_top := views/core_pll/core_pll.lef $(foreach p,$(PNR_PARTITIONS),build/$(p)/abstract/$(p).lef)
+stream_gds_rxv_top := $(foreach p,$(PNR_PARTITIONS),build/$(p)/layout/final.gds)
+PYTHON_EXE ?= /opt/eda/bin/python
+
+build/rxv_top/layout/final.gds: $(stream_gds_rxv_top)
+build/%/layout/final.gds: build/%/layout/final.odb flow/stream.py
+	@echo "$*: gds"
+	@$(PYTHON_EXE) flow/stream.py --def build/$*/layout/final.def --top $* \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  $(addprefix --lef ,$(STREAM_CELL_LEFS) $(stream_lefs_$*)) \
+	  $(addprefix --gds ,$(STREAM_CELL_GDS) $(stream_gds_$*)) \
+	  --black-box 'fake.*|core_pll' --out $@.new > build/$*/layout/logs/stream.log 2>&1 \
+	  || { tail -n 20 build/$*/layout/logs/stream.log; exit 1; }
+	@mv $@.new $@
 
 # Floorplan and scan rules on the placed design
 CHECK_LEFS := $(foreach f,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(f)_1x_220121a.lef) \
@@ -126,6 +147,12 @@ $(foreach l,$(PNR_LEVELS),$(eval floorplan-$(l): build/$(l)/layout/floorplan.odb
 $(foreach l,$(PNR_LEVELS),$(eval place-$(l): build/$(l)/layout/reports/timing.rpt build/$(l)/layout/reports/floorplan_check.txt))
 
 place: $(foreach l,$(PNR_LEVELS),place-$(l))
+
+.PHONY: route gds $(foreach l,$(PNR_LEVELS),route-$(l) gds-$(l))
+$(foreach l,$(PNR_LEVELS),$(eval route-$(l): build/$(l)/layout/final.odb))
+$(foreach l,$(PNR_LEVELS),$(eval gds-$(l): build/$(l)/layout/final.gds))
+route: $(foreach l,$(PNR_LEVELS),route-$(l))
+gds: $(foreach l,$(PNR_LEVELS),gds-$(l))
 images: $(foreach l,$(PNR_LEVELS),build/$(l)/images/placed.png)
 
 # The floorplan check on kept inputs: the small block passes, each bad copy fails on its fault
