@@ -12,6 +12,9 @@ FLAT_LEVELS := rxv_slice rxv_hub rxv_top
 FLAT_MODES := func shift
 FLAT_CORNERS := SS FF
 FLAT_RUNS := $(foreach m,$(FLAT_MODES),$(foreach c,$(FLAT_CORNERS),$(m)_$(c)))
+empty :=
+space := $(empty) $(empty)
+comma := ,
 
 # Inputs
 # Routed netlists once every level has one, with sign-off's extraction where a whole
@@ -52,10 +55,6 @@ flat_session = for input in $(call flat_inputs,$(1),$(2),$(3)); do \
   PARASITICS=$(subst $(space),$(comma),$(strip $(foreach l,$(FLAT_LEVELS),$(l):$(call flat_spef_source,$(l),$(2))))) \
   $(foreach l,$(FLAT_LEVELS),NETLIST_$(l)=$(call flat_netlist,$(l)) SPEF_$(l)=$(call flat_spef,$(l),$(2))) \
   $(FLAT_RUN) -log $(4)/session.log scripts/flat_timing.tcl > $(4)/session.out 2>&1; echo $$? > $(4)/status; fi
-empty :=
-space := $(empty) $(empty)
-comma := ,
-
 # Placed views are made here from the databases that exist. A missing input is left to
 # the session's own test, which fails the verdict.
 flat_built = $(if $(filter placed,$(FLAT_INPUTS)),$(foreach l,$(FLAT_LEVELS),\
@@ -68,6 +67,11 @@ $(FLAT_OUT)/$(1)_$(2)/status: $(call flat_built,$(2)) scripts/flat_timing.tcl FO
 	@$$(call flat_session,$(1),$(2),constraints/rxv_top_$(1).sdc,$$(@D))
 endef
 $(foreach m,$(FLAT_MODES),$(foreach c,$(FLAT_CORNERS),$(eval $(call flat_run,$(m),$(c)))))
+
+# The sessions follow one another even under make -j, to keep to FLAT_THREADS.
+$(FLAT_OUT)/func_FF/status: | $(FLAT_OUT)/func_SS/status
+$(FLAT_OUT)/shift_SS/status: | $(FLAT_OUT)/func_FF/status
+$(FLAT_OUT)/shift_FF/status: | $(FLAT_OUT)/shift_SS/status
 
 # Checks
 BUDGET_FILES := u_slice0:signoff/rxv_slice.toml u_slice1:signoff/rxv_slice.toml \
