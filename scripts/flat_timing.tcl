@@ -226,16 +226,10 @@ dict for {key times} $means {
 foreach {inst level} $partitions {
   foreach pin [get_pins $inst/*] {
     set port [string range [get_full_name $pin] [string length $inst/] end]
+    # Clock pins have clock domains too, so they are told apart by the clocks that reach
+    # them as clocks.
     set clocks [lsort -unique [lmap clock [get_property $pin clock_domains] {get_name $clock}]]
-    # A hierarchical pin does not say whether it carries a clock, so the leaf pins on its
-    # inner net are asked.
-    foreach leaf [get_pins -quiet -of_objects [get_nets -quiet $inst/$port]] {
-      if {![get_property $leaf is_hierarchical] && [get_property $leaf is_clock]} {
-        set clocks {}
-        break
-      }
-    }
-    if {![llength $clocks]} {
+    if {[llength [get_property $pin clocks]] || ![llength $clocks]} {
       set clocks -
     }
     puts $summary [format "pin %s %s %s %s %s %s" $inst $port [get_property $pin direction] \
