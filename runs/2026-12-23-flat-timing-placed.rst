@@ -57,6 +57,17 @@ the slices:
 The hub's ``hdr_data`` inputs have 3.6 ps left of 520 ps. Scan ports, ``test_mode`` and the raw resets
 have no functional budget and were not judged, and neither was hold at the partition pins.
 
+Routed partitions
+-----------------
+
+Once the hub and the slice had routed netlists (15:56 and 15:57), one func SS session was run by hand
+with those netlists, the slice's own SPEF from the layout flow, the hub's from sign-off's extraction
+(``build/signoff/rxv_hub/parasitics/SS.spef``, which holds ``SS``, ``TT`` and ``FF`` files of equal size),
+and the placed top with its estimate, again with ideal clocks. Every loaded driver of the partitions
+had parasitics. Setup met by 13.1 ps and hold by 10.5 ps, and the budget check failed on the same two
+``res_ack_ready`` inputs (481.3 and 472.4 ps). That run showed that a routed partition's ``clk`` pin,
+which feeds a clock buffer, was taken for a data input, which commit 29c8d2c mends.
+
 What was not checked
 --------------------
 
