@@ -104,4 +104,14 @@ mode.
 The scan shift was also run once on hub and slice netlists written from the clock-tree databases
 (``cts.odb``), outside the make rules, to look for races between a flop and its successor in zero-delay
 simulation behind a clock tree. All 17 chains shifted with their report's latency, and the reset check
-passed on the same two netlists. The routed netlists have not been simulated yet.
+passed on the same two netlists.
+
+Routed netlists
+---------------
+
+Once the hub and the slice were routed (``final.v``), both checks were run again at commit 6e4811f.
+``make scan-sim-rxv_slice scan-sim-rxv_hub`` and ``make reset-sim-rxv_slice reset-sim-rxv_hub`` passed
+with the same figures as above. The top has no routed netlist yet. Its scan shift was run through
+``tools/sim_check.sh`` on the top's stitched netlist with the routed hub and slice (74 chains, every
+latency equal to the chain report), and ``make reset-sim-rxv_top`` took the synthesized top with the
+routed hub and slice and passed. Neither top run covers the top's own clock tree or routing.
