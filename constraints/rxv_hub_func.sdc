@@ -48,8 +48,12 @@ set_input_delay {*}$ring -max 470 [get_ports {scan_in[3]}]
 set_input_delay {*}$ring -min 0 [get_ports {scan_in[3]}]
 
 # Scan outputs
-# They carry no functional data, and their paths are timed in the shift mode.
-set_false_path -to [get_ports scan_out*]
+# Each shows its chain's last flop, so it is timed to that chain's clock with a core
+# output's budget.
+set_output_delay {*}$core -max 672 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_output_delay {*}$ring -max 672 [get_ports {scan_out[3]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[3]}]
 
 source [file join [file dirname [info script]] rxv_hub_crossings.sdc]
 

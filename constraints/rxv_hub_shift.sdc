@@ -41,3 +41,8 @@ set_output_delay {*}$ring -max 7970 [get_ports ring_out*]
 set_output_delay {*}$ring -min 0 [get_ports ring_out*]
 
 source [file join [file dirname [info script]] rxv_hub_crossings.sdc]
+
+# Raw resets to the synchronizers
+# The synchronizers still sample the raw resets while scan bypasses them, so those pins
+# keep the functional bound on top of the tester's 4020 ps.
+bound_reset [reset_synchronizer_pins] 4420

@@ -47,8 +47,16 @@ set_input_delay {*}$ring -max 470 [get_ports {scan_in[12]}]
 set_input_delay {*}$ring -min 0 [get_ports {scan_in[12]}]
 
 # Scan outputs
-# They carry no functional data, and their paths are timed in the shift mode.
-set_false_path -to [get_ports scan_out*]
+# Each shows its chain's last flop, so it is timed to that chain's clock with a core
+# output's budget.
+set core_scan_outputs {}
+for {set chain 0} {$chain < 12} {incr chain} {
+    lappend core_scan_outputs "scan_out\[$chain\]"
+}
+set_output_delay {*}$core -max 672 [get_ports $core_scan_outputs]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_outputs]
+set_output_delay {*}$ring -max 672 [get_ports {scan_out[12]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[12]}]
 
 source [file join [file dirname [info script]] rxv_slice_crossings.sdc]
 

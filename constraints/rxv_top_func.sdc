@@ -82,8 +82,17 @@ set_input_delay {*}$reference -max 380 [get_ports $reference_scan_inputs]
 set_input_delay {*}$reference -min 0 [get_ports $reference_scan_inputs]
 
 # Scan outputs
-# They carry no functional data, and their paths are timed in the shift mode.
-set_false_path -to [get_ports scan_out*]
+# Each shows its chain's last flop, so it is timed to that chain's clock with the west
+# budget of the scan inputs.
+set core_scan_outputs [regsub -all scan_in $core_scan_inputs scan_out]
+set ring_scan_outputs [regsub -all scan_in $ring_scan_inputs scan_out]
+set reference_scan_outputs [regsub -all scan_in $reference_scan_inputs scan_out]
+set_output_delay {*}$core -max 380 [get_ports $core_scan_outputs]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_outputs]
+set_output_delay {*}$ring -max 380 [get_ports $ring_scan_outputs]
+set_output_delay {*}$ring -min 0 [get_ports $ring_scan_outputs]
+set_output_delay {*}$reference -max 380 [get_ports $reference_scan_outputs]
+set_output_delay {*}$reference -min 0 [get_ports $reference_scan_outputs]
 
 source [file join [file dirname [info script]] rxv_top_crossings.sdc]
 

@@ -62,3 +62,8 @@ set_output_delay {*}$reference -max 3000 $reference_outputs
 set_output_delay {*}$reference -min 0 $reference_outputs
 
 source [file join [file dirname [info script]] rxv_top_crossings.sdc]
+
+# Raw resets to the synchronizers
+# The synchronizers still sample the raw resets while scan bypasses them, so those pins
+# keep the functional bound on top of the tester's 3000 ps.
+bound_reset [concat [reset_synchronizer_pins] [get_pins {u_hub/rst_n u_hub/ring_rst_n u_slice*/rst_n u_slice*/ring_rst_n}]] 3550

@@ -1,4 +1,4 @@
-# Pictures of the placed design
+# Pictures of the placed or the routed design
 
 set level $::env(LEVEL)
 set platform $::env(PLATFORM_DIR)
@@ -19,7 +19,8 @@ if {$level eq "rxv_top"} {
     read_lef $file
   }
 }
-read_def $layout_dir/placed.def
+set stage $::env(IMAGE_STAGE)
+read_def $layout_dir/$stage.def
 
 # Display options stay set from one picture to the next, so each picture sets all
 # that it changes. Cells vanish at coarser than 0.25 um a pixel.
@@ -27,6 +28,21 @@ set resolution 0.25
 set plain {
   -display_option {{Nets/Signal} false} -display_option {{Nets/Clock} false}
   -display_option {{Misc/Instances/Names} false} -display_option {{Misc/Instances/Pins} false}
+}
+
+if {$stage eq "final"} {
+  # Routed design, and the clock nets alone
+  save_image -resolution $resolution \
+    -display_option {{Misc/Instances/Names} false} -display_option {{Misc/Instances/Pins} false} \
+    -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
+    -display_option {{Nets/Signal} true} -display_option {{Nets/Clock} true} \
+    $image_dir/final.png
+  save_image -resolution $resolution \
+    -display_option {{Misc/Instances/Names} false} -display_option {{Misc/Instances/Pins} false} \
+    -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
+    -display_option {{Nets/Signal} false} -display_option {{Nets/Clock} true} \
+    $image_dir/final_clock.png
+  exit
 }
 
 # Placement

@@ -33,6 +33,9 @@ set pin_channel 6.0
 set column_pitch [expr {$sram_width + $pin_channel}]
 set column_y 5.76
 set group_width [expr {3 * $column_pitch}]
+# The stacked 256x64 pair keeps 20 M4 tracks apart: abutted, the upper one's lowest pin
+# left its wire too close to the lower one's obstruction.
+set stack_gap 0.96
 
 # Each entry takes the instances of one master in name order.
 set macro_plan [list \
@@ -43,9 +46,9 @@ set macro_plan [list \
     [list [expr {$die_width - $sram_width - $column_pitch}] $column_y R0]] \
   fakeram_256x64 [list \
     [list [expr {2 * $column_pitch}] $column_y MY] \
-    [list [expr {2 * $column_pitch}] [expr {$column_y + 42.0}] MY] \
+    [list [expr {2 * $column_pitch}] [expr {$column_y + 42.0 + $stack_gap}] MY] \
     [list [expr {$die_width - $sram_width - 2 * $column_pitch}] $column_y R0] \
-    [list [expr {$die_width - $sram_width - 2 * $column_pitch}] [expr {$column_y + 42.0}] R0]]]
+    [list [expr {$die_width - $sram_width - 2 * $column_pitch}] [expr {$column_y + 42.0 + $stack_gap}] R0]]]
 
 # Rows stay clear of each column by the width of its pin channel.
 set macro_row_halo [list $pin_channel 2.0]
