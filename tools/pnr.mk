@@ -135,9 +135,15 @@ build/%/layout/reports/floorplan_check.txt: build/%/layout/placed.odb scripts/ch
 # Pictures
 build/%/images/placed.png: build/%/layout/placed.odb flow/images.tcl
 	@mkdir -p $(@D)
-	LEVEL=$* LAYOUT_DIR=build/$*/layout PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DIR=$(@D) \
+	LEVEL=$* LAYOUT_DIR=build/$*/layout PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DIR=$(@D) IMAGE_STAGE=placed \
 	  VIEWS_DIR=build/$*/abstract QT_QPA_PLATFORM=offscreen \
 	  $(IMAGE_RUN) -log build/$*/layout/logs/images.log flow/images.tcl > /dev/null
+
+build/%/images/final.png: build/%/layout/final.odb flow/images.tcl
+	@mkdir -p $(@D)
+	LEVEL=$* LAYOUT_DIR=build/$*/layout PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DIR=$(@D) IMAGE_STAGE=final \
+	  VIEWS_DIR=build/$*/abstract QT_QPA_PLATFORM=offscreen \
+	  $(IMAGE_RUN) -log build/$*/layout/logs/images_final.log flow/images.tcl > /dev/null
 
 # Targets
 .PHONY: place images FORCE $(foreach l,$(PNR_LEVELS),floorplan-$(l) place-$(l))
@@ -153,7 +159,7 @@ $(foreach l,$(PNR_LEVELS),$(eval route-$(l): build/$(l)/layout/final.odb))
 $(foreach l,$(PNR_LEVELS),$(eval gds-$(l): build/$(l)/layout/final.gds))
 route: $(foreach l,$(PNR_LEVELS),route-$(l))
 gds: $(foreach l,$(PNR_LEVELS),gds-$(l))
-images: $(foreach l,$(PNR_LEVELS),build/$(l)/images/placed.png)
+images: $(foreach l,$(PNR_LEVELS),build/$(l)/images/placed.png build/$(l)/images/final.png)
 
 # The floorplan check on kept inputs: the small block passes, each bad copy fails on its fault
 FLOORPLAN_CASES := sram_r90:orientation plain_flop:plain pin_side:'pins res_' pin_channel:'pin channel'
