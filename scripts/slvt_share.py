@@ -134,7 +134,7 @@ def row(name, counted, source, limit):
     value = share(counted)
     text = "n/a" if value is None else f"{value:.2f}"
     verdict = "FAIL" if value is None or value > limit else "pass"
-    return (f"{name:<22} {source:<7} {total:>8} {counted['R']:>8} {counted['L']:>8} {counted['SL']:>8}"
+    return (f"{name:<22} {source:<12} {total:>8} {counted['R']:>8} {counted['L']:>8} {counted['SL']:>8}"
             f" {text:>8} {verdict:>6}"), verdict == "pass"
 
 
@@ -175,7 +175,7 @@ def main():
     for level, (path, source) in inputs.items():
         print(f"  {level}: {path}" + (" (placed: no final layout yet)" if source == "placed" else ""))
     print()
-    print(f"{'level':<22} {'layout':<7} {'cells':>8} {'RVT':>8} {'LVT':>8} {'SLVT':>8} {'SLVT %':>8} {'':>6}")
+    print(f"{'level':<22} {'layout':<12} {'cells':>8} {'RVT':>8} {'LVT':>8} {'SLVT':>8} {'SLVT %':>8} {'':>6}")
 
     counts = {}
     exclusions = {}
