@@ -73,7 +73,18 @@
   "seconds": 40,
   "instance": "dut.u_hub",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=latency",
+   "+test=same_qp",
+   "+test=idle",
+   "+test=backpressure",
+   "+test=window",
+   "+test=ring",
+   "+test=sleep",
+   "+test=reset_core",
+   "+test=reset_ring",
+   "+test=reset_pll",
+   "+test=reset_all +verilator+rand+reset+2 +verilator+seed+7"
   ],
   "timescale": "1ns/1ps"
  },

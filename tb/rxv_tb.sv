@@ -182,7 +182,10 @@ module rxv_tb;
   int      latency_worst_stream [STREAMS];
   int      qp_latency_worst [QPS];
   int      track_qp = -1;
+  int      track_slice = -1;
   longint  tracked_edges [$];
+  int      turn_stream = -1;
+  int      turn_slices [$];
   string   stream_name [STREAMS] = '{"placement", "ACK request", "completion"};
 
   // Core step state: values seen after the last edge and values driven for the next one
@@ -200,7 +203,9 @@ module rxv_tb;
   logic [127:0] driven_hdr_data = '0;
 
   // Core reset window: effect edge, end edge, and an end that is only known when hdr_ready returns
-  longint core_effect_edge = 3;
+  int      reset_edges = 3;
+  realtime reset_effect_time = 0.0;
+  longint  core_effect_edge = 3;
   longint core_end_edge = NEVER;
   bit     core_open_end = 1'b1;
   bit     core_ready_check = 1'b0;
@@ -211,6 +216,7 @@ module rxv_tb;
   // Core reset that the bench does not time itself (clock good): noticed by hdr_ready falling
   bit     core_watch = 1'b0;
   longint watch_effect_edge = -1;
+  realtime watch_effect_time = 0.0;
   bit     check_clock_order = 1'b0;
 
   // Setup whose place in the header order is the edge at which hdr_ready is low
@@ -388,6 +394,8 @@ module rxv_tb;
                      entry.data, entry.mask));
     end
     pop_expected(stream, q);
+    if (stream == turn_stream)
+      turn_slices.push_back(entry.slice);
 
     latency = int'(valid_since[stream] - entry.accept_edge);
     if (latency > latency_worst)
@@ -408,7 +416,7 @@ module rxv_tb;
     if (stream == DMA) begin
       qp_delivered[q]++;
       slice_delivered[entry.slice]++;
-      if (q == track_qp)
+      if (q == track_qp || entry.slice == track_slice)
         tracked_edges.push_back(at_edge);
     end
   endfunction
@@ -533,8 +541,10 @@ module rxv_tb;
     now_data[CPL] = {64'd0, cpl_data};
 
     // Bench-timed reset
-    if (core_effect_edge >= 0 && edge_count == core_effect_edge)
+    if (core_effect_edge >= 0 && edge_count == core_effect_edge) begin
       flush_results();
+      reset_effect_time = $realtime;
+    end
     in_zone = core_effect_edge >= 0 && edge_count >= core_effect_edge
               && (edge_count < core_end_edge || core_open_end);
     if (in_zone) begin
@@ -567,6 +577,7 @@ module rxv_tb;
     if (core_watch && !in_zone && now_ready === 1'b0) begin
       core_watch = 1'b0;
       watch_effect_edge = edge_count;
+      watch_effect_time = $realtime;
       flush_results();
       core_effect_edge = edge_count;
       core_end_edge = edge_count;
@@ -637,6 +648,11 @@ module rxv_tb;
         fail("core clock changed before the core was in reset");
       else if (edge_count + 1 - watch_effect_edge < 2)
         fail($sformatf("core clock changed %0d cycles after the core reset took effect", edge_count + 1 - watch_effect_edge));
+      // The multiplier reaches the PLL four reference cycles after clock good falls, and the core reset
+      // takes effect within four core cycles of that fall.
+      else if ($realtime - watch_effect_time < 3.0 * ref_period)
+        fail($sformatf("core clock changed %0.1f ns after the core reset took effect, under three reference cycles",
+                       $realtime - watch_effect_time));
       else
         note($sformatf("core reset in effect %0d cycles before the clock changed", edge_count + 1 - watch_effect_edge));
     end
@@ -688,17 +704,40 @@ module rxv_tb;
     @(posedge core_clk_out);
     #(core_period / 2.0);
     rst_n = 1'b0;
-    core_effect_edge = edge_count + 3;
+    core_effect_edge = edge_count + reset_edges;
     core_end_edge = NEVER;
     core_open_end = 1'b0;
     repeat (length)
       @(posedge core_clk_out);
     #(core_period / 2.0);
     rst_n = 1'b1;
-    core_end_edge = edge_count + 3;
+    core_end_edge = edge_count + reset_edges;
     last_core_end_edge = core_end_edge;
     core_open_end = open_end;
     core_ready_check = ready_check && !open_end;
+  endtask
+
+  // Test mode changes only while the core is held in reset. Its resets skip the synchronizers, so a core
+  // reset then takes effect at the first edge after the pin falls and ends at the first after it rises.
+  task automatic switch_test_mode(bit value);
+    @(posedge core_clk_out);
+    #(core_period / 2.0);
+    rst_n = 1'b0;
+    core_effect_edge = edge_count + reset_edges;
+    core_end_edge = NEVER;
+    core_open_end = 1'b0;
+    repeat (8)
+      @(posedge core_clk_out);
+    test_mode = value;
+    reset_edges = value ? 1 : 3;
+    repeat (8)
+      @(posedge core_clk_out);
+    #(core_period / 2.0);
+    rst_n = 1'b1;
+    core_end_edge = edge_count + reset_edges;
+    last_core_end_edge = core_end_edge;
+    core_ready_check = 1'b1;
+    wait_core_ready();
   endtask
 
   task automatic ring_reset_pulse(int length);
@@ -1037,6 +1076,23 @@ module rxv_tb;
       fail($sformatf("%s: core period %0.4f ns, expected %0.4f", what, core_period, expected_period));
   endtask
 
+  // Polls PLL_STATUS until no apply is busy and the clock is good, and gives the multiplier in effect
+  task automatic wait_pll_quiet(output int multiplier, input int timeout = 6000);
+    logic [31:0] status;
+    bit          was_lost;
+    longint      start = ring.step;
+    multiplier = -1;
+    while (multiplier < 0) begin
+      ring.read(HOP_TOP, REG_PLL_STATUS, status, was_lost);
+      if (!was_lost && status[5] && status[4] && !status[6])
+        multiplier = int'(status[3:0]);
+      if (ring.step - start > timeout) begin
+        fail("PLL_STATUS stayed busy or without clock good");
+        return;
+      end
+    end
+  endtask
+
   // Apply of a new multiplier while traffic runs
   task automatic pll_apply(int multiplier, int reset_qps [$], logic [23:0] psn);
     longint lock_rise;
@@ -1101,6 +1157,15 @@ module rxv_tb;
     print_figure("throughput_pct", throughput, 1'b0);
     if (throughput < THROUGHPUT_GOAL)
       fail($sformatf("throughput %0.2f headers per 100 cycles, below %0.0f", throughput, THROUGHPUT_GOAL));
+
+    // A core reset leaves every QP invalid, whatever its slice, bank or word
+    core_reset_pulse(8);
+    wait_core_ready();
+    for (int q = 0; q < QPS; q++)
+      send(make_header(q, 24'($urandom), $urandom_range(0, 1), $urandom_range(0, 1), 1'b0));
+    drain("every QP after a reset");
+    if (model.class_count[model.CLASS_INVALID] < QPS)
+      fail($sformatf("%0d invalid-QP answers after the reset, not %0d", model.class_count[model.CLASS_INVALID], QPS));
   endtask
 
   task automatic run_latency();
@@ -1147,6 +1212,7 @@ module rxv_tb;
   endtask
 
   task automatic run_same_qp();
+    int        qps [$];
     int        q = qp_of(1, 33);
     bit [23:0] psn = 24'h7f_fff0;
     int        gap;
@@ -1177,6 +1243,27 @@ module rxv_tb;
         fail($sformatf("same-QP placement spacing %0d cycles, above %0d", worst, QP_GAP_LIMIT));
     end
     track_qp = -1;
+
+    // One slice alone at the full rate on eight QPs: a loop operation starts every second cycle
+    for (int s = 0; s < 4; s++) begin
+      qps.delete();
+      for (int i = 0; i < 8; i++)
+        qps.push_back(qp_of(s, 40 + i));
+      setup_many(qps, 24'h12_0000);
+      track_slice = s;
+      tracked_edges.delete();
+      for (int i = 0; i < 200; i++)
+        send(make_header(qps[i % 8], 24'h12_0000 + 24'(i / 8), 1'b0, 1'b0, 1'b0));
+      drain("one slice at the full rate");
+      track_slice = -1;
+      // The first placements still carry the fill of the queue and the loop.
+      gap = tracked_edges.size() == 200 ? int'(tracked_edges[199] - tracked_edges[20]) : 0;
+      note($sformatf("slice %0d alone: 180 placements in %0d cycles", s, gap));
+      if (tracked_edges.size() != 200)
+        fail($sformatf("%0d placements of 200 from slice %0d", tracked_edges.size(), s));
+      else if (gap > 2 * 179 + 4)
+        fail($sformatf("slice %0d took %0d cycles for 180 placements, more than one every second cycle", s, gap));
+    end
   endtask
 
   task automatic run_idle();
@@ -1216,6 +1303,8 @@ module rxv_tb;
     int          qps [$];
     bit          asleep;
     logic [31:0] status;
+    string       slice_order;
+    int          seen [4];
     watchdog_us = 300.0;
     start_up();
     pick_qps(16, 40, qps);
@@ -1265,19 +1354,47 @@ module rxv_tb;
       all_ready();
       drain($sformatf("hold of output %0d", p));
     end
+    // Each output in turn holds the results of four slices, which then take turns at the pins
+    for (int p = 0; p < STREAMS; p++) begin
+      slice_order = "";
+      foreach (seen[s])
+        seen[s] = 0;
+      ready_mode[p] = READY_LOW;
+      for (int i = 0; i < 10; i++)
+        for (int s = 0; s < 4; s++)
+          send(make_header(qps[4 * i + s], in_order_psn(qps[4 * i + s]), 1'b1, 1'b1, 1'b0));
+      wait_west_idle();
+      cycles(300);
+      turn_slices.delete();
+      turn_stream = p;
+      all_ready();
+      drain($sformatf("turns at output %0d", p));
+      turn_stream = -1;
+      for (int i = 0; i < 16 && i < turn_slices.size(); i++) begin
+        slice_order = {slice_order, $sformatf(" %0d", turn_slices[i])};
+        seen[turn_slices[i]]++;
+      end
+      note($sformatf("%s results by slice after the hold:%s", stream_name[p], slice_order));
+      foreach (seen[s])
+        if (seen[s] < 2)
+          fail($sformatf("%s results of slice %0d: %0d of the first 16 after a hold of four full slices",
+                         stream_name[p], s, seen[s]));
+    end
+
     wait_all_asleep(3000, asleep);
     if (!asleep)
       fail("not asleep after the back-pressure run");
   endtask
 
-  task automatic run_window();
-    int        qa = qp_of(0, 3);
-    int        qb = qp_of(1, 3);
-    int        qc = qp_of(2, 3);
-    int        qd = qp_of(3, 3);
-    int        qe = qp_of(0, 5);
-    int        qf = qp_of(1, 5);
-    int        qg = qp_of(2, 5);
+  // The fixed window cases, with the slice of each case turned by the given step
+  task automatic window_cases(int turn);
+    int        qa = qp_of(turn % 4, 3 + 10 * turn);
+    int        qb = qp_of((turn + 1) % 4, 3 + 10 * turn);
+    int        qc = qp_of((turn + 2) % 4, 3 + 10 * turn);
+    int        qd = qp_of((turn + 3) % 4, 3 + 10 * turn);
+    int        qe = qp_of(turn % 4, 5 + 10 * turn);
+    int        qf = qp_of((turn + 1) % 4, 5 + 10 * turn);
+    int        qg = qp_of((turn + 2) % 4, 5 + 10 * turn);
     bit [23:0] sa = 24'hff_fffa;
     bit [23:0] sb = 24'h12_3456;
     bit [23:0] sc = 24'h00_0010;
@@ -1286,9 +1403,6 @@ module rxv_tb;
     bit [23:0] sf = 24'h7f_ffff;
     bit [23:0] sg = 24'hff_ff80;
     int        sack_offsets [] = '{2, 3, 5, 7, 8, 9, 11, 13, 20, 1, 0, 4, 6, 10, 12, 14, 15, 16, 17, 18, 19, 21};
-    int        refused_before;
-    watchdog_us = 200.0;
-    start_up();
     setup(qa, sa);
     setup(qb, sb);
     setup(qc, sc);
@@ -1348,16 +1462,161 @@ module rxv_tb;
     send(make_header(qg, sg + 24'(WINDOW), 1'b1, 1'b1, 1'b1));
 
     // Invalid QPs
-    send(make_header(qp_of(3, 511), 24'd0, 1'b1, 1'b1, 1'b1));
-    send(with_junk(make_header(qp_of(1, 250), 24'h00_1234, 1'b0, 1'b0, 1'b0)));
+    send(make_header(qp_of((turn + 3) % 4, 511 - turn), 24'd0, 1'b1, 1'b1, 1'b1));
+    send(with_junk(make_header(qp_of((turn + 1) % 4, 250 - turn), 24'h00_1234, 1'b0, 1'b0, 1'b0)));
     drain("window");
+  endtask
+
+  // A few short runs near the top of the window, then every missing PSN in order, so the same runs are
+  // reported at every offset as the point walks up to them
+  function automatic void walk_pattern(int q, bit [23:0] start, ref logic [127:0] headers [$]);
+    bit [WINDOW-1:0] pattern = '0;
+    int              position = $urandom_range(WINDOW - 60, WINDOW - 30);
+    int              runs = $urandom_range(4, 6);
+    int              ends = 0;
+    bit              last;
+    int              order [$];
+    for (int r = 0; r < runs && position < WINDOW; r++) begin
+      for (int i = $urandom_range(1, 3); i > 0 && position < WINDOW; i--) begin
+        pattern[position] = 1'b1;
+        position++;
+      end
+      position += $urandom_range(1, 4);
+    end
+    for (int d = 1; d < WINDOW; d++)
+      if (pattern[d])
+        order.push_back(d);
+    order.shuffle();
+    foreach (order[i]) begin
+      // at most four message ends wait above the point, so none is refused
+      last = ends < RECORDS && $urandom_range(0, 2) == 0;
+      ends += int'(last);
+      headers.push_back(make_header(q, start + 24'(order[i]), last, $urandom_range(0, 1), 1'b0));
+    end
+    for (int d = 0; d < WINDOW; d++)
+      if (!pattern[d])
+        headers.push_back(make_header(q, start + 24'(d), $urandom_range(0, 7) == 0, $urandom_range(0, 3) == 0, 1'b0));
+  endfunction
+
+  // Rounds of up to four message ends at random distances, sent with the rest of each round in random
+  // order, so records are taken, counted down and completed in every combination
+  function automatic void record_rounds(int q, bit [23:0] start, int rounds, ref logic [127:0] headers [$]);
+    bit [23:0] base = start;
+    int        size;
+    int        ends;
+    int        order [$];
+    bit        last [64];
+    for (int r = 0; r < rounds; r++) begin
+      size = $urandom_range(6, 40);
+      ends = $urandom_range(1, RECORDS);
+      order.delete();
+      for (int d = 0; d < size; d++) begin
+        order.push_back(d);
+        last[d] = 1'b0;
+      end
+      order.shuffle();
+      // ends on the out-of-order PSNs only, so none is refused
+      foreach (order[i])
+        if (order[i] != 0 && ends > 0) begin
+          last[order[i]] = 1'b1;
+          ends--;
+        end
+      order.shuffle();
+      foreach (order[i])
+        headers.push_back(make_header(q, base + 24'(order[i]), order[i] == 0 ? $urandom_range(0, 1) : last[order[i]],
+                                      $urandom_range(0, 3) == 0, 1'b0));
+      base += 24'(size);
+    end
+  endfunction
+
+  // Every position of the first clear bit: PSNs 1 to q-1 out of order, then the in-order one, which moves
+  // the point by exactly q. Each QP takes the positions of its own residue.
+  function automatic void first_zero_sweep(int q, bit [23:0] start, int residue, int step,
+                                           ref logic [127:0] headers [$]);
+    bit [23:0] base = start;
+    for (int hole = residue; hole < WINDOW; hole += step) begin
+      if (hole == 0)
+        continue;
+      for (int d = hole - 1; d >= 1; d--)
+        headers.push_back(make_header(q, base + 24'(d), 1'b0, 1'b0, 1'b0));
+      headers.push_back(make_header(q, base, 1'b1, 1'b0, 1'b0));
+      base += 24'(hole);
+    end
+  endfunction
+
+  // Sends the lists of several QPs side by side
+  task automatic send_side_by_side(logic [127:0] headers [$], int first [$], int count [$]);
+    int longest = 0;
+    foreach (count[i])
+      if (count[i] > longest)
+        longest = count[i];
+    for (int j = 0; j < longest; j++)
+      foreach (count[i])
+        if (j < count[i])
+          send(headers[first[i] + j]);
+  endtask
+
+  task automatic run_window();
+    int           walk_qps [$];
+    logic [127:0] walk_headers [$];
+    int           walk_first [$];
+    int           walk_count [$];
+    watchdog_us = 600.0;
+    start_up();
+
+    // Every case on every slice
+    for (int turn = 0; turn < 4; turn++)
+      window_cases(turn);
+
+    // Run patterns walked down to the point, two QPs per slice side by side
+    pick_qps(2, 60, walk_qps);
+    setup_many(walk_qps, 24'hff_ff40);
+    foreach (walk_qps[i]) begin
+      walk_first.push_back(walk_headers.size());
+      walk_pattern(walk_qps[i], 24'hff_ff40, walk_headers);
+      walk_count.push_back(walk_headers.size() - walk_first[i]);
+    end
+    send_side_by_side(walk_headers, walk_first, walk_count);
+    drain("run patterns");
+
+    // Message records, four QPs per slice
+    pick_qps(4, 70, walk_qps);
+    setup_many(walk_qps, 24'hff_fff0);
+    walk_headers.delete();
+    walk_first.delete();
+    walk_count.delete();
+    foreach (walk_qps[i]) begin
+      walk_first.push_back(walk_headers.size());
+      record_rounds(walk_qps[i], 24'hff_fff0, 12, walk_headers);
+      walk_count.push_back(walk_headers.size() - walk_first[i]);
+    end
+    send_side_by_side(walk_headers, walk_first, walk_count);
+    drain("message records");
+
+    // First clear bit at every position of slice 0 and at every eighth of the others, which keeps the run
+    // short, four QPs per slice
+    pick_qps(4, 80, walk_qps);
+    setup_many(walk_qps, 24'h00_0000);
+    walk_headers.delete();
+    walk_first.delete();
+    walk_count.delete();
+    foreach (walk_qps[i]) begin
+      walk_first.push_back(walk_headers.size());
+      if (i % 4 == 0)
+        first_zero_sweep(walk_qps[i], 24'h00_0000, i / 4, 4, walk_headers);
+      else
+        first_zero_sweep(walk_qps[i], 24'h00_0000, 8 * (i / 4) + i % 4, 32, walk_headers);
+      walk_count.push_back(walk_headers.size() - walk_first[i]);
+    end
+    send_side_by_side(walk_headers, walk_first, walk_count);
+    drain("first clear bit");
 
     if (model.max_ranges_seen != 4)
       fail($sformatf("window run reached %0d SACK ranges, not 4", model.max_ranges_seen));
     if (model.max_completion_count != 5)
       fail($sformatf("window run reached a completion count of %0d, not 5", model.max_completion_count));
-    if (model.class_count[model.CLASS_REFUSED] != 1)
-      fail($sformatf("window run refused %0d headers, not 1", model.class_count[model.CLASS_REFUSED]));
+    if (model.class_count[model.CLASS_REFUSED] != 4)
+      fail($sformatf("window run refused %0d headers, not 4", model.class_count[model.CLASS_REFUSED]));
     for (int c = 0; c < model.CLASSES; c++)
       if (model.class_count[c] == 0)
         fail($sformatf("window run has no header of class %s", model.class_name(c)));
@@ -1521,6 +1780,29 @@ module rxv_tb;
     if (busy_core > 128.0)
       fail($sformatf("setup behind a saturated slice busy for %0.0f core cycles", busy_core));
 
+    // A setup for each queue while that queue is full behind its stalled slice
+    for (int s = 0; s < 4; s++) begin
+      saturated.delete();
+      for (int i = 0; i < 4; i++)
+        saturated.push_back(qp_of(s, 320 + i));
+      setup_many(saturated, 24'h00_0d00);
+      for (int p = 0; p < STREAMS; p++)
+        ready_mode[p] = READY_LOW;
+      gen_qps = saturated;
+      gen_in_order = 100;
+      gen_rate = 100;
+      gen_enable = 1'b1;
+      cycles(200);
+      q = qp_of(s, 330);
+      post_setup(q, 24'h00_0e00);
+      cycles(100);
+      gen_enable = 1'b0;
+      all_ready();
+      wait_setup_idle(busy_steps, dropped);
+      send(make_header(q, 24'h00_0e00, 1'b1, 1'b1, 1'b1));
+      drain("setup into a full queue");
+    end
+
     // A second setup while the first is busy is dropped
     first_q = qp_of(3, 400);
     second_q = qp_of(3, 401);
@@ -1617,6 +1899,11 @@ module rxv_tb;
   task automatic run_reset_core();
     int          qps [$];
     int          q;
+    int          ids [$];
+    bit          seen_busy;
+    realtime     clear_time;
+    real         gap;
+    string       outcome;
     longint      accept_edge;
     logic [31:0] data;
     int          busy_steps;
@@ -1688,6 +1975,94 @@ module rxv_tb;
       send(make_header(q, 24'h00_3000, 1'b1, 1'b1, 1'b1));
       drain("setup across a core reset");
     end
+
+    // The reset swept over the end of a setup's busy flag. A setup busy when the reset takes effect, or
+    // whose flag cleared at most four ring cycles before, leaves a valid QP; long before, the reset clears it.
+    for (int k = 0; k < 24; k++) begin
+      q = qp_of(k % 4, 200 + k);
+      write_setup_psn(24'h00_3300);
+      ids.delete();
+      void'(ring.post(ring.request(1'b1, HOP_HUB, REG_SETUP_CMD, 32'(q))));
+      for (int i = 0; i < 48; i++)
+        ids.push_back(ring.post(ring.request(1'b0, HOP_HUB, REG_SETUP_STATUS, 32'd0)));
+      ring.wait_steps(8 + k);
+      core_reset_pulse(8, 1'b0, 1'b0);
+      wait_core_ready();
+      seen_busy = 1'b0;
+      clear_time = -1.0;
+      foreach (ids[i]) begin
+        ring.wait_done(ids[i]);
+        if (!ring.lost[ids[i]]) begin
+          if (ring.reply[ids[i]][0])
+            seen_busy = 1'b1;
+          else if (seen_busy && clear_time < 0.0)
+            clear_time = ring.sample_time[ids[i]] + RING_PERIOD;
+        end
+        ring.forget(ids[i]);
+      end
+      wait_setup_idle(busy_steps, dropped);
+      // The status is read at the hub one ring cycle after ring_in samples the frame.
+      gap = clear_time < 0.0 ? -1.0 : (reset_effect_time - clear_time) / RING_PERIOD;
+      if (clear_time < 0.0 || gap <= 3.0) begin
+        apply_setup(q, 24'h00_3300);
+        outcome = "valid";
+      end else if (gap <= 16.0) begin
+        post_setup(q, 24'h00_3300);
+        wait_setup_idle(busy_steps, dropped);
+        outcome = "either, set up again";
+      end else begin
+        outcome = "invalid";
+      end
+      note($sformatf("setup busy flag cleared %0.1f ring cycles before the core reset: QP %0s", gap, outcome));
+      send(make_header(q, 24'h00_3300, 1'b1, 1'b1, 1'b1));
+      drain("setup ending around a core reset");
+    end
+
+    // Test mode: the core runs on the reference clock, and a reset pulse acts one edge after the pin
+    switch_test_mode(1'b1);
+    check_core_period(1, "test mode");
+    cycles(20);
+    core_reset_pulse(8);
+    wait_core_ready();
+    note($sformatf("test mode: hdr_ready back %0d cycles after the reset ended", ready_return_edge - last_core_end_edge));
+    for (int hop = 0; hop < 6; hop++)
+      ring.write_checked(hop, REG_SCRATCH, 32'h3c3c_0000 + hop);
+    ring.reset_edges = 1;
+    ids.delete();
+    for (int i = 0; i < 40; i++)
+      ids.push_back(ring.post(ring.request(1'b0, i % 6, REG_SCRATCH, 32'd0)));
+    ring.wait_steps(10);
+    ring_reset_pulse(8);
+    check_reset_reads(ids, 32'h3c3c_0000);
+    ring.reset_edges = 3;
+    switch_test_mode(1'b0);
+    check_core_period(PLL_DEFAULT_MULT, "after test mode");
+    q = qp_of(2, 499);
+    setup(q, 24'h00_3100);
+    send(make_header(q, 24'h00_3100, 1'b1, 1'b1, 1'b1));
+    drain("after test mode");
+  endtask
+
+  // Reads of every node's SCRATCH around a ring reset: the written value before it, zero after it, and an
+  // answer to the frame sampled at the edge at which the reset ends
+  task automatic check_reset_reads(int ids [$], logic [31:0] base);
+    logic [31:0] data;
+    bit          served_first = 1'b0;
+    foreach (ids[i]) begin
+      ring.wait_done(ids[i]);
+      if (!ring.lost[ids[i]]) begin
+        data = ring.reply[ids[i]][31:0];
+        if (ring.sample_step[ids[i]] == ring.reset_end_step)
+          served_first = 1'b1;
+        if (ring.sample_step[ids[i]] >= ring.reset_end_step && data !== 32'd0)
+          fail($sformatf("SCRATCH of hop %0d reads %h after the ring reset", i % 6, data));
+        if (ring.sample_step[ids[i]] < ring.reset_effect_step && data !== base + 32'(i % 6))
+          fail($sformatf("SCRATCH of hop %0d reads %h before the ring reset", i % 6, data));
+      end
+      ring.forget(ids[i]);
+    end
+    if (!served_first)
+      fail("the frame at the edge the ring reset ended was not answered");
   endtask
 
   task automatic run_reset_ring();
@@ -1698,8 +2073,6 @@ module rxv_tb;
     longint      ready_low_before;
     int          busy_steps;
     bit          dropped;
-    logic [31:0] data;
-    bit          served_first;
     watchdog_us = 300.0;
     start_up();
     pick_qps(4, 70, qps);
@@ -1720,23 +2093,8 @@ module rxv_tb;
       ids.push_back(ring.post(ring.request(1'b0, i % 6, REG_SCRATCH, 32'd0)));
     ring.wait_steps(10);
     ring_reset_pulse(8);
-    served_first = 1'b0;
-    foreach (ids[i]) begin
-      ring.wait_done(ids[i]);
-      if (!ring.lost[ids[i]]) begin
-        data = ring.reply[ids[i]][31:0];
-        if (ring.sample_step[ids[i]] == ring.reset_end_step)
-          served_first = 1'b1;
-        if (ring.sample_step[ids[i]] >= ring.reset_end_step && data !== 32'd0)
-          fail($sformatf("SCRATCH of hop %0d reads %h after the ring reset", i % 6, data));
-        if (ring.sample_step[ids[i]] < ring.reset_effect_step && data !== 32'hc3c3_0000 + (i % 6))
-          fail($sformatf("SCRATCH of hop %0d reads %h before the ring reset", i % 6, data));
-      end
-      ring.forget(ids[i]);
-    end
+    check_reset_reads(ids, 32'hc3c3_0000);
     ids.delete();
-    if (!served_first)
-      fail("the frame at the edge the ring reset ended was not answered");
     cycles(100);
     count_ready_low = 1'b0;
     if (core_resets != resets_before)
@@ -1782,6 +2140,10 @@ module rxv_tb;
     int          qps [$];
     longint      lock_rise;
     longint      good_rise;
+    logic [31:0] status;
+    int          old_multiplier;
+    int          new_multiplier;
+    int          result_multiplier;
     watchdog_us = 300.0;
     start_up();
     pick_qps(4, 80, qps);
@@ -1835,6 +2197,37 @@ module rxv_tb;
     cycles(300);
     gen_enable = 1'b0;
     drain("PLL runs");
+
+    // A ring reset in each cycle of an apply's way through: it is carried out or not, and nothing else
+    for (int k = 0; k < 16; k++) begin
+      ring.read_checked(HOP_TOP, REG_PLL_STATUS, status);
+      old_multiplier = int'(status[3:0]);
+      new_multiplier = old_multiplier == 7 ? 8 : 7;
+      watch_effect_edge = -1;
+      check_clock_order = 1'b0;
+      core_watch = 1'b1;
+      void'(ring.post(ring.request(1'b1, HOP_TOP, REG_PLL_APPLY, 32'(new_multiplier))));
+      ring.wait_steps(k);
+      ring_reset_pulse(8);
+      // Clock good is read through two synchronizers, so it shows an apply some cycles after it starts.
+      ring.wait_steps(24);
+      wait_pll_quiet(result_multiplier);
+      if (result_multiplier != old_multiplier && result_multiplier != new_multiplier)
+        fail($sformatf("apply of %0d across a ring reset left multiplier %0d (was %0d)", new_multiplier,
+                       result_multiplier, old_multiplier));
+      if (watch_effect_edge >= 0)
+        wait_core_ready();
+      core_watch = 1'b0;
+      check_core_period(result_multiplier, $sformatf("apply of %0d across a ring reset", new_multiplier));
+      note($sformatf("apply of %0d with a ring reset %0d cycles after the write: multiplier %0d, core reset %0s",
+                     new_multiplier, k, result_multiplier, watch_effect_edge >= 0 ? "seen" : "not seen"));
+    end
+    ring.read_checked(HOP_TOP, REG_PLL_STATUS, status);
+    if (int'(status[3:0]) != 7)
+      pll_apply(7, qps, 24'h00_6500);
+    setup_quiet(qps, 24'h00_6600);
+    traffic(qps, 50, 300);
+    drain("after the applies across ring resets");
   endtask
 
   task automatic run_reset_all();

@@ -32,8 +32,12 @@ module rxv_tb_ring
   bit          lost [int];
   logic [47:0] reply [int];
   longint      sample_step [int];
+  realtime     sample_time [int];
+  realtime     edge_time [SLOTS];
 
   // Reset window in steps: effect at the third edge after the pin falls, end at the third after it rises
+  // (the first of each in test mode, where the synchronizers are bypassed)
+  int     reset_edges = 3;
   bit     pin_seen_low = 1'b0;
   longint reset_effect_step = -1;
   longint reset_end_step = NEVER;
@@ -107,6 +111,7 @@ module rxv_tb_ring
   always @(posedge ring_clk) begin
     #0.05;
     step++;
+    edge_time[step % SLOTS] = $realtime - 0.05;
     reset_track();
     check_output();
     drive_next();
@@ -116,14 +121,14 @@ module rxv_tb_ring
     if (ring_rst_n === 1'b0) begin
       if (!pin_seen_low) begin
         pin_seen_low = 1'b1;
-        reset_effect_step = (fall_step < 0 ? 0 : fall_step) + 3;
+        reset_effect_step = (fall_step < 0 ? 0 : fall_step) + reset_edges;
         reset_end_step = NEVER;
         resets_seen++;
       end
     end else if (pin_seen_low) begin
       pin_seen_low = 1'b0;
       // The pin rose between the previous edge and this one.
-      reset_end_step = step + 2;
+      reset_end_step = step + reset_edges - 1;
     end
   endtask
 
@@ -170,6 +175,7 @@ module rxv_tb_ring
 
     reply[id] = ring_out;
     sample_step[id] = driven_step + 1;
+    sample_time[id] = edge_time[(driven_step + 1) % SLOTS];
     done[id] = 1'b1;
     responses_checked++;
     if (expected[RING_VALID] && expected[RING_RESPONSE] && !slot_frame[slot][RING_RESPONSE] && !slot_frame[slot][RING_WRITE]) begin
@@ -252,6 +258,7 @@ module rxv_tb_ring
     lost.delete(id);
     reply.delete(id);
     sample_step.delete(id);
+    sample_time.delete(id);
   endfunction
 
 endmodule
