@@ -8,6 +8,9 @@ SYNTH_EFFORT ?= medium
 # Combinational Vt flavours beside RVT and LVT
 SYNTH_LOGIC_VT ?= SLVT
 
+# Inner stages beside the netlist (build/<level>/synth/stages), for the equivalence check
+SYNTH_STAGES ?=
+
 # Extra sources, such as port-only models of a level that is not written yet
 SYNTH_EXTRA_RTL ?=
 
@@ -43,6 +46,7 @@ $(BUILD)/$(1)/synth/$(1).v: $(SYNTH_RTL) $(SYNTH_EXTRA_RTL) $(wildcard constrain
 	SYNTH_RTL="$(SYNTH_RTL) $(SYNTH_EXTRA_RTL)" \
 	SYNTH_SDC=constraints/$(1)_func.sdc \
 	SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_STAGES=$(if $(SYNTH_STAGES),$(BUILD)/$(1)/synth/stages) \
 	FLOW_HOME=$(FLOW_HOME) \
 	gatesyn --run-record $(BUILD)/$(1)/synth/run.json tools/synth.tcl > $(BUILD)/$(1)/synth/synth.log 2>&1 \
 	|| { tail -20 $(BUILD)/$(1)/synth/synth.log; exit 1; }; \

@@ -58,7 +58,13 @@ read_slang -top $top {*}$env(SYNTH_RTL)
 
 read_sdc -read_dir $env(SYNTH_SDC_DIR) $env(SYNTH_SDC)
 
-synthesize -effort $env(SYNTH_EFFORT)
+# Inner stages for the equivalence check, when asked for; the netlist is the same either way
+set stages {}
+if {[info exists env(SYNTH_STAGES)] && $env(SYNTH_STAGES) ne ""} {
+    file delete -force $env(SYNTH_STAGES)
+    set stages [list -stages $env(SYNTH_STAGES)]
+}
+synthesize -effort $env(SYNTH_EFFORT) {*}$stages
 
 write_netlist $out/$top.v
 
