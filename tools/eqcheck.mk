@@ -70,11 +70,12 @@ endef
 $(foreach level,$(EQCHECK_LEVELS),$(eval $(call eqcheck_level,$(level))))
 
 # Every level in turn, so that the thread count holds under make -j. A failed level does not stop
-# the others.
+# the others. The inner make reads the same file as this one.
+eqcheck_makefile := $(firstword $(MAKEFILE_LIST))
 eqcheck:
 	@status=0; \
 	for level in $(EQCHECK_LEVELS); do \
-	  $(MAKE) --no-print-directory eqcheck-$$level || status=1; \
+	  $(MAKE) --no-print-directory -f $(eqcheck_makefile) eqcheck-$$level || status=1; \
 	done; \
 	exit $$status
 
