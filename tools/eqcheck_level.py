@@ -127,8 +127,8 @@ def main():
     # Jobs
     # The routed netlist is proved in two steps that compose: the RTL against the synthesized
     # netlist, guided by its stages, then that netlist against the routed one register by
-    # register. A single job from the RTL to the routed netlist found no register relation on the
-    # hub within 400 s, where these two take seconds.
+    # register. A single job from the RTL to the routed hub ended with no answer (exit 2), as the
+    # stages stop at synthesis.
     common = [
         f"clock: {quoted(args.clock)}",
         "control_rule: off",
