@@ -1527,6 +1527,23 @@ module rxv_tb;
                                       $urandom_range(0, 3) == 0, 1'b0));
       base += 24'(size);
     end
+
+    // Two long rounds whose ends arrive first and in increasing distance, so the newest end sits in record
+    // 1, 2 or 3 with a count above 128 when the in-order PSN completes them all at once
+    for (int r = 0; r < 2; r++) begin
+      size = $urandom_range(180, 250);
+      ends = r == 0 ? 2 : $urandom_range(3, RECORDS);
+      order.delete();
+      for (int e = 0; e < ends; e++) begin
+        order.push_back(e == ends - 1 ? $urandom_range(140, size - 1) : $urandom_range(1 + 40 * e, 40 * e + 39));
+        headers.push_back(make_header(q, base + 24'(order[e]), 1'b1, $urandom_range(0, 1), 1'b0));
+      end
+      for (int d = 1; d < size; d++)
+        if (!(d inside {order}))
+          headers.push_back(make_header(q, base + 24'(d), 1'b0, 1'b0, 1'b0));
+      headers.push_back(make_header(q, base, $urandom_range(0, 1), 1'b1, 1'b1));
+      base += 24'(size);
+    end
   endfunction
 
   // Every position of the first clear bit: PSNs 1 to q-1 out of order, then the in-order one, which moves
