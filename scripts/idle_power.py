@@ -6,6 +6,7 @@ import json
 import os
 import re
 import shlex
+import shutil
 import subprocess
 import sys
 import time
@@ -219,6 +220,10 @@ def spef_for(level, corner, build, given):
         return need(given[level])
     signoff = build / "signoff" / level / "parasitics"
     files = sorted(signoff.glob("*.spef")) if signoff.is_dir() else []
+    # Sign-off's extraction of an older layout would not match the netlist.
+    netlist = build / level / "layout" / "final.v"
+    if netlist.is_file():
+        files = [file for file in files if file.stat().st_mtime >= netlist.stat().st_mtime]
     if files:
         names = {"TT": ("tt", "typ"), "SS": ("ss", "slow")}[corner]
         chosen = [file for file in files if any(name in file.name.lower() for name in names)]
@@ -286,9 +291,31 @@ def main():
     given_spefs = dict(entry.split("=", 1) for entry in options.spef)
     netlists = {level: need(given_netlists.get(level, options.build / level / "layout" / "final.v"))
                 for level in ("rxv_top",) + PARTITIONS}
-    instances = partition_instances(netlists["rxv_top"])
     spefs = {corner: {level: spef_for(level, corner, options.build, given_spefs)
                       for level in ("rxv_top",) + PARTITIONS} for corner in options.corners}
+
+    log(f"Idle power over full-load power, standard cells (netlists: {options.stage})")
+    for level, file in netlists.items():
+        log(f"  netlist {level}: {file}")
+    for corner in options.corners:
+        for level, file in spefs[corner].items():
+            log(f"  parasitics {corner} {level}: {file}")
+
+    # The layouts may be rewritten while the check runs, so the simulation and the power
+    # sessions read copies taken at the start.
+    inputs = work / "inputs"
+    inputs.mkdir(parents=True, exist_ok=True)
+    for level, file in list(netlists.items()):
+        netlists[level] = inputs / f"{level}.v"
+        shutil.copyfile(file, netlists[level])
+    copies = {}
+    for corner in options.corners:
+        for level, file in spefs[corner].items():
+            if file not in copies:
+                copies[file] = inputs / f"{level}_{len(copies)}.spef"
+                shutil.copyfile(file, copies[file])
+            spefs[corner][level] = copies[file]
+    instances = partition_instances(netlists["rxv_top"])
     bench_files = [need(file) for file in bench["files"]]
     package = [need(file) for file in design["files"] if file.endswith("_pkg.sv")]
     macro_models = [need(file) for file in sorted(Path("views/models").glob("*.v"))]
@@ -298,12 +325,6 @@ def main():
     macro_libs = [need(platform / "lib" / "NLDM" / f"{name}.lib")
                   for name in ("fakeram_256x128", "fakeram_256x64", "fakeregfile_64x64")]
 
-    log(f"Idle power over full-load power, standard cells (netlists: {options.stage})")
-    for level, file in netlists.items():
-        log(f"  netlist {level}: {file}")
-    for corner in options.corners:
-        for level, file in spefs[corner].items():
-            log(f"  parasitics {corner} {level}: {file}")
     log(f"  partition instances: {' '.join(sum(instances.values(), []))}")
 
     # Simulation sources
@@ -384,8 +405,12 @@ def main():
                        POWER_SPEF=" ".join(f"{path} {file}" for path, file in spef_pairs),
                        POWER_SCOPE=f"{bench['top']}/dut", POWER_VCD=str(vcd),
                        POWER_MACRO_CELLS=" ".join(MACRO_CELLS))
-            seconds = run(shlex.split(options.sta) + [str(script)], work / f"power_{name}_{corner}.log",
-                          options.timeout, env=env)
+            session_log = work / f"power_{name}_{corner}.log"
+            seconds = run(shlex.split(options.sta) + [str(script)], session_log, options.timeout, env=env)
+            strays = len(re.findall(r"(?m)^\[WARNING STA-1647\]", session_log.read_text(errors="replace")))
+            if strays:
+                raise CheckError(f"parasitics name pins that the netlists lack ({strays} warnings STA-1647 "
+                                 f"or more, {session_log})")
             results[(name, corner)] = parse_power(report, options.coverage)
             log(f"  power {name} {corner}: {seconds:.0f} s, {report}")
 
