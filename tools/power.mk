@@ -1,0 +1,90 @@
+# SLVT share and idle power checks
+
+POWER_WORK ?= build/power_check
+POWER_THREADS ?= 3
+POWER_SIMULATOR ?= tools/power_sim.sh
+POWER_STA ?= laypnr -no_splash -threads $(POWER_THREADS) -exit
+PNR ?= laypnr
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON ?= python3
+IDLE_POWER = PLATFORM_DIR=$(PLATFORM_DIR) SIM_THREADS=$(POWER_THREADS) $(PYTHON) scripts/idle_power.py \
+  --simulator "$(POWER_SIMULATOR)" --sta "$(POWER_STA)"
+
+.PHONY: slvt-share idle-power check-slvt-cases check-power-cases power-checks
+
+# SLVT share from the final layouts, or the placed ones until those exist
+slvt-share:
+	@mkdir -p $(POWER_WORK)
+	@$(PYTHON) scripts/slvt_share.py --build build > $(POWER_WORK)/slvt_share.txt; status=$$?; \
+	  cat $(POWER_WORK)/slvt_share.txt; exit $$status
+
+# Idle over full-load power
+# Each level takes its routed netlist and parasitics once final.v exists, and until then a
+# netlist written from its placed database with the placement estimate of the wires. The
+# report names the stage of every level, so a placed figure is never taken for a routed one.
+# POWER_PLACED_LEVELS=rxv_top takes the placed top while its routed one has no parasitics.
+POWER_LEVELS := rxv_slice rxv_hub rxv_top
+POWER_PLACED := $(POWER_WORK)/placed
+power_routed = $(wildcard build/$(1)/layout/final.v)
+POWER_PLACED_LEVELS ?= $(strip $(foreach l,$(POWER_LEVELS),$(if $(call power_routed,$(l)),,$(l))))
+power_placed = $(filter $(1),$(POWER_PLACED_LEVELS))
+power_netlist = $(if $(call power_placed,$(1)),$(POWER_PLACED)/$(1).v,build/$(1)/layout/final.v)
+power_spef = $(if $(call power_placed,$(1)),--spef $(1)=$(POWER_PLACED)/$(1).spef,)
+POWER_STAGE := $(if $(POWER_PLACED_LEVELS),final except placed $(POWER_PLACED_LEVELS),final)
+
+define power_placed_level
+$(POWER_PLACED)/$(1).v: build/$(1)/layout/placed.odb scripts/placed_parasitics.tcl
+	@mkdir -p $(POWER_PLACED)
+	@LEVEL=$(1) LAYOUT_DIR=build/$(1)/layout PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(POWER_THREADS) \
+	  NETLIST=build/$(1)/synth/$(1).v FUNC_SDC=constraints/$(1)_func.sdc SHIFT_SDC=constraints/$(1)_shift.sdc \
+	  VIEWS_DIR=build/$(1)/abstract SPEF_OUT=$(POWER_PLACED)/$(1).spef NETLIST_OUT=$$@ \
+	  $(PNR) -no_splash -threads $(POWER_THREADS) -exit scripts/placed_parasitics.tcl \
+	  > $(POWER_PLACED)/$(1).log 2>&1 || { tail -n 20 $(POWER_PLACED)/$(1).log; exit 1; }
+endef
+$(foreach level,$(POWER_LEVELS),$(eval $(call power_placed_level,$(level))))
+
+idle-power: $(foreach l,$(POWER_PLACED_LEVELS),$(POWER_PLACED)/$(l).v)
+	@mkdir -p $(POWER_WORK)/run
+	@$(IDLE_POWER) --work $(POWER_WORK)/run --stage "$(POWER_STAGE)" \
+	  $(foreach l,$(POWER_LEVELS),--netlist $(l)=$(call power_netlist,$(l)) $(call power_spef,$(l))) \
+	  > $(POWER_WORK)/run/idle_power.txt 2>&1; status=$$?; \
+	  cat $(POWER_WORK)/run/idle_power.txt; exit $$status
+
+# Kept inputs: the small block passes, each bad copy fails on its fault
+SLVT_CASES := slvt_over.def:'^FAIL SLVT share$$' slvt_over.v:'^FAIL SLVT share$$' \
+  slvt_unparsed.def:'unparsed line' slvt_unknown_master.def:'neither a kit cell'
+
+check-slvt-cases:
+	@mkdir -p $(POWER_WORK)/cases
+	@$(PYTHON) scripts/slvt_share.py --input rxv_slice=tests/cases/slvt_small.def > $(POWER_WORK)/cases/slvt_small.txt \
+	  || { cat $(POWER_WORK)/cases/slvt_small.txt; echo "slvt_small: failed a good input"; exit 1; }
+	@for entry in $(SLVT_CASES); do \
+	  case=$${entry%%:*}; fault=$${entry#*:}; level=rxv_slice; \
+	  case $$case in *.v) level=rxv_hub;; esac; \
+	  if $(PYTHON) scripts/slvt_share.py --input $$level=tests/cases/$$case > $(POWER_WORK)/cases/$$case.txt; then \
+	    echo "$$case: passed a bad input"; exit 1; fi; \
+	  grep -q "$$fault" $(POWER_WORK)/cases/$$case.txt || { echo "$$case: no failure on $$fault"; exit 1; }; \
+	  echo "$$case: $$(tail -n 1 $(POWER_WORK)/cases/$$case.txt)"; \
+	done
+	@echo "SLVT cases: 1 good input passed, 4 bad inputs failed"
+
+# Kept power reports of one corner: the good pair passes, each bad report fails on its fault
+POWER_CASE = $(PYTHON) scripts/idle_power.py --corners TT
+POWER_CASES := power_idle_high_TT.rpt:power_workload_TT.rpt:'^FAIL idle power at most' \
+  power_idle_low_coverage_TT.rpt:power_workload_TT.rpt:'covers .* below 95%' \
+  power_idle_TT.rpt:power_workload_cut_TT.rpt:'incomplete'
+
+check-power-cases:
+	@mkdir -p $(POWER_WORK)/cases
+	@$(POWER_CASE) --report idle:TT=tests/cases/power_idle_TT.rpt --report workload:TT=tests/cases/power_workload_TT.rpt \
+	  > $(POWER_WORK)/cases/power_good.txt || { cat $(POWER_WORK)/cases/power_good.txt; echo "power_good: failed a good input"; exit 1; }
+	@for entry in $(POWER_CASES); do \
+	  idle=$${entry%%:*}; rest=$${entry#*:}; workload=$${rest%%:*}; fault=$${rest#*:}; \
+	  if $(POWER_CASE) --report idle:TT=tests/cases/$$idle --report workload:TT=tests/cases/$$workload \
+	    > $(POWER_WORK)/cases/$$idle.$$workload.txt; then echo "$$idle with $$workload: passed a bad input"; exit 1; fi; \
+	  grep -q "$$fault" $(POWER_WORK)/cases/$$idle.$$workload.txt || { echo "$$idle with $$workload: no failure on $$fault"; exit 1; }; \
+	  echo "$$idle with $$workload: $$(grep '^FAIL' $(POWER_WORK)/cases/$$idle.$$workload.txt | head -n 1)"; \
+	done
+	@echo "power cases: 1 good pair passed, 3 bad pairs failed"
+
+power-checks: slvt-share idle-power
