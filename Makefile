@@ -4,5 +4,9 @@
 
 -include tools/synth.mk
 include tools/pnr.mk
+-include tools/sim.mk
+-include tools/timing.mk
+-include tools/power.mk
+-include tools/eqcheck.mk
 -include model/murphi/model.mk
 include ci.mk

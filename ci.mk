@@ -4,18 +4,19 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
 LEVELS := rxv_hub rxv_slice rxv_top
 
-.PHONY: test test-model bench-signoff early-signoff placed-slack
+.PHONY: test test-model bench-signoff early-signoff placed-slack routed-check
 
-test: test-model check-floorplan-cases bench-signoff place early-signoff placed-slack
+test: test-model check-floorplan-cases bench-signoff place early-signoff placed-slack \
+  route routed-check check-sim-cases scan-sim reset-sim eqcheck eqcheck-cases
 
 # Reference model and trace checker
 test-model:
 	$(PYTHON) -m pytest -q tests
 
-# Sources, lock and bench at every level
+# Sources, lock, bench, coverage and mutants at every level
 bench-signoff:
 	@for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	    --out build/signoff/$$level.bench || exit 1; \
 	done
 
@@ -36,4 +37,11 @@ placed-slack: place
 	      || { echo "$$level: placed WNS $$wns ps is not listed in signoff/pending"; exit 1; }; \
 	  fi; \
 	  echo "$$level: placed WNS $$wns ps"; \
+	done
+
+# Router violations and routed slack must stand in signoff/pending
+routed-check: route
+	@for level in $(LEVELS); do \
+	  $(PYTHON) scripts/check_routed.py --level $$level --summary build/$$level/layout/reports/final_summary.txt \
+	    --drc build/$$level/layout/reports/route_drc.rpt --pending signoff/pending || exit 1; \
 	done

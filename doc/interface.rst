@@ -598,8 +598,8 @@ The core is also held in reset while the clock good flag is low.
      - Running whenever the PLL runs
      - Running
    * - ``scan_out``
-     - Low in the functional mode
-     - Low in the functional mode
+     - The inverted state of each chain's last flop, which carries no function outside scan
+     - The inverted state of each chain's last flop
 
 Resets of one domain alone meet the other domains only in the ring crossings:
 

@@ -5,7 +5,7 @@ load_stage cts 1
 set reports $layout_dir/reports
 
 set_global_routing_layer_adjustment $min_layer-$max_layer $routing_adjustment
-global_route -congestion_report_file $reports/congestion_global.rpt -verbose
+global_route -allow_congestion -congestion_report_file $reports/congestion_global.rpt -verbose
 
 # Repair
 # scan_en is left free, as at the clock tree, so that shift paths keep their hold repair.
@@ -15,7 +15,7 @@ repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -hold -skip_pin_swap -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
-global_route -congestion_report_file $reports/congestion_global.rpt -verbose
+global_route -allow_congestion -congestion_report_file $reports/congestion_global.rpt -verbose
 
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -global_routing

@@ -1,18 +1,20 @@
 # Top level: die, partitions, PLL, pins and grid
 
 # Die
-# Two slice columns of 190.30 um with a 12 um channel, a 5 um west margin and a 45 um
-# east column make 442.58 um (8,196 sites). Two slice rows of 95.58 um, the hub's
-# 34.02 um with a 12 um channel on each side and north and south strips of 13.8 um
-# make 276.75 um (1,025 rows), 1.6 to 1. Every channel is as wide as the plan allows:
-# the ring, scan and reset wires run north and south in the one between the slice
-# columns, which overflowed at 6 um, and the wires between the hub, the slices and the
-# sleep control are buffered beside the hub.
-set die_width [expr {8196 * 0.054}]
-set die_height [expr {1025 * 0.27}]
+# Two slice columns of 190.30 um with a 24 um channel, a 5 um west margin and a 45 um
+# east column make 454.57 um (8,418 sites). Two slice rows of 95.58 um, the hub's
+# 34.02 um with a 16 um channel on each side and north and south strips of 28.0 um make
+# 313.20 um (1,160 rows). Over the partitions the top has only M7, which runs north and
+# south, so every east-west wire runs in a strip or a channel. The results of two
+# slices cross each strip to the east column, about 500 wires, which overflowed strips
+# of 13.8 um by 3,100 tracks at global route. The ring, scan and reset wires run north
+# and south in the channel between the slice columns, where 1,011 nets met 1,012 tracks
+# at 12 um.
+set die_width [expr {8418 * 0.054}]
+set die_height [expr {1160 * 0.27}]
 set west_margin 5.0
-set column_channel 12.0
-set spine_channel 12.0
+set column_channel 24.0
+set spine_channel 16.0
 
 # Layers
 set min_layer M2
