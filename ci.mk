@@ -1,7 +1,7 @@
 # Checks that run on every landing
 
 SIGNOFF ?= signoff
-SIGNOFF_CORES ?= 4
+SIGNOFF_CORES ?= 8
 LEVELS := rxv_hub rxv_slice rxv_top
 
 .PHONY: test test-model bench-signoff early-signoff placed-slack routed-check
