@@ -10,3 +10,4 @@ include tools/pnr.mk
 -include tools/eqcheck.mk
 -include model/murphi/model.mk
 include ci.mk
+include signoff.mk
