@@ -50,6 +50,40 @@ model = ["views/models/fakeram_256x64.v"]
 name = "fakeregfile_64x64"
 model = ["views/models/fakeregfile_64x64.v"]
 
+# Reserved result bit
+[[allow]]
+what = "constant_output"
+names = ["dma_data[127]"]
+reason = "bit 127 of a placement command is reserved at the pins and driven low; inside the block it marks placements that completions follow"
+
+# Clock crossings
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.apply_value"]
+reason = "the PLL setting stays still from the apply request until its acknowledge returns, and the reference side takes it only on the synchronized request"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n", "pll_rst_n", "u_pll_control.clock_good"]
+modes = ["func"]
+reason = "raw resets and the clock good flag go into reset synchronizers here and at the partitions' reset pins, behind which each partition's own sign-off checks its synchronizers; the PLL's reset also reaches the lock output, which the apply control samples through a synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pll_control.apply_acknowledge", "u_pll_control.lock_sample", "u_pll_control.pll_mult", "u_pll_control.clock_good", "u_ring.apply_request", "u_sleep.gate_state"]
+reason = "PLL apply handshake, lock sample, clock good flag and sleep state, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n", "pll_rst_n"]
+modes = ["shift"]
+reason = "scan takes the resets past their synchronizers, and the tester holds them still while it shifts"
+
+[[crossing]]
+scheme = "other"
+from = ["u_slice*.res_dma_data", "u_slice*.res_ack_data", "u_slice*.res_cpl_data"]
+reason = "slice results leave registers on the slice's gated core clock and are captured on the core clock; both branches come from one root and are timed as one clock"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
