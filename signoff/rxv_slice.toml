@@ -63,6 +63,35 @@ lef = "views/core_pll/core_pll.lef"
 lib = { slow = "views/core_pll/core_pll_ss.lib", typical = "views/core_pll/core_pll_tt.lib", fast = "views/core_pll/core_pll_ff.lib" }
 model = ["views/core_pll/core_pll.v"]
 
+# Reserved bits
+[[allow]]
+what = "unread_input"
+names = ["hdr_data[116]", "hdr_data[117]", "hdr_data[118]", "hdr_data[119]", "hdr_data[120]", "hdr_data[121]", "hdr_data[122]", "hdr_data[123]", "hdr_data[124]", "hdr_data[125]", "hdr_data[126]", "hdr_data[127]"]
+reason = "bits 127 to 116 of a slice header are reserved"
+
+[[allow]]
+what = "constant_output"
+names = ["res_ack_data[115]", "res_ack_data[116]", "res_ack_data[117]", "res_ack_data[118]", "res_ack_data[119]", "res_ack_data[120]", "res_ack_data[121]", "res_ack_data[122]", "res_ack_data[123]", "res_ack_data[124]", "res_ack_data[125]", "res_ack_data[126]", "res_ack_data[127]", "res_dma_data[115]", "res_dma_data[116]", "res_dma_data[117]", "res_dma_data[118]", "res_dma_data[119]", "res_dma_data[120]", "res_dma_data[121]", "res_dma_data[122]", "res_dma_data[123]", "res_dma_data[124]", "res_dma_data[125]", "res_dma_data[126]", "res_cpl_data[40]", "res_cpl_data[41]", "res_cpl_data[42]", "res_cpl_data[43]", "res_cpl_data[44]", "res_cpl_data[45]", "res_cpl_data[46]", "res_cpl_data[47]", "res_cpl_data[48]", "res_cpl_data[49]", "res_cpl_data[50]", "res_cpl_data[51]", "res_cpl_data[52]", "res_cpl_data[53]", "res_cpl_data[54]", "res_cpl_data[55]", "res_cpl_data[56]", "res_cpl_data[57]", "res_cpl_data[58]", "res_cpl_data[59]", "res_cpl_data[60]", "res_cpl_data[61]", "res_cpl_data[62]", "res_cpl_data[63]", "res_cpl_data[14]", "res_cpl_data[15]"]
+reason = "reserved result bits, driven low: ACK bits 127 to 115, placement bits 126 to 115, completion bits 63 to 40, and the completion status, whose only code from a slice is 0 (success)"
+
+# Clock crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_front.sleep_ack", "u_sweep.sweep_done"]
+reason = "sleep and sweep status for the ring's status register, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "raw resets, each into its reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "scan takes the resets past their synchronizers, and the tester holds them still while it shifts"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
