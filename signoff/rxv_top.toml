@@ -14,11 +14,12 @@ sdc = ["constraints/rxv_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/rxv_top_shift.sdc"]
 
-# Scan inputs carry no functional data; in the functional mode they take the west budget
+# Scan ports carry no functional data; in the functional mode they take the west budget
 [[timing.port]]
-name = ["scan_in*"]
+name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.38]
+output_ns = [0.0, 0.38]
 
 [[macro]]
 name = "core_pll"
