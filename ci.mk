@@ -1,7 +1,7 @@
 # Checks that run on every landing
 
 SIGNOFF ?= signoff
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 5
 LEVELS := rxv_hub rxv_slice rxv_top
 
 .PHONY: test test-model bench-signoff early-signoff placed-slack routed-check
@@ -13,12 +13,18 @@ test: test-model check-floorplan-cases bench-signoff place early-signoff placed-
 test-model:
 	$(PYTHON) -m pytest -q tests
 
-# Sources, lock, bench, coverage and mutants at every level
+# Sources, lock, bench, coverage and mutants at every level, the three levels side by side
 bench-signoff:
-	@for level in $(LEVELS); do \
+	@mkdir -p build/signoff
+	@pids=""; \
+	for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
-	    --out build/signoff/$$level.bench || exit 1; \
-	done
+	    --out build/signoff/$$level.bench > build/signoff/$$level.bench.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for level in $(LEVELS); do grep -v "^ *note" build/signoff/$$level.bench.log | tail -n 8; done; \
+	exit $$status
 
 # Constraints and taps on each placed layout
 early-signoff: place
