@@ -52,10 +52,21 @@ Top-level budgets
 
 The top's functional budgets are the specification's: 380 ps on the west header port, 520 ps on the
 placement port, 470 ps on the ACK port, 430 ps on the completion port and 1800 ps on the ring, with a
-minimum of 0. In the shift mode every timed port has 3000 ps on each side. Scan, reset and header ports
+minimum of 0. In the shift mode every timed port has 3000 ps on each side. Reset and header ports
 are timed against ``core_clk`` there, which is the tester's reference clock behind the bypass. The PLL's
 configuration pins are timed by its Liberty (150 ps setup and 50 ps hold to ``ref_clk``), and ``lock`` by
 its 300 ps arc.
+
+Scan ports
+----------
+
+Each scan input and output is timed to the clock of its chain in both modes. The chains' order is fixed by
+the layout flow's scan plan: at the top, chains 0 to 15 shift on the core clock, 16 on the ring clock and
+17 on the reference clock, and the partitions' chains follow at bits 18 to 73, each partition's last
+chain on the ring clock. In the functional mode the scan inputs and outputs take the top's west budget of
+380 ps, and a partition's those of its core ports (470 ps in, 672 ps out). The raw resets keep their
+bound to the reset synchronizers in the shift mode too, on top of the tester's budget, because the
+synchronizers still sample them while scan bypasses them.
 
 Partition budgets
 -----------------

@@ -179,7 +179,7 @@ page.
 Floorplan
 ---------
 
-The die is a 1.6:1 rectangle, long side east-west. Slices 0 and 1 lie north of the hub and slices 2 and
+The die is a rectangle of about 1.45:1, long side east-west. Slices 0 and 1 lie north of the hub and slices 2 and
 3 south of it, mirrored about the x axis, so every slice takes headers on the edge that faces the hub and
 sends results from its outer edge into the top's north or south strip. The hub is a spine between the
 slice rows with queue *k* beside slice *k*. The PLL sits at the east end of the spine row, and the final
@@ -213,8 +213,13 @@ The first synthesis gave far fewer cells than this estimate (17,334 in a slice, 
 19,279 in the top), and the window already stands at its largest accepted value. At 62% the slice is
 therefore 190.3 x 95.6 um. The hub keeps a width of 260 um at 31% utilization, because slices 0 and 1
 are identical and their header pins lie above the hub only if it spans from one slice's logic region to
-the other's. With 12 um channels and 13.8 um strips the die is 442.6 x 276.8 um, still 1.6:1. These
-outlines are fixed at RTL freeze.
+the other's.
+
+Over the partitions the top has only M7, which runs north and south, so every east-west wire of the top
+runs in a strip or a channel. The results of two slices cross each strip to the east column, about 500
+wires, so the strips are 28 um high. The spine channels are 16 um and the channel between the slice
+columns, which carries the ring, scan and reset wires, is 24 um. With strips of 13.8 um and channels of
+12 um the first global route overflowed by 3,135 tracks.
 
 A slice's bank group is three macro columns (a 256x128, a 256x128, and the two 256x64 stacked, each
 84 um tall), because two 256x128 macros do not stack within 118 um. The fakeram pins are all on one
@@ -224,7 +229,39 @@ denser than 62%, near 70%, and its congestion is judged with the channels counte
 
 Partitions route M1 to M6 with their supply pins on M6. The top routes signals on M1 to M7 and carries the
 grid to M9, where the bumps are, on a 40 um pitch. No top signal crosses the PLL below M8, and its
-halo holds no cells. The outline is fixed at RTL freeze from the synthesized areas.
+halo holds no cells.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit a3d3c1a, with the outlines below from the routed layouts of that commit.
+Later RTL changes need a reason from a report, a review or a failing test. The slice stands at 62% of
+its synthesized area and reaches 64.9% once routed (taps, port and hold buffers, and the clock tree).
+The hub would need 4,610 um2 at 62% of its routed area, but keeps its 260 um width, which the slice
+header pins above it set, so it stays at 32.6%. The die follows from the slices and the channels, so a
+smaller hub would not shrink it.
+
+.. list-table:: Outlines at RTL freeze
+   :header-rows: 1
+
+   * - Level
+     - Width x height
+     - Area
+     - Utilization, routed
+   * - Die and core of ``rxv_top``
+     - 454.57 x 313.20 um
+     - 142,372 um2
+     - see the top's sign-off run
+   * - ``rxv_slice`` (four copies)
+     - 190.30 x 95.58 um
+     - 18,188 um2
+     - 64.9%
+   * - ``rxv_hub``
+     - 260.01 x 34.02 um
+     - 8,846 um2
+     - 32.6%
+
+The top's core is its die, since the partitions and the PLL are placed against no ring.
 
 Power
 -----

@@ -6,34 +6,35 @@ queue pairs, and answers with DMA placement commands, ACK/SACK requests and mess
 built as a hub partition, four copies of a slice partition and a top level with the core-clock PLL, and
 holds 40 memories (32 SRAMs in the slices and 8 register files in the hub).
 
-![rxv_top placed](runs/images/rxv_top_placed.png)
+![rxv_top routed](runs/images/rxv_top_routed_small.png)
 
-The picture is the top after placement: the four slices 2 x 2 (the southern pair mirrored), the hub
-spine between them, the PLL with its halo at the east end of the spine, and the top's merge logic in the
-north and south strips and the east column.
+The picture is the routed top: the four slices 2 x 2 (the southern pair mirrored), the hub spine
+between them, the PLL at the east end of the spine, the top's capture and merge logic in the north and
+south strips, and the output stage in the east column. The top's wires cross the partitions on M7 only.
 
 ## State
 
-The design is not signed off. Every level is synthesized and placed at 952 ps, and the bench passes on
-the RTL. Clock trees, routing, GDS and the whole sign-off run come next. Open items stand in
-`signoff/pending` and `tb/pending`.
+The design is not signed off. Every level is routed to GDS with no router violation, and a whole
+sign-off run has been made at every level (excerpts in `runs/signoff/`, record in
+`runs/2026-12-23-first-route.rst`). The misses stand in `signoff/pending`. The RTL is frozen (see the
+specification's floorplan section for the outlines).
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Throughput | at least 99 headers per 100 cycles | 100 | bench `test=workload`, commit 9d1e7da (runs/2026-12-23-bench.rst) |
-| Latency, hub input to east output | at most 22 cycles | 19 (18 with sleeping slices) | bench `test=latency`, commit 9d1e7da |
-| Same-QP gap | at most 8 cycles | 8 | bench `test=same_qp`, commit 9d1e7da |
-| Placed WNS at SS, 952 ps, scan flops, 5% OCV | no worse than -48 ps | 0 ps at every level (worst slack +67.6 hub, +101.9 slice, +88.1 top) | runs/runs.csv run 3, commit 9d1e7da |
-| SLVT share of cells | at most 32% | 0.2% hub, 0.6% slice, 1.8% top (placed) | run 3 |
-| Setup and hold in both modes, per level and flat | met | not run (no routed layout yet) | |
-| Idle over full-load standard-cell power | at most 15% at TT | not run | |
-| Static IR drop | at most 2% in total | not run | |
-| PLL pin timing, both modes | met | not run at sign-off | |
-| Size | about 55,000 cells per slice, 30,000 in hub and top | 17,334 slice, 4,886 hub, 19,279 top (synthesis) | runs 1 and 2 |
+| Throughput | at least 99 headers per 100 cycles | 100 | bench `test=workload`, sign-off runs of 23 December |
+| Latency, hub input to east output | at most 22 cycles | 19 (18 with sleeping slices) | bench `test=latency` |
+| Same-QP gap | at most 8 cycles | 8 | bench `test=same_qp` |
+| Setup and hold, both modes, SS/TT/FF, extracted, 5% OCV | met | hub +26.2/+6.9 ps, slice +53.9/+9.0 ps; top in `runs/signoff/` | whole sign-off runs, layouts of commit a3d3c1a |
+| Flat timing of the hierarchy | met | see `runs/2026-12-23-flat-timing-placed.rst` (placed top only) | `make flat-timing` |
+| SLVT share of cells | at most 32% | 5.6% slice, 17.7% hub, 7.9% top, 6.9% overall (routed) | `make slvt-share`, layouts of 23 December |
+| Idle over full-load standard-cell power | at most 15% at TT | 2.8% at TT, 6.7% at SS (estimate: placed top, typical-only SRAM views) | `make idle-power` |
+| Static IR drop | 0.5% in a partition, 1.5% at the top | hub 2.79%, slice 0.69% (misses, estimates) | whole sign-off runs |
+| Coverage of lines and branches | at least 90% | 100% at every level | sign-off coverage check |
+| Mutants caught | 26 of 30 and 14 of 20 | top 26/20, hub 26/19, slice 27/19 | sign-off mutant check |
+| Size | about 55,000 cells per slice, 30,000 in hub and top | 17,321 slice, 4,886 hub, 19,297 top (synthesis) | sign-off size check |
 
 Size is an estimate in the specification, and the window already stands at its largest accepted value
-(256), so the slice stays at 17,334 cells. Power and IR figures, once run, rest on typical-only SRAM
-views and are estimates.
+(256). Power and IR figures rest on typical-only SRAM views and are estimates.
 
 ## Layout of the repository
 
@@ -54,11 +55,19 @@ views and are estimates.
 
 The build folder `build/` may be a link to a folder outside the checkout. The tools needed are the
 synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, OpenROAD and OpenSTA,
-Verilator, Python 3.11 with pytest, and the sign-off command `signoff`, which is the project's
+KLayout, Verilator, Python 3.11 with pytest, and the sign-off command `signoff`, which is the project's
 sign-off and must be installed on the machine.
 
-    make test        # model tests, floorplan rule cases, bench at every level, flow through placement,
-                     # early sign-off and the placed slack rule (this is what CI runs)
-    make place       # synthesis and placement of every level
+    make test        # what CI runs: model and script tests, bench, coverage and mutants at every level,
+                     # the flow through detailed routing, early sign-off, placed and routed slack and
+                     # router violations against signoff/pending, scan shift, reset and equivalence checks
+    make gds         # every level to GDS (gds-rxv_hub, gds-rxv_slice, gds-rxv_top)
+    make signoff     # every level to GDS, the whole sign-off at hub, slice and top, then the own checks
+    make handoff     # GDS, netlist, SPEF and SDC of every level, LEF and Liberty of the partitions
     make model       # the Murphi models (outside CI)
-    signoff run signoff/rxv_top.toml --only lock,design,bench
+
+The project's own checks, which cover what the sign-off command does not, are `scan-sim` (every chain of
+every level), `reset-sim` (four-state, no control output unknown after reset), `flat-timing` and
+`partition-budgets`, `slvt-share`, `idle-power` and `eqcheck`. Each has a target that shows it failing on
+a kept bad input (`check-sim-cases`, `check-timing-cases`, `check-slvt-cases`, `check-power-cases`,
+`eqcheck-cases`, and the pytest cases in `tests/`).
