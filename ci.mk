@@ -6,7 +6,7 @@ LEVELS := rxv_hub rxv_slice rxv_top
 
 .PHONY: test test-model bench-signoff early-signoff placed-slack routed-check
 
-test: test-model check-floorplan-cases bench-signoff place early-signoff placed-slack \
+test: test-model check-floorplan-cases bench-signoff place early-signoff \
   route routed-check check-sim-cases scan-sim reset-sim eqcheck eqcheck-cases
 
 # Reference model and trace checker
@@ -33,7 +33,8 @@ early-signoff: place
 	    --out build/signoff/$$level.early || exit 1; \
 	done
 
-# Negative placed slack must stand in signoff/pending
+# Negative placed slack must stand in signoff/pending. Out of the landing checks since the
+# levels route: the routed slack binds, and placed slack with ideal clocks is a guide.
 placed-slack: place
 	@for level in $(LEVELS); do \
 	  wns=$$(awk '$$1 == "wns_ps" {print $$2}' build/$$level/layout/reports/summary.txt); \

@@ -65,5 +65,6 @@ source [file join [file dirname [info script]] rxv_top_crossings.sdc]
 
 # Raw resets to the synchronizers
 # The synchronizers still sample the raw resets while scan bypasses them, so those pins
-# keep the functional bound on top of the tester's 3000 ps.
-bound_reset [concat [reset_synchronizer_pins] [get_pins {u_hub/rst_n u_hub/ring_rst_n u_slice*/rst_n u_slice*/ring_rst_n}]] 3550
+# keep the functional bound on top of the tester's 3000 ps. The partitions' reset pins
+# stay timed paths here, since behind them scan takes the reset straight to the flops.
+bound_reset [reset_synchronizer_pins] 3550

@@ -105,11 +105,13 @@ detailed_placement
 
 # Repair with the tree
 # The constraints are read again so that port budgets count from the tree's mean
-# arrival. scan_en is left free, so that the shift paths into SI get hold repair too.
+# arrival. scan_en is left free, with the shift mode's minimum input delay, so that the
+# shift paths into SI and SE get hold repair too.
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_en]
 estimate_parasitics -placement
 repair_timing -setup -hold -skip_pin_swap -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement

@@ -8,8 +8,10 @@ set_global_routing_layer_adjustment $min_layer-$max_layer $routing_adjustment
 global_route -allow_congestion -congestion_report_file $reports/congestion_global.rpt -verbose
 
 # Repair
-# scan_en is left free, as at the clock tree, so that shift paths keep their hold repair.
+# scan_en is left free, as at the clock tree, so that shift paths into SI and SE keep their
+# hold repair.
 unset_case_analysis [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_en]
 estimate_parasitics -global_routing
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -hold -skip_pin_swap -setup_margin $setup_margin -hold_margin $hold_margin

@@ -37,6 +37,13 @@ foreach connect $grid_connects {
 # Block grids
 foreach {name cells halo connects} $grid_blocks {
   define_pdn_grid -name $name -voltage_domains CORE -macro -cells $cells -halo $halo
+  if {[info exists grid_macro_straps($name)]} {
+    foreach strap $grid_macro_straps($name) {
+      lassign $strap layer width spacing pitch offset
+      add_pdn_stripe -grid $name -layer $layer -width $width -spacing $spacing -pitch $pitch \
+        -offset $offset -nets {VDD VSS}
+    }
+  }
   foreach connect $connects {
     lassign $connect lower upper cut_pitch
     if {$cut_pitch eq ""} {

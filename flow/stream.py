@@ -1,6 +1,7 @@
 """Stream a routed DEF to GDS, with the cells' and partitions' layouts merged in."""
 
 import argparse
+import os
 import re
 import sys
 
@@ -21,8 +22,9 @@ def main():
     technology = db.Technology()
     technology.load(args.tech)
     options = technology.load_layout_options
-    # LEF paths are given whole, since the technology file's count from the DEF's folder.
-    options.lefdef_config.lef_files = args.lef
+    # The reader takes relative LEF paths from the DEF's folder, and makes an empty stand-in
+    # for a macro that it doesn't find, which mirrors about the wrong line. Paths go in whole.
+    options.lefdef_config.lef_files = [os.path.abspath(path) for path in args.lef]
     options.lefdef_config.read_lef_with_def = False
 
     layout = db.Layout()
