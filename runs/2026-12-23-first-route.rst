@@ -136,5 +136,32 @@ Sign-off figures of the partitions:
 
 Power and IR figures rest on typical-only SRAM views and are estimates.
 
-Not done in this run: the IR drop of the partitions, and a second whole run after the configuration
-entries were added.
+IR drop of the hub
+------------------
+
+The hub's drop sat at its register files, which are 8.36 um wide, so the core's M5 straps every
+10.8 um crossed some of them once and some not at all. Each register file now has M5 straps of its own
+every 1.5 um (0.216 um wide), tied to its M4 pins and to M6 straps that run every 5.4 um. The power and
+IR checks alone (``--only power,ir``) on the rebuilt hub, commit 983b43e:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD
+     - VSS
+   * - Core straps only
+     - 2.77%
+     - 2.79%
+   * - Macro straps 0.12 um every 1.5 um, M6 every 10.8 um
+     - 0.65%
+     - under 0.5%
+   * - Macro straps 0.216 um every 1.5 um, M6 every 5.4 um
+     - 0.35%
+     - 0.35%
+
+The slice's drop (0.69%) is still open: its SRAM columns need their M5 and M6 tracks for the pins'
+escapes, so the same cure needs care there.
+
+Not done in this run: a second whole run of the partitions after the configuration entries and the
+hub's grid changed.

@@ -28,7 +28,7 @@ specification's floorplan section for the outlines).
 | Flat timing of the hierarchy | met | see `runs/2026-12-23-flat-timing-placed.rst` (placed top only) | `make flat-timing` |
 | SLVT share of cells | at most 32% | 5.6% slice, 17.7% hub, 7.9% top, 6.9% overall (routed) | `make slvt-share`, layouts of 23 December |
 | Idle over full-load standard-cell power | at most 15% at TT | 2.8% at TT, 6.7% at SS (estimate: placed top, typical-only SRAM views) | `make idle-power` |
-| Static IR drop | 0.5% in a partition, 1.5% at the top | hub 2.79%, slice 0.69% (misses, estimates) | whole sign-off runs |
+| Static IR drop | 0.5% in a partition, 1.5% at the top | hub 0.35% (power and IR checks, commit 983b43e), slice 0.69% (miss); top in `runs/signoff/` (estimates) | sign-off runs |
 | Coverage of lines and branches | at least 90% | 100% at every level | sign-off coverage check |
 | Mutants caught | 26 of 30 and 14 of 20 | top 26/20, hub 26/19, slice 27/19 | sign-off mutant check |
 | Size | about 55,000 cells per slice, 30,000 in hub and top | 17,321 slice, 4,886 hub, 19,297 top (synthesis) | sign-off size check |
