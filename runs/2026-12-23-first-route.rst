@@ -136,6 +136,21 @@ Sign-off figures of the partitions:
 
 Power and IR figures rest on typical-only SRAM views and are estimates.
 
+The top's whole run, on the layouts of commit 983b43e (``runs/signoff/2026-12-23-rxv_top.txt``),
+passed lock, size, structure, design, equiv, rtl, placement, grid, macros, lvs, crossings,
+electrical, parasitics, corners, clocks, constrained, exceptions, sdc, bench, coverage and power. It
+failed setup in the shift mode by 126.7 ps on the raw reset into the top's reset synchronizer, under
+the shift bound of 3,550 ps, and the IR drop on VSS at the PLL (4.27% against 1.5%; VDD passed). Its
+routing, DRC, gate simulation, mutant and levels checks had not reported when this record was
+written. An earlier top run on the layouts of commit a3d3c1a failed LVS because the two mirrored slices
+were streamed 95.58 um too low (relative LEF paths); the stream script was fixed and that run was
+stopped.
+
+Flat timing of the routed hierarchy (``make flat-timing``, commit 983b43e, the flow's parasitics for
+the partitions and sign-off's for the top) met the functional mode at SS and FF (setup +15.0 ps, hold
++5.9 ps) and shift hold, and missed shift setup by 382.9 ps on the same raw-reset bound at the
+partitions' reset synchronizers.
+
 IR drop of the hub
 ------------------
 
