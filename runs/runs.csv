@@ -5,3 +5,8 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 3,2026-12-23,9d1e7da,rxv_hub,placement,0,0,19.2,104,,8845,core 260.01 x 34.02 um; worst slack +67.6 ps; ideal clocks
 3,2026-12-23,9d1e7da,rxv_slice,placement,0,0,-5.2,0,,18189,core 190.30 x 95.58 um; worst slack +101.9 ps; ideal clocks
 3,2026-12-23,9d1e7da,rxv_top,placement,0,0,13.8,693,,122490,core 442.58 x 276.75 um; worst slack +88.1 ps; ideal clocks; overflow from the trial global route
+4,2026-12-23,a3d3c1a,rxv_hub,sign-off,26.2,0,6.9,0,0,8846,whole sign-off: all but IR (2.79%) and a stale pending row; 7310 cells; 32.6% utilization
+4,2026-12-23,a3d3c1a,rxv_slice,sign-off,53.9,0,9.0,0,0,18188,whole sign-off: all but IR (0.69%) and the then unlisted reserved bits and crossings; 21631 cells; 64.9% utilization
+5,2026-12-23,983b43e,rxv_hub,routed,36.1,0,9.6,0,0,8846,flow extraction (setup SS, hold FF); own register file straps; IR 0.35% (power and IR checks)
+5,2026-12-23,983b43e,rxv_slice,routed,29.6,0,5.9,0,0,18188,flow extraction (setup SS, hold FF)
+5,2026-12-23,983b43e,rxv_top,sign-off,-126.7,-126.7,,126,0,142372,shift setup on the raw reset bound; IR VSS 4.27% at the PLL; flow extraction setup +53.1 ps hold +10.5 ps; die 454.57 x 313.20 um
