@@ -43,6 +43,8 @@ set_output_delay {*}$ring -min 0 [get_ports ring_out*]
 source [file join [file dirname [info script]] rxv_hub_crossings.sdc]
 
 # Raw resets to the synchronizers
-# The synchronizers still sample the raw resets while scan bypasses them, so those pins
-# keep the functional bound on top of the tester's 4020 ps.
-bound_reset [reset_synchronizer_pins] 4420
+# test_mode takes every reset past its synchronizer, so no register uses the synchronizer's
+# output in this mode. The synchronizer still samples the raw reset, and is held to one tester
+# period like every other register of the mode. The bound ignores clock latency, while the
+# reset's input delay counts from the mean register clock arrival as every port budget does.
+bound_reset [reset_synchronizer_pins] 10000

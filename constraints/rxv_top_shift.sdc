@@ -64,7 +64,8 @@ set_output_delay {*}$reference -min 0 $reference_outputs
 source [file join [file dirname [info script]] rxv_top_crossings.sdc]
 
 # Raw resets to the synchronizers
-# The synchronizers still sample the raw resets while scan bypasses them, so those pins
-# keep the functional bound on top of the tester's 3000 ps. The partitions' reset pins
-# stay timed paths here, since behind them scan takes the reset straight to the flops.
-bound_reset [reset_synchronizer_pins] 3550
+# test_mode takes every reset past its synchronizer, so no register uses the synchronizer's
+# output in this mode. The synchronizer still samples the raw reset, and is held to one tester
+# period like every other register of the mode. The bound ignores clock latency, while the
+# reset's input delay counts from the mean register clock arrival as every port budget does.
+bound_reset [reset_synchronizer_pins] 10000

@@ -190,6 +190,13 @@ A raw reset may change at any time and reaches the first stage of its reset sync
 bounded at 950 ps in all, less than one core period: 550 ps at the top, from the pin or the clock good
 register to the top's own synchronizers and to the partitions' reset pins, and 400 ps inside a partition.
 In the shift mode the synchronizers are bypassed and the resets are ordinary inputs with the shift budget.
+The synchronizers still sample the raw resets there, though no register uses their outputs, so their
+bound in that mode is one tester period (10,000 ps), as for every other register of the mode. The bound
+ignores clock latency, while the reset's input delay of 3,000 ps counts from the mean register clock
+arrival. A bound of the tester's 3,000 ps plus the functional share failed at the top by 126.7 ps
+(whole sign-off run on the layout of commit 983b43e), although the route from the pin took only 232 ps:
+the other 421 ps were the clock latency at the reference register, which the input delay counts and
+the bound does not (sign-off slack check of the same layout, shift mode, SS).
 
 The scan outputs carry no functional data, so paths to them are cut in the functional mode and timed in
 the shift mode.
