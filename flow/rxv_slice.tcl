@@ -71,15 +71,21 @@ set pin_plan [list \
   top $logic_west $logic_east {res_*}]
 
 # Grid
-# Straps over the SRAMs are kept sparse, because the outer columns' pins escape
-# over the inner columns on M5 and M6. Each entry: layer, width, spacing, pitch, offset.
+# M6 straps over the SRAMs are kept sparse, because the outer columns' pins escape
+# over the inner columns on M6. Each entry: layer, width, spacing, pitch, offset.
 set grid_pin_layer M6
 set grid_straps {
   {M5 0.12 0.072 10.8 2.7}
   {M6 0.288 0.096 10.8 2.7}
 }
 set grid_connects {{M1 M2} {M2 M5} {M5 M6}}
-set grid_blocks {sram fakeram_.* {0 0 0 0} {{M4 M5}}}
+# The SRAMs' supply pins are M4 stripes across their width, and the core's M5 straps
+# every 10.8 um crossed each SRAM once or twice, so the current ran along thin M4 stripes
+# and through few M5 to M6 vias: 0.69% of drop at a 256x64 records SRAM against 0.5%.
+# Each SRAM gets M5 straps of its own every 1.5 um, joined to its M4 pins and to the M6
+# straps. The escapes cross the SRAMs on M6, which keeps its sparse straps.
+set grid_blocks {sram fakeram_.* {0 0 0 0} {{M4 M5} {M5 M6}}}
+set grid_macro_straps(sram) {{M5 0.216 0.072 1.5 0.4}}
 
 # Scan
 # Chains for each clock root, in port order. The constraints time each chain's ports to its clock.
