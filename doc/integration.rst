@@ -27,8 +27,9 @@ Supplies
 --------
 
 The block takes ``VDD`` and ``VSS`` from the chip's bumps on M9 at a 40 um pitch, and the PLL takes its
-own 0.7 V ``VDDPLL`` (3 mA) from a dedicated bump. Of the 2% static IR budget, 1.5% belongs to the top
-and 0.5% to each partition.
+own 0.7 V ``VDDPLL`` (3 mA) from a dedicated bump. The ``VSS`` strap over the PLL, in line with the
+other ``VSS`` straps, is a bump line too. Of the 2% static IR budget, 1.5% belongs to the top and 0.5% to
+each partition.
 
 Resets
 ------

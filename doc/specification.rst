@@ -224,12 +224,15 @@ columns, which carries the ring, scan and reset wires, is 24 um. With strips of 
 A slice's bank group is three macro columns (a 256x128, a 256x128, and the two 256x64 stacked, each
 84 um tall), because two 256x128 macros do not stack within 118 um. The fakeram pins are all on one
 vertical edge on M4, so every column has a pin channel of at least 5 um on that side, and escapes run over
-the inner macros on M5 and M6 (the macros obstruct M1 to M4 only). The slice's logic region is therefore
-denser than 62%, near 70%, and its congestion is judged with the channels counted.
+the inner macros on M6 (the macros obstruct M1 to M4 only), with short M5 jogs between the SRAMs' own M5
+supply straps: 23.6 mm of M6 and 3.0 mm of M5 lie over the SRAMs in the slice layout of commit f3c9ef0.
+The slice's logic region is therefore denser than 62%, near 70%, and its congestion is judged with the
+channels counted.
 
 Partitions route M1 to M6 with their supply pins on M6. The top routes signals on M1 to M7 and carries the
-grid to M9, where the bumps are, on a 40 um pitch. No top signal crosses the PLL below M8, and its
-halo holds no cells.
+grid to M9, where the bumps are, on a 40 um pitch. M8 carries no signal at the top and spreads the bumps'
+current every 6 um. The PLL's supply and ground each have an M9 strap over the PLL, and each is a bump
+line. No top signal crosses the PLL below M8, and its halo holds no cells.
 
 RTL freeze
 ~~~~~~~~~~

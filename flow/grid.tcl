@@ -25,13 +25,21 @@ foreach strap $grid_straps {
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch \
     -offset $offset -nets {VDD VSS}
 }
-foreach connect $grid_connects {
-  lassign $connect lower upper cut_pitch
-  if {$cut_pitch eq ""} {
-    add_pdn_connect -grid core -layers [list $lower $upper]
-  } else {
-    add_pdn_connect -grid core -layers [list $lower $upper] -cut_pitch $cut_pitch
+# Each connect: lower layer, upper layer, and optionally the cut pitch and the most rows
+# of cuts (an empty pitch keeps the default).
+proc grid_connect {grid connect} {
+  lassign $connect lower upper cut_pitch max_rows
+  set options {}
+  if {$cut_pitch ne ""} {
+    lappend options -cut_pitch $cut_pitch
   }
+  if {$max_rows ne ""} {
+    lappend options -max_rows $max_rows
+  }
+  add_pdn_connect -grid $grid -layers [list $lower $upper] {*}$options
+}
+foreach connect $grid_connects {
+  grid_connect core $connect
 }
 
 # Block grids
@@ -45,12 +53,7 @@ foreach {name cells halo connects} $grid_blocks {
     }
   }
   foreach connect $connects {
-    lassign $connect lower upper cut_pitch
-    if {$cut_pitch eq ""} {
-      add_pdn_connect -grid $name -layers [list $lower $upper]
-    } else {
-      add_pdn_connect -grid $name -layers [list $lower $upper] -cut_pitch $cut_pitch
-    }
+    grid_connect $name $connect
   }
 }
 
@@ -69,21 +72,34 @@ if {[info exists pll_supply]} {
 
 pdngen
 
-# The PLL supply's M9 strap becomes the pin that its bump feeds.
+# The PLL's M9 straps become the pins that its bumps feed: its own supply, and its
+# ground beside it, so that the PLL's current does not cross the core's grid.
 if {[info exists pll_supply]} {
-  set net [[block] findNet $pll_net]
-  set bterm [odb::dbBTerm_create $net $pll_net]
-  $bterm setSigType POWER
-  $bterm setIoType INOUT
-  set bpin [odb::dbBPin_create $bterm]
-  foreach swire [$net getSWires] {
-    foreach wire [$swire getWires] {
-      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M9"} {
+  set pll_box [[[block] findInst $pll_instance] getBBox]
+  foreach net_name [list $pll_net VSS] {
+    set net [[block] findNet $net_name]
+    set bterm [$net get1stBTerm]
+    if {$bterm eq "NULL"} {
+      set bterm [odb::dbBTerm_create $net $net_name]
+      $bterm setSigType [$net getSigType]
+      $bterm setIoType INOUT
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    set boxes 0
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} continue
+        if {[$wire xMin] < [$pll_box xMin] || [$wire xMax] > [$pll_box xMax] ||
+            [$wire yMin] < [$pll_box yMin] || [$wire yMax] > [$pll_box yMax]} continue
         odb::dbBox_create $bpin [$wire getTechLayer] [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]
+        incr boxes
       }
     }
+    if {!$boxes} {
+      error "no M9 strap of $net_name lies over $pll_instance"
+    }
+    $bpin setPlacementStatus FIRM
   }
-  $bpin setPlacementStatus FIRM
 }
 check_power_grid -net VDD
 check_power_grid -net VSS

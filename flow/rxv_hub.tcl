@@ -82,7 +82,10 @@ set grid_connects {{M1 M2} {M2 M5} {M5 M6}}
 # once and some not at all, and the first run dropped 2.79% there. Each gets M5 straps of its
 # own every 1.5 um, joined to its M4 pins and to M6 straps every 5.4 um, which took the drop
 # to 0.65% with 0.12 um macro straps and M6 every 10.8 um.
-set grid_blocks {regfile fakeregfile_.* {0 0 0 0} {{M4 M5} {M5 M6}}}
+# The register files have no layout, so the M4 end of each via stands alone in the GDS.
+# With two rows of cuts it is 96 nm high, an even multiple of M4's 24 nm width, which the
+# rules forbid (M4.W.3); one row leaves it 38 nm high.
+set grid_blocks {regfile fakeregfile_.* {0 0 0 0} {{M4 M5 {} 1} {M5 M6}}}
 set grid_macro_straps(regfile) {{M5 0.216 0.072 1.5 0.4}}
 
 # Scan

@@ -101,21 +101,35 @@ set pin_plan [list \
 
 # Grid
 # The top's cells connect from M2 straight to M7; M7 lands on the partitions' M6 supply
-# pins, and M8 and M9 carry the bump mesh on a 40 um pitch.
+# pins, and M9 carries the bump mesh on a 40 um pitch. M8 spreads the bumps' current
+# between the M9 straps and down to M7. With M8 every 20 um and M7 every 10.8 um, the
+# hub, whose own run gives 42.8 mW over 8,846 um2, dropped 2.64% against 1.5%. M8
+# carries no signal at the top, so it runs every 6 um; that left 1.74% at the hub and
+# 1.84% at a slice once the slices' own runs gave their 45.5 mW, about half of it in
+# the partitions' M6 pins on the way to the next M7 strap and half in M8. Over the
+# partitions, where M7 carries few signals, M7 runs every 5.4 um. Over the top's own
+# logic it stays at 10.8 um: there each M7 strap takes a via stack from M2, and straps
+# every 5.4 um everywhere cost 30 ps of setup and tripled the hold buffers.
 set grid_pin_layer M9
 set grid_straps {
   {M7 0.544 0.544 10.8 2.7}
-  {M8 1.6 2.4 20.0 5.0}
+  {M8 1.6 1.4 6.0 2.0}
   {M9 1.6 18.4 40.0 10.0}
 }
-set grid_connects {{M1 M2} {M2 M7} {M7 M8} {M8 M9 0.114}}
-set grid_blocks {partitions {rxv_hub rxv_slice} {0 0 0 0} {{M6 M7 0.078}}}
+# The via stacks from M2 to M7 keep their V6 cuts 78 nm apart, since the rules want
+# 45 nm between cuts of 32 nm (V6.S.1-2-3), and the default stood them 66 nm apart.
+set grid_connects {{M1 M2} {M2 M7 0.078} {M7 M8} {M8 M9 0.114}}
+set grid_blocks {partitions {rxv_hub rxv_slice} {0 0 0 0} {{M6 M7 0.078} {M7 M8}}}
+set grid_macro_straps(partitions) {{M7 0.544 0.544 5.4 2.7}}
 
-# The PLL's supply is a net of its own, fed from a bump of its own above the PLL.
+# The PLL's supply is a net of its own, fed from a bump of its own above the PLL. Its
+# ground has an M9 strap of its own there too, in line with the core's ground strap that
+# stops at the PLL: fed only through the core's M7 straps and the M8 strap along its
+# north edge, the PLL's ground dropped 4.27% (29.9 mV) against 1.5%.
 set pll_supply {VDDPLL u_pll}
 set pll_straps {
   {M8 1.6 2.4 8.0 2.0 {VDDPLL VSS}}
-  {M9 1.6 0 40.0 19.2 VDDPLL}
+  {M9 1.6 4.64 40.0 19.2 {VDDPLL VSS}}
 }
 
 # Scan
@@ -124,3 +138,11 @@ set scan_chain_plan {u_pll/clk_out 16 ring_clk 1 ref_clk 1}
 
 # Placement
 set place_density 0.60
+
+# Hold margin
+# Timed flat, the mean register clock arrival that the port budgets count from takes in
+# the partitions' registers too, which at FF lie about 60 ps before the top's own, while
+# the top's own timing counts from its registers alone. An input port with a minimum delay
+# of 0 then reaches a top register earlier in the flat timing: scan_in[0] missed hold by
+# 3.2 ps there with the common 10 ps margin. The top keeps 15 ps.
+set hold_margin 15
