@@ -109,10 +109,14 @@ pins face the hub and their result pins face the south strip, exactly as slices 
 the north strip. The longest wire of any placement is within the 200 ps allowance, so no budget depends
 on which edge a slice sits at.
 
-The hub's west header port takes its input straight from the top's pins. Its budget is the 380 ps
-outside the block, 120 ps for the top's input buffer and about 100 um of wire to the hub's west end, and
-20 ps of skew, which gives 520 ps on ``hdr_valid``, ``hdr_data`` and ``hdr_ready``. That leaves 402 ps
-inside the hub.
+The hub's west header port takes its input straight from the top's pins. Its output budget is the
+380 ps outside the block, 120 ps for the top's buffer and about 100 um of wire, and 20 ps of skew: 520 ps
+on ``hdr_ready``. The inputs ``hdr_valid`` and ``hdr_data`` first had the same 520 ps, but the routed top
+took up to 167 ps from its pins to the hub's, skew included (partition budget check on the flat timing
+of the layouts of commit f3c9ef0 with the top's M8 grid, ``hdr_data[95]``), so they have 580 ps: 180 ps
+for the top's input buffers and wire, and 20 ps of skew. That leaves 342 ps inside the hub, where each
+header bit passes one buffer and one gate before its register (about 135 ps with the setup time at SS in
+the same run).
 
 .. list-table:: Partition budgets
    :header-rows: 1
@@ -120,9 +124,12 @@ inside the hub.
    * - Ports
      - Functional mode
      - Shift mode
-   * - Hub ``hdr_*``
-     - 520 in and out
-     - 4020 in and out
+   * - Hub ``hdr_valid``, ``hdr_data``
+     - 580 in
+     - 4020 in
+   * - Hub ``hdr_ready``
+     - 520 out
+     - 4020 out
    * - Scan ports, ``scan_en`` and raw resets
      - not timed (held or asynchronous)
      - 4020 in and out
