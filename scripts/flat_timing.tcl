@@ -66,6 +66,26 @@ if {$propagated} {
   set_propagated_clock [all_clocks]
 }
 
+# Raw resets into the partitions' synchronizers
+# The top's SDC bounds the raw resets to every reset synchronizer that it finds, and in the
+# flat netlist it finds the partitions' own too. The top's share of the reset budget ends
+# at a partition's reset pin, and the partition's SDC bounds the rest from there, so the
+# flat path from the top's pin has both shares: 550 + 400 ps in the functional mode, and
+# one tester period in the shift mode, where both levels bound it at that period.
+set partition_reset_bound [dict get {func 950 shift 10000} $mode]
+set partition_reset_pins {}
+foreach pin [reset_synchronizer_pins] {
+  foreach {inst level} $partitions {
+    if {[string match $inst/* [get_full_name $pin]]} {
+      lappend partition_reset_pins $pin
+    }
+  }
+}
+if {![llength $partition_reset_pins]} {
+  error "no reset synchronizer found inside the partitions"
+}
+bound_reset $partition_reset_pins $partition_reset_bound
+
 # The 5% OCV derate is set again after the SDC, so that a constraint file without it
 # is still timed with it. The typical-only macros keep their own 10%.
 set_timing_derate -early -cell_delay 0.95
