@@ -83,8 +83,9 @@ set grid_connects {{M1 M2} {M2 M5} {M5 M6}}
 # own every 1.5 um, joined to its M4 pins and to M6 straps every 5.4 um, which took the drop
 # to 0.65% with 0.12 um macro straps and M6 every 10.8 um.
 # The register files have no layout, so the M4 end of each via stands alone in the GDS.
-# With two rows of cuts it is 96 nm high, an even multiple of M4's 24 nm width, which the
-# rules forbid (M4.W.3); one row leaves it 38 nm high.
+# It is 96 nm high, an even multiple of M4's 24 nm width, which the rules forbid (M4.W.3).
+# One row of cuts was meant to leave it 38 nm high, but pdngen widened the via's M4
+# enclosure to the pin's 96 nm; the rule stays broken (signoff/pending).
 set grid_blocks {regfile fakeregfile_.* {0 0 0 0} {{M4 M5 {} 1} {M5 M6}}}
 set grid_macro_straps(regfile) {{M5 0.216 0.072 1.5 0.4}}
 
