@@ -10,3 +10,6 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 5,2026-12-23,983b43e,rxv_hub,routed,36.1,0,9.6,0,0,8846,flow extraction (setup SS, hold FF); own register file straps; IR 0.35% (power and IR checks)
 5,2026-12-23,983b43e,rxv_slice,routed,29.6,0,5.9,0,0,18188,flow extraction (setup SS, hold FF)
 5,2026-12-23,983b43e,rxv_top,sign-off,-126.7,-126.7,,126,0,142372,shift setup on the raw reset bound; IR VSS 4.27% at the PLL; flow extraction setup +53.1 ps hold +10.5 ps; die 454.57 x 313.20 um
+6,2026-12-23,b4cd76d,rxv_hub,sign-off,29.9,0,3.5,0,0,8846,SIGNOFF PASS; IR 0.33%; header inputs 580 ps outside the hub; 7296 cells; 32.6% utilization
+6,2026-12-23,b4cd76d,rxv_slice,sign-off,49.6,0,10.0,0,0,18188,SIGNOFF PASS; IR 0.19% with own M5 straps over the SRAMs; 22088 cells; 65.0% utilization
+6,2026-12-23,b4cd76d,rxv_top,sign-off,88.5,0,12.3,0,12115,142372,SIGNOFF FAIL: IR 1.5116% VSS at the hub; DRC M4.W.3 12115 at memory vias; routing 4138 end-of-line keep-out markers at partition pins (pending); flat timing met; 61.9% utilization

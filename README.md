@@ -14,27 +14,33 @@ south strips, and the output stage in the east column. The top's wires cross the
 
 ## State
 
-The design is not signed off. Every level is routed to GDS with no router violation, and a whole
-sign-off run has been made at every level (excerpts in `runs/signoff/`, record in
-`runs/2026-12-23-first-route.rst`). The misses stand in `signoff/pending`. The RTL is frozen (see the
-specification's floorplan section for the outlines).
+The design is not signed off. Every level is routed to GDS by make with no router violation in the
+flow. The whole sign-off passes at the hub and at the slice (SIGNOFF PASS, layouts of commit b4cd76d).
+At the top it fails on the routing check (end-of-line keep-out markers at the partitions' pins) and
+misses the IR drop by 0.012% (1.5116% on VSS at the hub) and the DRC check on 12,115 M4 width markers at
+the grid's vias onto the memories' pins; its other 26 checks pass. Excerpts are in `runs/signoff/`,
+the record of the closing work in `runs/2026-12-23-closure.rst`, and the misses in `signoff/pending`.
+The RTL is frozen (see the specification's floorplan section for the outlines).
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Throughput | at least 99 headers per 100 cycles | 100 | bench `test=workload`, sign-off runs of 23 December |
+| Throughput | at least 99 headers per 100 cycles | 100 | bench `test=workload`, sign-off runs of commit b4cd76d |
 | Latency, hub input to east output | at most 22 cycles | 19 (18 with sleeping slices) | bench `test=latency` |
 | Same-QP gap | at most 8 cycles | 8 | bench `test=same_qp` |
-| Setup and hold, both modes, SS/TT/FF, extracted, 5% OCV | met | hub +26.2/+6.9 ps, slice +53.9/+9.0 ps; top in `runs/signoff/` | whole sign-off runs, layouts of commit a3d3c1a |
-| Flat timing of the hierarchy | met | see `runs/2026-12-23-flat-timing-placed.rst` (placed top only) | `make flat-timing` |
-| SLVT share of cells | at most 32% | 5.6% slice, 17.7% hub, 7.9% top, 6.9% overall (routed) | `make slvt-share`, layouts of 23 December |
-| Idle over full-load standard-cell power | at most 15% at TT | 2.8% at TT, 6.7% at SS (estimate: placed top, typical-only SRAM views) | `make idle-power` |
-| Static IR drop | 0.5% in a partition, 1.5% at the top | hub 0.35% (power and IR checks, commit 983b43e), slice 0.69% (miss); top in `runs/signoff/` (estimates) | sign-off runs |
+| Setup and hold, both modes, SS/TT/FF, extracted, 5% OCV | met | hub +29.9/+3.5 ps, slice +49.6/+10.0 ps, top +88.5/+12.3 ps | whole sign-off runs, commit b4cd76d |
+| Flat timing of the hierarchy | met | setup +67.6 ps (SS), hold +3.5 ps (FF), both modes | `make flat-timing`, commit b4cd76d, sign-off parasitics |
+| Partition budgets at the four slice placements | met | one pin 0.2 ps over (`u_slice1/res_cpl_ready`), all others 31.8 ps or more inside | `make partition-budgets`, commit b4cd76d |
+| SLVT share of cells | at most 32% | 4.6% slice, 13.5% hub, 6.1% top, 5.5% overall | `make slvt-share`, commit b4cd76d |
+| Idle over full-load standard-cell power | at most 15% at TT | 3.4% at TT, 7.4% at SS (estimate: typical-only SRAM views; the top with the flow's parasitics) | `make idle-power`, commit b4cd76d |
+| Static IR drop | 0.5% in a partition, 1.5% at the top | hub 0.33%, slice 0.19%, top 1.51% on VSS (miss), VDD passes (estimates) | sign-off runs, commit b4cd76d |
 | Coverage of lines and branches | at least 90% | 100% at every level | sign-off coverage check |
 | Mutants caught | 26 of 30 and 14 of 20 | top 26/20, hub 26/19, slice 27/19 | sign-off mutant check |
-| Size | about 55,000 cells per slice, 30,000 in hub and top | 17,321 slice, 4,886 hub, 19,297 top (synthesis) | sign-off size check |
+| Size | about 55,000 cells per slice, 30,000 in hub and top | 17,321 slice, 4,884 hub, 19,291 top (synthesis) | sign-off size check |
 
 Size is an estimate in the specification, and the window already stands at its largest accepted value
-(256). Power and IR figures rest on typical-only SRAM views and are estimates.
+(256). Power and IR figures rest on typical-only SRAM views and are estimates. The sign-off command's
+IR check takes each memory's power from its Liberty view and the workload (about 6.6 mW a 256x128,
+4.6 mW a 256x64 and 5.1 mW a register file), above the specification's 6, 4 and 2 mW.
 
 ## Layout of the repository
 
