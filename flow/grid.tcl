@@ -72,6 +72,61 @@ if {[info exists pll_supply]} {
 
 pdngen
 
+# The deck forbids M4 that is an even multiple of its minimum width high. pdngen fills a
+# memory's 96 nm M4 supply pin with the via's M4 pad, and the memories have no layout of
+# their own, so the pad is all the M4 there is: each such via is replaced by a copy whose
+# pad ends one minimum width lower, which keeps its edges on the 24 nm grid and the cut
+# enclosed.
+proc odd_m4_pads {} {
+  set block [ord::get_db_block]
+  set min_width [[[[ord::get_db] getTech] findLayer M4] getWidth]
+  set replacement [dict create]
+  foreach via [$block getVias] {
+    set pad ""
+    set cut_top ""
+    foreach box [$via getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {$layer eq "M4"} {
+        set pad $box
+      } elseif {$layer eq "V4" && ($cut_top eq "" || [$box yMax] > $cut_top)} {
+        set cut_top [$box yMax]
+      }
+    }
+    if {$pad eq "" || $cut_top eq ""} continue
+    set height [expr {[$pad yMax] - [$pad yMin]}]
+    if {$height % $min_width != 0 || $height / $min_width % 2 != 0} continue
+    if {[$pad yMax] - $min_width < $cut_top} {
+      error "via [$via getName]: its M4 pad cannot be made lower"
+    }
+    set new [odb::dbVia_create $block [$via getName]_odd]
+    foreach box [$via getBoxes] {
+      set top [$box yMax]
+      if {$box eq $pad} {
+        set top [expr {$top - $min_width}]
+      }
+      odb::dbBox_create $new [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] $top
+    }
+    dict set replacement [$via getName] $new
+  }
+  set count 0
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} continue
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL" || ![dict exists $replacement [$via getName]]} continue
+        lassign [$sbox getViaXY] x y
+        set shape [$sbox getWireShapeType]
+        odb::dbSBox_destroy $sbox
+        odb::dbSBox_create $swire [dict get $replacement [$via getName]] $x $y $shape
+        incr count
+      }
+    }
+  }
+  puts "odd_m4_pads: $count vias on [dict size $replacement] via definitions"
+}
+odd_m4_pads
+
 # The PLL's M9 straps become the pins that its bumps feed: its own supply, and its
 # ground beside it, so that the PLL's current does not cross the core's grid.
 if {[info exists pll_supply]} {
