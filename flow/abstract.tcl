@@ -20,11 +20,12 @@ read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
-# The abstract keeps the real shapes within 2 um of the edge and closes the rest. A view
-# closed over the whole die, edge pins included, left the top's router no way onto the
-# pins (10,882 violations); this one left 33.
+# The abstract keeps the real shapes within ABSTRACT_EDGE um (2) of the edge and closes
+# the rest. A view closed over the whole die, edge pins included, left the top's router
+# no way onto the pins (10,882 violations); this one left 33. flow/abstract_pins.py then
+# gives each pin the shapes of its own metal that the view lists as blockages.
 if {$view eq "lef"} {
-  write_abstract_lef -bloat_factor 0 -edge_detail 2.0 $views_dir/$level.lef
+  write_abstract_lef -bloat_factor 0 -edge_detail $::env(ABSTRACT_EDGE) $views_dir/$level.raw.lef
 } else {
   read_spef $layout_dir/final.spef
   write_timing_model -library_name ${level}_$view $views_dir/${level}_$view.lib
