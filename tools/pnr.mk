@@ -82,16 +82,20 @@ build/$(1)/layout/reports/timing.rpt: build/$(1)/layout/timing.hash
 endef
 $(foreach level,$(PNR_LEVELS),$(eval $(call pnr_report,$(level))))
 
-# Partition views for the top: abstract and one timing view per corner, each in its own session
+# Partition views for the top: abstract and one timing view per corner, each in its own session.
+# The abstract keeps the real shapes in a band of ABSTRACT_EDGE um along the edges.
+ABSTRACT_EDGE := 2.0
 define pnr_views
 build/$(1)/abstract/$(1).hash: build/$(1)/layout/final.odb FORCE
-	$$(call pnr_hash,flow/setup.tcl flow/$(1).tcl flow/abstract.tcl build/$(1)/layout/final.odb,)
+	$$(call pnr_hash,flow/setup.tcl flow/$(1).tcl flow/abstract.tcl flow/abstract_pins.py build/$(1)/layout/final.odb,$(ABSTRACT_EDGE))
 
 build/$(1)/abstract/$(1).lef: build/$(1)/abstract/$(1).hash
 	@mkdir -p build/$(1)/layout/logs
 	@echo "$(1): abstract"
-	@$(call pnr_env,$(1)) VIEW=lef $(PNR_RUN) -log build/$(1)/layout/logs/abstract_lef.log flow/abstract.tcl \
-	  > build/$(1)/layout/logs/abstract_lef.out 2>&1 || { tail -n 20 build/$(1)/layout/logs/abstract_lef.out; exit 1; }
+	@$(call pnr_env,$(1)) VIEW=lef ABSTRACT_EDGE=$(ABSTRACT_EDGE) $(PNR_RUN) -log build/$(1)/layout/logs/abstract_lef.log \
+	  flow/abstract.tcl > build/$(1)/layout/logs/abstract_lef.out 2>&1 || { tail -n 20 build/$(1)/layout/logs/abstract_lef.out; exit 1; }
+	@$(PYTHON) flow/abstract_pins.py --edge $(ABSTRACT_EDGE) build/$(1)/abstract/$(1).raw.lef $$@ \
+	  >> build/$(1)/layout/logs/abstract_lef.out 2>&1 || { tail -n 5 build/$(1)/layout/logs/abstract_lef.out; exit 1; }
 
 build/$(1)/abstract/$(1)_%.lib: build/$(1)/abstract/$(1).hash
 	@mkdir -p build/$(1)/layout/logs
