@@ -109,11 +109,13 @@ set pin_plan [list \
 # the partitions' M6 pins on the way to the next M7 strap and half in M8. Over the
 # partitions, where M7 carries few signals, M7 runs every 5.4 um. Over the top's own
 # logic it stays at 10.8 um: there each M7 strap takes a via stack from M2, and straps
-# every 5.4 um everywhere cost 30 ps of setup and tripled the hold buffers.
+# every 5.4 um everywhere cost 30 ps of setup and tripled the hold buffers. That left
+# the hub's ground at 1.51%, so M8 takes its widest straps, 2.0 um at the 1.0 um
+# spacing that wide M8 needs, a quarter more metal than 1.6 um straps.
 set grid_pin_layer M9
 set grid_straps {
   {M7 0.544 0.544 10.8 2.7}
-  {M8 1.6 1.4 6.0 2.0}
+  {M8 2.0 1.0 6.0 2.0}
   {M9 1.6 18.4 40.0 10.0}
 }
 # The via stacks from M2 to M7 keep their V6 cuts 78 nm apart, since the rules want
