@@ -68,5 +68,14 @@ foreach {name layers} [expr {[info exists routing_keepouts] ? $routing_keepouts 
       [$box xMin] [$box yMin] [$box xMax] [$box yMax]
   }
 }
+foreach {names layers} [expr {[info exists cut_keepouts] ? $cut_keepouts : {}}] {
+  foreach name $names {
+    set box [[[block] findInst $name] getBBox]
+    foreach layer $layers {
+      odb::dbObstruction_create [block] [[[ord::get_db] getTech] findLayer $layer] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+}
 
 save_stage floorplan

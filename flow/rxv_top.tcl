@@ -76,7 +76,12 @@ set root_gate_pin clk_out
 
 # No top signal crosses the PLL below M8. Its view already closes M4 but for the pin
 # notches, so the other layers are closed here.
+# The partitions' abstracts show their metal near the edges but no cuts, and top vias
+# dropped onto the partitions' pins stood within 33 nm of the partitions' own V4 cuts
+# (V4.S.1-2-3). Every partition pin lies on an edge, on M4 or M5, and is reached from
+# outside on its own layer, so no cut from V1 to V5 is placed over a partition.
 set routing_keepouts {u_pll {M1 M2 M3 M5 M6 M7}}
+set cut_keepouts {{u_slice0 u_slice1 u_slice2 u_slice3 u_hub} {V1 V2 V3 V4 V5}}
 
 # Rows keep 2 um from every block and the PLL's halo from the PLL.
 set macro_row_halo {2.0 2.0}

@@ -19,7 +19,7 @@ SYNCHRONIZER = re.compile(r"(^|[./])sync_(first|second)(\\?\[[0-9]+\\?\])?(\$.*)
 # Settings the check reads from a level's Tcl file
 SETTINGS = [
     "die_width", "die_height", "target_utilization", "min_layer", "max_layer",
-    "grid_pin_layer", "pin_plan", "routing_keepouts", "pll_halo", "root_gates",
+    "grid_pin_layer", "pin_plan", "routing_keepouts", "cut_keepouts", "pll_halo", "root_gates",
 ]
 
 
@@ -249,6 +249,20 @@ def main():
                    and blockage[2] >= box[2] - 1e-6 and blockage[3] >= box[3] - 1e-6}
         for layer in tcl_list(layers):
             check(layer in covered, f"{name} routing blockage on {layer}")
+
+    # Cut keep-outs over the partitions
+    cut_keepouts = tcl_list(settings.get("cut_keepouts", ""))
+    for names, layers in zip(cut_keepouts[0::2], cut_keepouts[1::2]):
+        for name in tcl_list(names):
+            check(name in boxes, f"{name} of the cut keep-outs is placed")
+            if name not in boxes:
+                continue
+            box = boxes[name]
+            covered = {layer for layer, blockage in design["blockages"]
+                       if blockage[0] <= box[0] + 1e-6 and blockage[1] <= box[1] + 1e-6
+                       and blockage[2] >= box[2] - 1e-6 and blockage[3] >= box[3] - 1e-6}
+            for layer in tcl_list(layers):
+                check(layer in covered, f"{name} cut blockage on {layer}")
 
     # Pins on their sides
     plan = tcl_list(settings.get("pin_plan", ""))
