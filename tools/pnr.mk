@@ -184,4 +184,9 @@ check-floorplan-cases:
 	@if $(CASE_CHECK) --def tests/cases/floorplan_small.def --settings tests/cases/floorplan_top_layer_m8.tcl > build/floorplan_top_layer_m8.txt; then \
 	  echo "floorplan_top_layer_m8: passed a bad input"; exit 1; fi
 	@grep -q "^FAIL  top routing layer M8" build/floorplan_top_layer_m8.txt
-	@echo "floorplan cases: 1 good input passed, 5 bad inputs failed"
+	@$(CASE_CHECK) --def tests/cases/floorplan_small_cut.def --settings tests/cases/floorplan_cut_keepout.tcl > /dev/null \
+	  || { echo "floorplan_small_cut: failed a good input"; exit 1; }
+	@if $(CASE_CHECK) --def tests/cases/floorplan_small.def --settings tests/cases/floorplan_cut_keepout.tcl > build/floorplan_cut_keepout.txt; then \
+	  echo "floorplan_cut_keepout: passed a bad input"; exit 1; fi
+	@grep -q "^FAIL .*u_bitmap cut blockage on V4" build/floorplan_cut_keepout.txt
+	@echo "floorplan cases: 2 good inputs passed, 6 bad inputs failed"
