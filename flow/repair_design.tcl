@@ -3,6 +3,62 @@
 source [file join [file dirname [info script]] setup.tcl]
 load_stage stitch
 
+# Registers beside partition pins
+# Each listed partition input is driven from a top register through at most a few
+# inverters or buffers. Global placement puts that register where its own inputs are,
+# which can be across the die from the pin, while the pin's budget leaves the top only
+# the wire from the register. The register and its inverters and buffers move to the
+# pin, just outside the partition; the register's own inputs then take the long wire,
+# inside the top's whole cycle. Detailed placement legalizes them.
+proc driver_chain {iterm} {
+  set chain {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      error "[$iterm getInst] [[$iterm getMTerm] getName]: no driver inside the top"
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    lappend chain $inst
+    if {[regexp {^(SDF|DFF)} [$master getName]]} {
+      return $chain
+    }
+    if {![regexp {^(INV|BUF)} [$master getName]] || [llength $chain] > 4} {
+      error "[$iterm getInst] [[$iterm getMTerm] getName]: [$inst getName] ([$master getName]) is neither a register nor an inverter or buffer"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  error "[$iterm getInst] [[$iterm getMTerm] getName]: the chain ends on an open input"
+}
+foreach pin [expr {[info exists pin_registers] ? $pin_registers : {}}] {
+  lassign [split $pin /] partition_name port
+  set partition [[block] findInst $partition_name]
+  set iterm [$partition findITerm $port]
+  set box [$partition getBBox]
+  set pin_box [$iterm getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set gap [dbu $pin_register_gap]
+  # The pin lies on the partition's nearest edge, and the register goes out from it.
+  set edges [list \
+    [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - $gap}]] \
+    [expr {[$box yMax] - $y}] [list $x [expr {[$box yMax] + $gap}]] \
+    [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - $gap}] $y] \
+    [expr {[$box xMax] - $x}] [list [expr {[$box xMax] + $gap}] $y]]
+  lassign [lindex [lsort -integer -index 0 -stride 2 $edges] 1] x y
+  foreach inst [driver_chain $iterm] {
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    puts [format "pin register: %s beside %s at %.2f %.2f" [$inst getName] $pin [microns $x] [microns $y]]
+  }
+}
+
 estimate_parasitics -placement
 
 # The functional constraints hold scan_en and test_mode by case analysis, which would

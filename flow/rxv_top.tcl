@@ -144,6 +144,11 @@ set pll_straps {
 set scan_chain_plan {u_pll/clk_out 16 ring_clk 1 ref_clk 1}
 
 # Placement
+# The sleep requests leave the sleep controller in the spine for all four slices; the
+# register of each is placed beside its slice's pin (the input has 470 ps outside the
+# slice, and the controller's register for slice 0 stood 190 um away: 487.9 ps).
+set pin_registers {u_slice0/sleep_req u_slice1/sleep_req u_slice2/sleep_req u_slice3/sleep_req}
+set pin_register_gap 4.0
 set place_density 0.60
 
 # Hold margin
