@@ -68,6 +68,9 @@ def main():
 
     save_options = db.SaveLayoutOptions()
     save_options.format = "GDS2"
+    # No time stamps, so that the same layout streams to the same bytes: the partitions'
+    # sign-off runs judge their GDS by its content, and the top's runs look for them.
+    save_options.gds2_write_timestamps = False
     result.write(args.out, save_options)
     print(f"stream: wrote {args.out}")
 
