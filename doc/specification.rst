@@ -254,7 +254,7 @@ smaller hub would not shrink it.
    * - Die and core of ``rxv_top``
      - 454.57 x 313.20 um
      - 142,372 um2
-     - 61.9% (sign-off run, commit b4cd76d)
+     - 62.0% (sign-off run, commit b4e7e60)
    * - ``rxv_slice`` (four copies)
      - 190.30 x 95.58 um
      - 18,188 um2

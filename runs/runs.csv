@@ -13,3 +13,6 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 6,2026-12-23,b4cd76d,rxv_hub,sign-off,29.9,0,3.5,0,0,8846,SIGNOFF PASS; IR 0.33%; header inputs 580 ps outside the hub; 7296 cells; 32.6% utilization
 6,2026-12-23,b4cd76d,rxv_slice,sign-off,49.6,0,10.0,0,0,18188,SIGNOFF PASS; IR 0.19% with own M5 straps over the SRAMs; 22088 cells; 65.0% utilization
 6,2026-12-23,b4cd76d,rxv_top,sign-off,88.5,0,12.3,0,12115,142372,SIGNOFF FAIL: IR 1.5116% VSS at the hub; DRC M4.W.3 12115 at memory vias; routing 4138 end-of-line keep-out markers at partition pins (pending); flat timing met; 61.9% utilization
+7,2026-12-24,b4e7e60,rxv_hub,sign-off,31.3,0,7.4,0,0,8846,SIGNOFF PASS; IR 0.33%; memory grid vias with 72 nm M4 pads; 7277 cells; 32.6% utilization
+7,2026-12-24,b4e7e60,rxv_slice,sign-off,49.6,0,10.0,0,0,18188,SIGNOFF PASS; IR 0.19%; memory grid vias with 72 nm M4 pads; 22088 cells; 65.0% utilization
+7,2026-12-24,b4e7e60,rxv_top,sign-off,70.8,0,7.6,0,0,142372,SIGNOFF PASS; IR 1.42% VSS at the hub (M8 2.0 um); abstract pins with their own metal; no V1-V5 over partitions; sleep request registers at the slices' pins; budgets met by 14.9 ps; flat timing +38.9/+7.6 ps; 37723 cells; 62.0% utilization

@@ -14,28 +14,27 @@ south strips, and the output stage in the east column. The top's wires cross the
 
 ## State
 
-The design is not signed off. Every level is routed to GDS by make with no router violation in the
-flow. The whole sign-off passes at the hub and at the slice (SIGNOFF PASS, layouts of commit b4cd76d).
-At the top it fails on the routing check (end-of-line keep-out markers at the partitions' pins) and
-misses the IR drop by 0.012% (1.5116% on VSS at the hub) and the DRC check on 12,115 M4 width markers at
-the grid's vias onto the memories' pins; its other 26 checks pass. Excerpts are in `runs/signoff/`,
-the record of the closing work in `runs/2026-12-23-closure.rst`, and the misses in `signoff/pending`.
-The RTL is frozen (see the specification's floorplan section for the outlines).
+Every level passes the whole sign-off at its targets: SIGNOFF PASS at the hub, the slice and the top
+(whole runs on the layouts of commit b4e7e60, excerpts in `runs/signoff/`). Every level is routed to
+GDS by make with no router violation in the flow, and the project's own checks pass on the same
+layouts (scan shift, reset, equivalence, flat timing, partition budgets, SLVT share, idle power).
+`signoff/pending` is empty. The record of the closing work is in `runs/2026-12-24-closure.rst`. The RTL
+is frozen (see the specification's floorplan section for the outlines).
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Throughput | at least 99 headers per 100 cycles | 100 | bench `test=workload`, sign-off runs of commit b4cd76d |
+| Throughput | at least 99 headers per 100 cycles | 100 | bench `test=workload`, sign-off runs of commit b4e7e60 |
 | Latency, hub input to east output | at most 22 cycles | 19 (18 with sleeping slices) | bench `test=latency` |
 | Same-QP gap | at most 8 cycles | 8 | bench `test=same_qp` |
-| Setup and hold, both modes, SS/TT/FF, extracted, 5% OCV | met | hub +29.9/+3.5 ps, slice +49.6/+10.0 ps, top +88.5/+12.3 ps | whole sign-off runs, commit b4cd76d |
-| Flat timing of the hierarchy | met | setup +67.6 ps (SS), hold +3.5 ps (FF), both modes | `make flat-timing`, commit b4cd76d, sign-off parasitics |
-| Partition budgets at the four slice placements | met | one pin 0.2 ps over (`u_slice1/res_cpl_ready`), all others 31.8 ps or more inside | `make partition-budgets`, commit b4cd76d |
-| SLVT share of cells | at most 32% | 4.6% slice, 13.5% hub, 6.1% top, 5.5% overall | `make slvt-share`, commit b4cd76d |
-| Idle over full-load standard-cell power | at most 15% at TT | 3.4% at TT, 7.4% at SS (estimate: typical-only SRAM views; the top with the flow's parasitics) | `make idle-power`, commit b4cd76d |
-| Static IR drop | 0.5% in a partition, 1.5% at the top | hub 0.33%, slice 0.19%, top 1.51% on VSS (miss), VDD passes (estimates) | sign-off runs, commit b4cd76d |
+| Setup and hold, both modes, SS/TT/FF, extracted, 5% OCV | met | hub +31.3/+7.4 ps, slice +49.6/+10.0 ps, top +70.8/+7.6 ps | whole sign-off runs, commit b4e7e60 |
+| Flat timing of the hierarchy | met | setup +38.9 ps (SS), hold +7.6 ps (FF), both modes | `make flat-timing`, commit b4e7e60, sign-off parasitics |
+| Partition budgets at the four slice placements | met | every pin inside its budget, by 14.9 ps at least (`u_slice0/res_dma_ready`) | `make partition-budgets`, commit b4e7e60 |
+| SLVT share of cells | at most 32% | 4.6% slice, 14.6% hub, 7.8% top, 6.0% overall | `make slvt-share`, commit b4e7e60 |
+| Idle over full-load standard-cell power | at most 15% at TT | 3.7% at TT, 8.0% at SS (estimate: typical-only SRAM views) | `make idle-power`, commit b4e7e60, sign-off parasitics |
+| Static IR drop | 0.5% in a partition, 1.5% at the top | hub 0.33%, slice 0.19%, top 1.42% on VSS and 1.30% on VDD at the hub (estimates) | sign-off runs, commit b4e7e60 |
 | Coverage of lines and branches | at least 90% | 100% at every level | sign-off coverage check |
 | Mutants caught | 26 of 30 and 14 of 20 | top 26/20, hub 26/19, slice 27/19 | sign-off mutant check |
-| Size | about 55,000 cells per slice, 30,000 in hub and top | 17,321 slice, 4,884 hub, 19,291 top (synthesis) | sign-off size check |
+| Size | about 55,000 cells per slice, 30,000 in hub and top | 17,321 slice, 4,884 hub, 19,291 top (synthesis); 22,088, 7,277 and 37,723 routed | sign-off size check |
 
 Size is an estimate in the specification, and the window already stands at its largest accepted value
 (256). Power and IR figures rest on typical-only SRAM views and are estimates. The sign-off command's
