@@ -12,6 +12,10 @@ import tomllib
 SRAM_MASTERS = ("fakeram_", "fakeregfile_")
 SRAM_ORIENTATIONS = {"N", "FN"}
 PIN_CHANNEL_UM = 5.0
+DIE_ASPECT = 1.6
+DIE_ASPECT_TOLERANCE = 0.01
+CHANNEL_MAX_UM = 12.0
+PLL_MASTER = "core_pll"
 UTILIZATION_TOLERANCE = 0.04
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 SYNCHRONIZER = re.compile(r"(^|[./])sync_(first|second)(\\?\[[0-9]+\\?\])?(\$.*)?$")
@@ -20,6 +24,7 @@ SYNCHRONIZER = re.compile(r"(^|[./])sync_(first|second)(\\?\[[0-9]+\\?\])?(\$.*)
 SETTINGS = [
     "die_width", "die_height", "target_utilization", "min_layer", "max_layer",
     "grid_pin_layer", "pin_plan", "routing_keepouts", "cut_keepouts", "pll_halo", "root_gates",
+    "partition_views",
 ]
 
 
@@ -154,6 +159,36 @@ def overlaps(first, second):
         first[1] < second[3] - 1e-6 and second[1] < first[3] - 1e-6
 
 
+def free_spans(span, covers):
+    spans = [span]
+    for low, high in covers:
+        spans = [piece for begin, end in spans for piece in ((begin, min(end, low)), (max(begin, high), end))
+                 if piece[1] - piece[0] > 1e-6]
+    return spans
+
+
+def channels(partitions, obstacles):
+    """Gaps between facing partitions, less the stretches where another block stands between them."""
+    found = []
+    for across in (1, 0):
+        along = 1 - across
+        for lower, lower_box in partitions.items():
+            for upper, upper_box in partitions.items():
+                gap = upper_box[across] - lower_box[across + 2]
+                begin = max(lower_box[along], upper_box[along])
+                end = min(lower_box[along + 2], upper_box[along + 2])
+                if gap <= 1e-6 or end - begin <= 1e-6:
+                    continue
+                covers = [(box[along], box[along + 2]) for box in obstacles.values()
+                          if box[across] < upper_box[across] - 1e-6 and box[across + 2] > lower_box[across + 2] + 1e-6]
+                for low, high in free_spans((begin, end), covers):
+                    extent = [0.0] * 4
+                    extent[along], extent[along + 2] = low, high
+                    extent[across], extent[across + 2] = lower_box[across + 2], upper_box[across]
+                    found.append((gap, lower, upper, extent))
+    return found
+
+
 def layer_index(name):
     return LAYER_ORDER.index(name)
 
@@ -234,6 +269,41 @@ def main():
         if name in components:
             expected = "N" if index < 2 else "FS"
             check(components[name]["orient"] == expected, f"{name} orientation {components[name]['orient']} is {expected}")
+
+    # Die aspect and partition channels at the top
+    if not arguments.partition:
+        width, height = die[2] - die[0], die[3] - die[1]
+        aspect = width / height
+        check(abs(aspect - DIE_ASPECT) <= DIE_ASPECT * DIE_ASPECT_TOLERANCE + 1e-9,
+              f"die aspect {aspect:.3f}:1 ({width:.3f} x {height:.3f} um) is {DIE_ASPECT}:1 east-west "
+              f"within {100 * DIE_ASPECT_TOLERANCE:.0f}%")
+
+        views = tcl_list(settings.get("partition_views", ""))
+        partitions = {name: boxes[name] for name, c in cells.items() if c["master"] in views}
+        check(len(partitions) >= 2, f"{len(partitions)} partitions placed (masters {' '.join(views) or 'not listed'})")
+        plls = [name for name, c in cells.items() if c["master"] == PLL_MASTER]
+        check(not plls or "pll_halo" in settings, f"PLL halo set ({', '.join(plls) or 'no PLL'})")
+        halo = float(settings.get("pll_halo", "0"))
+        obstacles = dict(partitions)
+        for name in plls:
+            box = boxes[name]
+            obstacles[name] = [box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo]
+
+        names = sorted(partitions)
+        crossed = [(first, second) for index, first in enumerate(names) for second in names[index + 1:]
+                   if overlaps(partitions[first], partitions[second])]
+        check(not crossed, f"no two partitions overlap ({', '.join(' and '.join(pair) for pair in crossed[:3]) or 'none'})")
+
+        found = channels(partitions, obstacles)
+        for gap, lower, upper, extent in sorted(found, key=lambda item: (item[1], item[2], item[3])):
+            check(gap <= CHANNEL_MAX_UM + 1e-6,
+                  f"channel of {gap:.3f} um between {lower} and {upper} at x {extent[0]:.3f}-{extent[2]:.3f}, "
+                  f"y {extent[1]:.3f}-{extent[3]:.3f} um is at most {CHANNEL_MAX_UM:.0f} um")
+        if found:
+            gap, lower, upper, _ = max(found, key=lambda item: item[0])
+            print(f"info  widest channel {gap:.3f} um, between {lower} and {upper}")
+        else:
+            print("info  no channel between partitions")
 
     # PLL halo and routing keep-out
     keepouts = tcl_list(settings.get("routing_keepouts", ""))
