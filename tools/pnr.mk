@@ -171,6 +171,17 @@ CASE_CHECK = PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_floorplan.py -
   --limits signoff/rxv_slice.limits.toml --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 
+# The top's rules on a small top with partitions of its own: case:settings:fault
+FLOORPLAN_TOP_CASES := die_wide:die_wide:'die aspect 1.617' die_narrow:die_narrow:'die aspect 1.583' \
+  channel_13:small_top:'channel of 13.000 um between u_east_south and u_column' \
+  open_gap:small_top:'channel of 43.000 um between u_east_south and u_east_north at x 75.000-125.000' \
+  pll_short:small_top:'channel of 43.000 um between u_east_south and u_east_north at x 75.000-85.000' \
+  partition_overlap:small_top:'no two partitions overlap (u_middle and u_south)' \
+  small_top:no_partition_views:'0 partitions placed' small_top:no_pll_halo:'PLL halo set (u_pll)'
+CASE_TOP_CHECK = PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_floorplan.py --level small_top \
+  --limits signoff/rxv_top.limits.toml --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  --lef views/core_pll/core_pll.lef --lef tests/cases/floorplan_small_top.lef
+
 .PHONY: check-floorplan-cases
 check-floorplan-cases:
 	@$(CASE_CHECK) --def tests/cases/floorplan_small.def --settings tests/cases/floorplan_small.tcl > /dev/null \
@@ -189,4 +200,16 @@ check-floorplan-cases:
 	@if $(CASE_CHECK) --def tests/cases/floorplan_small.def --settings tests/cases/floorplan_cut_keepout.tcl > build/floorplan_cut_keepout.txt; then \
 	  echo "floorplan_cut_keepout: passed a bad input"; exit 1; fi
 	@grep -q "^FAIL .*u_bitmap cut blockage on V4" build/floorplan_cut_keepout.txt
-	@echo "floorplan cases: 2 good inputs passed, 6 bad inputs failed"
+	@$(CASE_TOP_CHECK) --def tests/cases/floorplan_small_top.def --settings tests/cases/floorplan_small_top.tcl \
+	  > build/floorplan_small_top.txt || { echo "floorplan_small_top: failed a good input"; exit 1; }
+	@test "$$(grep -c '^pass  channel of' build/floorplan_small_top.txt)" = 6 \
+	  || { echo "floorplan_small_top: not its six channels"; exit 1; }
+	@for entry in $(FLOORPLAN_TOP_CASES); do \
+	  case=$${entry%%:*}; rest=$${entry#*:}; settings=$${rest%%:*}; fault=$${rest#*:}; \
+	  if $(CASE_TOP_CHECK) --def tests/cases/floorplan_$$case.def --settings tests/cases/floorplan_$$settings.tcl \
+	    > build/floorplan_$$case-$$settings.txt; then \
+	    echo "floorplan_$$case with floorplan_$$settings: passed a bad input"; exit 1; fi; \
+	  grep -qF "FAIL  $$fault" build/floorplan_$$case-$$settings.txt \
+	    || { echo "floorplan_$$case with floorplan_$$settings: no failure on $$fault"; exit 1; }; \
+	done
+	@echo "floorplan cases: 3 good inputs passed, 14 bad inputs failed"
