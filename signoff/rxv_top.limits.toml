@@ -88,3 +88,8 @@ max = 22
 [[goal]]
 figure = "bench_qp_gap_cycles"
 max = 8
+
+# Outline at RTL freeze: 62% partitions, 454.57 x 313.20 um. A 1.6:1 die of this area is about 477 x 298 um.
+[[goal]]
+figure = "die_area_um2"
+max = 142400
