@@ -84,10 +84,8 @@ set grid_connects {{M1 M2} {M2 M5} {M5 M6}}
 # and through few M5 to M6 vias: 0.69% of drop at a 256x64 records SRAM against 0.5%.
 # Each SRAM gets M5 straps of its own every 1.5 um, joined to its M4 pins and to the M6
 # straps. The escapes cross the SRAMs on M6, which keeps its sparse straps.
-# The SRAMs have no layout, so the M4 end of each via stands alone in the GDS. It is
-# 96 nm high, an even multiple of M4's 24 nm width, which the rules forbid (M4.W.3). One
-# row of cuts was meant to leave it 38 nm high, but pdngen widened the via's M4 enclosure
-# to the pin's 96 nm; the rule stays broken (signoff/pending).
+# The SRAMs have no layout, so the M4 end of each via stands alone in the GDS, where
+# pdngen's 96 nm pad would break M4.W.3; flow/grid.tcl swaps it for a 72 nm pad.
 set grid_blocks {sram fakeram_.* {0 0 0 0} {{M4 M5 {} 1} {M5 M6}}}
 set grid_macro_straps(sram) {{M5 0.216 0.072 1.5 0.4}}
 
