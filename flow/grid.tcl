@@ -127,6 +127,46 @@ proc odd_m4_pads {} {
 }
 odd_m4_pads
 
+# PLL ground
+# pdngen ends the PLL's M9 ground strap at its last M8 strap and the core's ground strap
+# in line with it about 1 um outside the PLL, which leaves the PLL's ground cut off.
+# The gaps between the two are filled with the same strap.
+if {[info exists pll_supply]} {
+  set pll_box [[[block] findInst $pll_instance] getBBox]
+  set ground [[block] findNet VSS]
+  set pll_wires {}
+  set core_wires {}
+  foreach swire [$ground getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} continue
+      if {[$wire xMin] >= [$pll_box xMin] && [$wire xMax] <= [$pll_box xMax]
+          && [$wire yMin] >= [$pll_box yMin] && [$wire yMax] <= [$pll_box yMax] + [dbu 1.0]} {
+        lappend pll_wires $wire
+      } else {
+        lappend core_wires $wire
+      }
+    }
+  }
+  set bridges 0
+  foreach wire $pll_wires {
+    foreach core $core_wires {
+      if {[$core xMin] != [$wire xMin] || [$core xMax] != [$wire xMax]} continue
+      if {[$core yMin] > [$wire yMax]} {
+        odb::dbSBox_create [$wire getSWire] [$wire getTechLayer] [$wire xMin] [$wire yMax] \
+          [$wire xMax] [$core yMin] STRIPE
+        incr bridges
+      } elseif {[$core yMax] < [$wire yMin]} {
+        odb::dbSBox_create [$wire getSWire] [$wire getTechLayer] [$wire xMin] [$core yMax] \
+          [$wire xMax] [$wire yMin] STRIPE
+        incr bridges
+      }
+    }
+  }
+  if {$bridges != 2} {
+    error "the PLL's ground strap met $bridges core strap ends on M9, not 2"
+  }
+}
+
 # The PLL's M9 straps become the pins that its bumps feed: its own supply, and its
 # ground beside it, so that the PLL's current does not cross the core's grid.
 if {[info exists pll_supply]} {

@@ -1,20 +1,22 @@
 # Top level: die, partitions, PLL, pins and grid
 
 # Die
-# Two slice columns of 190.30 um with a 24 um channel, a 5 um west margin and a 45 um
-# east column make 454.57 um (8,418 sites). Two slice rows of 95.58 um, the hub's
-# 34.02 um with a 16 um channel on each side and north and south strips of 28.0 um make
-# 313.20 um (1,160 rows). Over the partitions the top has only M7, which runs north and
-# south, so every east-west wire runs in a strip or a channel. The results of two
-# slices cross each strip to the east column, about 500 wires, which overflowed strips
-# of 13.8 um by 3,100 tracks at global route. The ring, scan and reset wires run north
-# and south in the channel between the slice columns, where 1,011 nets met 1,012 tracks
-# at 12 um.
-set die_width [expr {8418 * 0.054}]
-set die_height [expr {1160 * 0.27}]
-set west_margin 5.0
-set column_channel 24.0
-set spine_channel 16.0
+# The die is 1.6:1, long side east-west, with every channel between partitions within
+# 12 um. Two slice columns of 190.30 um with a 11.98 um channel, a 4.99 um west margin
+# and an east column of 79.7 um make 477.25 um (8,838 sites). Two slice rows of 95.58 um,
+# the spine row (the hub's 34.02 um with an 11.88 um channel on each side) and north and
+# south strips of 24.57 um make 298.08 um (1,104 rows), 1.601:1 and 142,259 um2. Over the
+# partitions the top has only M7, which runs north and south, so every east-west wire
+# runs in a strip or a channel. The strips carry the results of two slices to their
+# capture registers and the east column, about 500 wires, and hold the capture
+# registers, whose ready outputs have to stay within reach of their slice's pins. The
+# ring, scan and reset wires cross the slices on M7 rather than fill the channel between
+# the slice columns.
+set die_width [expr {8838 * 0.054}]
+set die_height [expr {1104 * 0.27}]
+set west_margin 4.992
+set column_channel 11.976
+set spine_channel 11.88
 
 # Layers
 set min_layer M2
@@ -38,14 +40,15 @@ proc macro_liberty {corner} {
 
 # Blocks
 # Slices 0 and 1 sit north of the hub, 2 and 3 south of it, mirrored about the x axis
-# so that every slice's header edge faces the hub. The hub is centred on the channel
-# between the slice columns, and the PLL takes the east end of the spine row with its
-# clock output facing west.
-set pll_halo 5.0
+# so that every slice's header edge faces the hub. The hub runs from the west edge of
+# the slice columns to the PLL's halo, and the PLL with its halo closes the spine row at
+# the east end, so no two slices face each other across the spine. The PLL is mirrored
+# so that its clock output faces east, into the east column where the root gates stand.
+# Its halo is 5 um rounded up to the M5 grid, so that it meets the hub's edge.
+set pll_halo 5.04
 set macro_plan {}
 proc block_plan {} {
   foreach master {rxv_slice rxv_hub core_pll} {
-    set size [[[ord::get_db] findMaster $master] getWidth]
     set width($master) [microns [[[ord::get_db] findMaster $master] getWidth]]
     set height($master) [microns [[[ord::get_db] findMaster $master] getHeight]]
   }
@@ -56,20 +59,20 @@ proc block_plan {} {
   set south_row $strip
   set spine_row [expr {$strip + $height(rxv_slice)}]
   set north_row [expr {$spine_row + $spine_height}]
-  set gap_middle [expr {$east_column - $::column_channel / 2}]
-  set pll_x [expr {$east_column + $width(rxv_slice) - $::pll_halo - $width(core_pll)}]
+  set pll_x [expr {$west_column + $width(rxv_hub) + $::pll_halo}]
   set pll_y [expr {$spine_row + ($spine_height - $height(core_pll)) / 2}]
+
   return [list \
     u_slice0 $west_column $north_row R0 \
     u_slice1 $east_column $north_row R0 \
     u_slice2 $west_column $south_row MX \
     u_slice3 $east_column $south_row MX \
-    u_hub [expr {$gap_middle - $width(rxv_hub) / 2}] [expr {$spine_row + $::spine_channel}] R0 \
-    u_pll $pll_x $pll_y R0]
+    u_hub $west_column [expr {$spine_row + $::spine_channel}] R0 \
+    u_pll $pll_x $pll_y MY]
 }
 
 # Root clock gates
-# They stand in a column just west of the PLL's halo, level with its clock output.
+# They stand in a column just east of the PLL's halo, level with its clock output.
 set root_gates {u_slice_gate0 u_slice_gate1 u_slice_gate2 u_slice_gate3 u_merge_gate}
 set root_gate_block u_pll
 set root_gate_pin clk_out
@@ -99,7 +102,7 @@ interp delete $slice_settings
 set ring_middle [expr {$west_margin + $slice_width + $column_channel / 2}]
 set spine_middle [expr {$die_height / 2}]
 set pin_plan [list \
-  left [expr {$spine_middle - 40.0}] [expr {$spine_middle + 40.0}] {hdr_valid hdr_ready hdr_data*} \
+  left [expr {$spine_middle - 15.0}] [expr {$spine_middle + 15.0}] {hdr_valid hdr_ready hdr_data*} \
   right 10.0 [expr {$die_height - 10.0}] {dma_* ack_* cpl_*} \
   bottom 20.0 [expr {$die_width - 20.0}] {ref_clk pll_rst_n rst_n test_mode scan_en scan_in* scan_out* core_clk_out} \
   top [expr {$ring_middle - 30.0}] [expr {$ring_middle + 30.0}] {ring_in* ring_out* ring_clk ring_rst_n}]
@@ -132,11 +135,14 @@ set grid_macro_straps(partitions) {{M7 0.544 0.544 5.4 2.7}}
 # The PLL's supply is a net of its own, fed from a bump of its own above the PLL. Its
 # ground has an M9 strap of its own there too, in line with the core's ground strap that
 # stops at the PLL: fed only through the core's M7 straps and the M8 strap along its
-# north edge, the PLL's ground dropped 4.27% (29.9 mV) against 1.5%.
+# north edge, the PLL's ground dropped 4.27% (29.9 mV) against 1.5%. The core's ground
+# straps on M9 lie at 30 um plus multiples of 40 um, so with the PLL's west edge at
+# 352.61 um its ground strap takes x = 390 um, 37.39 um into the PLL, and its supply
+# strap lies 6.24 um west of that.
 set pll_supply {VDDPLL u_pll}
 set pll_straps {
   {M8 1.6 2.4 8.0 2.0 {VDDPLL VSS}}
-  {M9 1.6 4.64 40.0 19.2 {VDDPLL VSS}}
+  {M9 1.6 4.64 40.0 31.152 {VDDPLL VSS}}
 }
 
 # Scan

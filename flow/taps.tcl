@@ -45,20 +45,30 @@ tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $halo_x -halo_width_y $halo_y
 
 # Root clock gates
-# A column of fixed cells just outside the block's halo, centred on its clock pin,
-# placed after the rows are cut and clear of the taps.
+# A column of fixed cells just outside the block's halo, on the side of its clock pin and
+# level with it, placed after the rows are cut and clear of the taps.
 if {[info exists root_gates]} {
   set site_width 0.054
   set row_height 0.27
   set anchor [[block] findInst $root_gate_block]
   set pin_box [[$anchor findITerm $root_gate_pin] getBBox]
-  set column_east [expr {[microns [[$anchor getBBox] xMin]] - $pll_halo - 0.5}]
+  set anchor_box [$anchor getBBox]
+  set east_side [expr {[$pin_box xMin] + [$pin_box xMax] > [$anchor_box xMin] + [$anchor_box xMax]}]
+  if {$east_side} {
+    set column_west [expr {[microns [$anchor_box xMax]] + $pll_halo + 0.5}]
+    set column_low $column_west
+    set column_high [expr {$column_west + 20.0}]
+  } else {
+    set column_east [expr {[microns [$anchor_box xMin]] - $pll_halo - 0.5}]
+    set column_low [expr {$column_east - 20.0}]
+    set column_high $column_east
+  }
   set gate_y [expr {(floor([microns [$pin_box yMin]] / $row_height) - 2) * $row_height}]
   set fixed {}
   foreach inst [[block] getInsts] {
     set box [$inst getBBox]
-    if {[$inst isFixed] && [microns [$box xMax]] > $column_east - 20.0
-        && [microns [$box xMin]] < $column_east} {
+    if {[$inst isFixed] && [microns [$box xMax]] > $column_low
+        && [microns [$box xMin]] < $column_high} {
       lappend fixed [list [microns [$box xMin]] [microns [$box yMin]] \
         [microns [$box xMax]] [microns [$box yMax]]]
     }
@@ -70,14 +80,22 @@ if {[info exists root_gates]} {
     }
     set inst [[block] findInst [get_full_name $cells]]
     set width [microns [[$inst getMaster] getWidth]]
-    set x [expr {floor(($column_east - $width) / $site_width) * $site_width}]
+    if {$east_side} {
+      set x [expr {ceil($column_west / $site_width - 1e-6) * $site_width}]
+    } else {
+      set x [expr {floor(($column_east - $width) / $site_width) * $site_width}]
+    }
     set clear 0
     while {!$clear} {
       set clear 1
       foreach box $fixed {
         lassign $box x0 y0 x1 y1
         if {$x < $x1 && $x + $width > $x0 && $gate_y < $y1 - 0.01 && $gate_y + $row_height > $y0 + 0.01} {
-          set x [expr {floor(($x0 - $width) / $site_width) * $site_width}]
+          if {$east_side} {
+            set x [expr {ceil($x1 / $site_width - 1e-6) * $site_width}]
+          } else {
+            set x [expr {floor(($x0 - $width) / $site_width) * $site_width}]
+          }
           set clear 0
         }
       }
