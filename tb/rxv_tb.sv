@@ -15,6 +15,7 @@ module rxv_tb;
   localparam realtime RING_PERIOD = 4.0;
   localparam int LATENCY_LIMIT = 22;
   localparam int QP_GAP_LIMIT = 8;
+  localparam int TOP_LATENCY_BUDGET = 6;
   localparam real THROUGHPUT_GOAL = 99.0;
   localparam int DRAIN_TIMEOUT = 3000;
   localparam int HOP_TOP = 0;
@@ -178,6 +179,7 @@ module rxv_tb;
   longint  accepted_total = 0;
   longint  delivered_total [STREAMS];
   longint  last_progress_edge = 0;
+  realtime last_result_time = 0.0;
   int      latency_worst = 0;
   int      latency_worst_stream [STREAMS];
   int      qp_latency_worst [QPS];
@@ -380,6 +382,7 @@ module rxv_tb;
       $display("TRACE %0d %s %h", at_edge, stream == DMA ? "DMA" : "ACK", data);
     delivered_total[stream]++;
     last_progress_edge = at_edge;
+    last_result_time = $realtime - SAMPLE_DELAY;
     if (list_size[stream][q] == 0) begin
       fail($sformatf("unexpected %s %h for QP %0d", stream_name[stream], data, q));
       return;
@@ -1852,6 +1855,71 @@ module rxv_tb;
     drain("QP set up again");
   endtask
 
+  // One header to a sleeping slice, with SLEEP_STATUS read in every ring cycle until the slice sleeps
+  // again. The slice hands its last result to the top at most TOP_LATENCY_BUDGET cycles before that
+  // result leaves the pins, so its gate cannot close within SLEEP_IDLE_CYCLES less that budget after it.
+  // A read shows a state from the three ring cycles before the frame is sampled up to the top node's
+  // edge one cycle after, so only reads whose whole window lies in that stretch are judged.
+  task automatic sleep_entry_check(int slice, int q);
+    int          ids [$];
+    int          id;
+    bit          asleep;
+    bit          gated = 1'b0;
+    longint      start = ring.step;
+    longint      accept_edge;
+    realtime     accept_time;
+    realtime     read_time [$];
+    bit          read_gated [$];
+    realtime     first_gated = -1.0;
+    realtime     window_start;
+    realtime     window_end;
+    int          judged = 0;
+    wait_all_asleep(3000, asleep);
+    if (!asleep)
+      fail($sformatf("slices not asleep before the sleep entry check of slice %0d", slice));
+    send_and_wait(make_header(q, in_order_psn(q), 1'b0, 1'b1, 1'b0), accept_edge);
+    accept_time = $realtime;
+    while (!gated || pending_total > 0) begin
+      ids.push_back(ring.post(ring.request(1'b0, HOP_TOP, REG_SLEEP_STATUS, 32'd0)));
+      ring.wait_steps(1);
+      while (ids.size() > 0 && ring.done[ids[0]]) begin
+        id = ids.pop_front();
+        if (!ring.lost[id]) begin
+          read_time.push_back(ring.sample_time[id]);
+          read_gated.push_back(ring.reply[id][slice]);
+          if (pending_total == 0 && ring.reply[id][slice] && ring.sample_time[id] > last_result_time)
+            gated = 1'b1;
+        end
+        ring.forget(id);
+      end
+      if (ring.step - start > 2000) begin
+        fail($sformatf("slice %0d did not sleep again after one header", slice));
+        break;
+      end
+    end
+    foreach (ids[i]) begin
+      ring.wait_done(ids[i]);
+      ring.forget(ids[i]);
+    end
+
+    window_start = accept_time + 2.0 * core_period + 3.0 * RING_PERIOD;
+    window_end = last_result_time + real'(SLEEP_IDLE_CYCLES - TOP_LATENCY_BUDGET) * core_period;
+    foreach (read_time[i]) begin
+      if (read_gated[i] && read_time[i] > last_result_time && first_gated < 0.0)
+        first_gated = read_time[i];
+      if (read_time[i] >= window_start && read_time[i] + RING_PERIOD < window_end) begin
+        judged++;
+        if (read_gated[i])
+          fail($sformatf("slice %0d gated in a read sampled %0.1f core cycles after its last result, before %0d idle cycles",
+                         slice, (read_time[i] - last_result_time) / core_period, SLEEP_IDLE_CYCLES));
+      end
+    end
+    if (judged == 0)
+      fail($sformatf("sleep entry check of slice %0d judged no read", slice));
+    note($sformatf("slice %0d: gated in the read sampled %0.1f core cycles after its last result, %0d reads judged",
+                   slice, (first_gated - last_result_time) / core_period, judged));
+  endtask
+
   task automatic run_sleep();
     int          offsets [] = '{0, 1, 2, 3, 40, 97, 150, 201, 240, 250, 253, 254, 255, 256, 257, 258, 262, 300};
     longint      sweep_start;
@@ -1911,6 +1979,11 @@ module rxv_tb;
     wait_all_asleep(3000, asleep);
     if (!asleep)
       fail("not asleep again after one header");
+
+    // Sleep entry at the slowest core clock, where a ring cycle is short against the idle count
+    pll_apply(1, qps, 24'h00_0c00);
+    for (int s = 0; s < 4; s++)
+      sleep_entry_check(s, qps[s]);
   endtask
 
   task automatic run_reset_core();
