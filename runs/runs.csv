@@ -16,3 +16,6 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 7,2026-12-24,b4e7e60,rxv_hub,sign-off,31.3,0,7.4,0,0,8846,SIGNOFF PASS; IR 0.33%; memory grid vias with 72 nm M4 pads; 7277 cells; 32.6% utilization
 7,2026-12-24,b4e7e60,rxv_slice,sign-off,49.6,0,10.0,0,0,18188,SIGNOFF PASS; IR 0.19%; memory grid vias with 72 nm M4 pads; 22088 cells; 65.0% utilization
 7,2026-12-24,b4e7e60,rxv_top,sign-off,70.8,0,7.6,0,0,142372,SIGNOFF PASS; IR 1.42% VSS at the hub (M8 2.0 um); abstract pins with their own metal; no V1-V5 over partitions; sleep request registers at the slices' pins; budgets met by 14.9 ps; flat timing +38.9/+7.6 ps; 37723 cells; 62.0% utilization
+8,2026-12-24,before 5b24bda,rxv_hub,sign-off,30.4,0,-0.02,0,0,11654,first 342.58 um hub: SIGNOFF FAIL on hold (-0.02 ps at FF on hdr_data[68]) and IR (0.80% VDD); M5 every 5.4 um and hold margin 15 ps follow
+8,2026-12-24,before 664c935,rxv_top,global route,24.6,,11.1,4,,142259,trial on the first 342.58 um hub: 1.601:1 die; channels 11.87 to 11.98 um; 7441 hold buffers
+8,2026-12-24,664c935,rxv_top,route,71.8,0,3.4,6,0,142259,flow to GDS; flow's own report (SS setup, FF hold); 0 router violations; floorplan check passes; 7434 hold buffers; no whole sign-off yet
