@@ -179,11 +179,11 @@ page.
 Floorplan
 ---------
 
-The die is a rectangle of about 1.45:1, long side east-west. Slices 0 and 1 lie north of the hub and slices 2 and
+The die is a 1.6:1 rectangle, long side east-west. Slices 0 and 1 lie north of the hub and slices 2 and
 3 south of it, mirrored about the x axis, so every slice takes headers on the edge that faces the hub and
 sends results from its outer edge into the top's north or south strip. The hub is a spine between the
-slice rows with queue *k* beside slice *k*. The PLL sits at the east end of the spine row, and the final
-merge and the output registers fill a column along the east edge.
+slice rows with queue *k* beside slice *k*. The PLL sits at the east end of the spine row, against the
+hub, and the final merge and the output registers fill a column along the east edge.
 
 .. list-table:: First size estimate
    :header-rows: 1
@@ -211,15 +211,23 @@ merge and the output registers fill a column along the east edge.
 
 The first synthesis gave far fewer cells than this estimate (17,334 in a slice, 4,886 in the hub and
 19,279 in the top), and the window already stands at its largest accepted value. At 62% the slice is
-therefore 190.3 x 95.6 um. The hub keeps a width of 260 um at 31% utilization, because slices 0 and 1
-are identical and their header pins lie above the hub only if it spans from one slice's logic region to
-the other's.
+therefore 190.3 x 95.6 um.
+
+Channels between partitions stay within 12 um. The column channel is 11.98 um and the spine channels
+11.87 and 11.93 um. Slices 0 and 2 (and 1 and 3) face each other across the spine row, so the row must be
+closed along the whole width of the slice columns: the hub runs from the west edge of the slice columns
+to the PLL's halo, and the PLL with its 5 um halo closes the last 50 um. That sets the hub's width to
+342.58 um, and the register files (28 um high) set its height to 34.02 um. The hub's routed cells and register
+files fill 24.8% of its 11,654 um2 (sign-off run of the layout of commit 5b24bda) rather than 62%. A hub
+at 62% would be about 135 um wide and leave about 208 um of the spine row open, where slices would face
+each other across 58 um.
 
 Over the partitions the top has only M7, which runs north and south, so every east-west wire of the top
-runs in a strip or a channel. The results of two slices cross each strip to the east column, about 500
-wires, so the strips are 28 um high. The spine channels are 16 um and the channel between the slice
-columns, which carries the ring, scan and reset wires, is 24 um. With strips of 13.8 um and channels of
-12 um the first global route overflowed by 3,135 tracks.
+runs in a strip or a channel. The results of two slices cross each strip, about 500 wires, and the
+capture registers stay in the strips beside their slices, since each capture register's ready output
+goes back to its slice within the 470 ps that the slice's budget leaves the top. The strips are 24.57 um
+and the east column 79.7 um. The ring, scan and reset wires cross the slices on M7 instead of filling the
+channel between the slice columns.
 
 A slice's bank group is three macro columns (a 256x128, a 256x128, and the two 256x64 stacked, each
 84 um tall), because two 256x128 macros do not stack within 118 um. The fakeram pins are all on one
@@ -237,12 +245,10 @@ line. No top signal crosses the PLL below M8, and its halo holds no cells.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit a3d3c1a, with the outlines below from the routed layouts of that commit.
-Later RTL changes need a reason from a report, a review or a failing test. The slice stands at 62% of
-its synthesized area and reaches 64.9% once routed (taps, port and hold buffers, and the clock tree).
-The hub would need 4,610 um2 at 62% of its routed area, but keeps its 260 um width, which the slice
-header pins above it set, so it stays at 32.6%. The die follows from the slices and the channels, so a
-smaller hub would not shrink it.
+The RTL is frozen at commit a3d3c1a. Later RTL changes need a reason from a report, a review or a failing
+test. The slice stands at 62% of its synthesized area and reaches 64.9% once routed (taps, port and hold
+buffers, and the clock tree). The outlines below are those of the 1.6:1 floorplan, whose die meets the
+RTL freeze goal of at most 142,400 um2. The hub's width follows from the spine row (see above).
 
 .. list-table:: Outlines at RTL freeze
    :header-rows: 1
@@ -252,17 +258,17 @@ smaller hub would not shrink it.
      - Area
      - Utilization, routed
    * - Die and core of ``rxv_top``
-     - 454.57 x 313.20 um
-     - 142,372 um2
-     - 62.0% (sign-off run, commit b4e7e60)
+     - 477.25 x 298.08 um (1.601:1)
+     - 142,259 um2
+     - open (no whole run on this floorplan yet)
    * - ``rxv_slice`` (four copies)
      - 190.30 x 95.58 um
      - 18,188 um2
      - 64.9%
    * - ``rxv_hub``
-     - 260.01 x 34.02 um
-     - 8,846 um2
-     - 32.6%
+     - 342.58 x 34.02 um
+     - 11,654 um2
+     - 24.8% (sign-off run of the layout of commit 5b24bda)
 
 The top's core is its die, since the partitions and the PLL are placed against no ring.
 

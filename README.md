@@ -8,21 +8,29 @@ holds 40 memories (32 SRAMs in the slices and 8 register files in the hub).
 
 ![rxv_top routed](runs/images/rxv_top_routed_small.png)
 
-The picture is the routed top: the four slices 2 x 2 (the southern pair mirrored), the hub spine
-between them, the PLL at the east end of the spine, the top's capture and merge logic in the north and
-south strips, and the output stage in the east column. The top's wires cross the partitions on M7 only.
+The picture is the routed top of commit 664c935: the four slices 2 x 2 (the southern pair mirrored),
+the hub spine between them from the slices' west edge to the PLL's halo, the PLL at the east end of the
+spine, the top's capture and merge logic in the north and south strips and the spine channels, and the
+output stage in the east column. The top's wires cross the partitions on M7 only.
 
 ## State
 
-Every level passes the whole sign-off at its targets: SIGNOFF PASS at the hub, the slice and the top
-(whole runs on the layouts of commit b4e7e60, excerpts in `runs/signoff/`). Every level is routed to
-GDS by make with no router violation in the flow, and the project's own checks pass on the same
-layouts (scan shift, reset, equivalence, flat timing, partition budgets, SLVT share, idle power).
-`signoff/pending` is empty. The record of the closing work is in `runs/2026-12-24-closure.rst`. The RTL
-is frozen (see the specification's floorplan section for the outlines).
+The top now has the floorplan that the requirements fix: a 1.6:1 die of 477.25 x 298.08 um (142,259
+um2) with every channel between partitions within 12 um, and a hub that spans the spine row from the
+slices' west edge to the PLL's halo (342.58 um). The floorplan check in `make test` holds the aspect
+ratio and every channel width (`scripts/check_floorplan.py`). The new hub passes every check of the whole
+sign-off but the record of its figures, which still holds the 260 um hub's area (+27.3/+7.3 ps, IR
+0.24%, 24.8% utilization; `runs/signoff/2026-12-24-rxv_hub-5b24bda.txt`). The slice's layout is
+byte-identical to that of commit b4e7e60. The whole sign-off of the new top is open: the last SIGNOFF
+PASS at every level is on the layouts of commit b4e7e60, with the earlier 1.45:1 die (excerpts in
+`runs/signoff/`), and the figures below are from those runs unless a row says otherwise. The top's hold buffers are traced but not yet cut (see `signoff/pending`). The RTL is frozen
+(see the specification's floorplan section for the outlines).
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
+| Die aspect ratio | 1.6:1 within 1%, long side east-west | 1.601:1 (477.25 x 298.08 um) | `make place-rxv_top` floorplan check, commit 664c935 |
+| Channels between partitions | at most 12 um | 11.98 um widest (column channel); spine 11.87 and 11.93 um | same floorplan check |
+| Die area | at most 142,400 um2 | 142,259 um2 | same floorplan check |
 | Throughput | at least 99 headers per 100 cycles | 100 | bench `test=workload`, sign-off runs of commit b4e7e60 |
 | Latency, hub input to east output | at most 22 cycles | 19 (18 with sleeping slices) | bench `test=latency` |
 | Same-QP gap | at most 8 cycles | 8 | bench `test=same_qp` |
@@ -33,7 +41,7 @@ is frozen (see the specification's floorplan section for the outlines).
 | Idle over full-load standard-cell power | at most 15% at TT | 3.7% at TT, 8.0% at SS (estimate: typical-only SRAM views) | `make idle-power`, commit b4e7e60, sign-off parasitics |
 | Static IR drop | 0.5% in a partition, 1.5% at the top | hub 0.33%, slice 0.19%, top 1.42% on VSS and 1.30% on VDD at the hub (estimates) | sign-off runs, commit b4e7e60 |
 | Coverage of lines and branches | at least 90% | 100% at every level | sign-off coverage check |
-| Mutants caught | 26 of 30 and 14 of 20 | top 26/20, hub 26/19, slice 27/19 | sign-off mutant check |
+| Mutants caught | 26 of 30 and 14 of 20 | top 27/20, hub 26/19, slice 27/19; every survivor with its reason in `tb/survivors` | sign-off mutant check (top: mutant run on commit f94e31a's bench) |
 | Size | about 55,000 cells per slice, 30,000 in hub and top | 17,321 slice, 4,884 hub, 19,291 top (synthesis); 22,088, 7,277 and 37,723 routed | sign-off size check |
 
 Size is an estimate in the specification, and the window already stands at its largest accepted value
