@@ -702,16 +702,26 @@ module rxv_tb;
       ready_mode[p] = READY_HIGH;
   endtask
 
+  // Holds rst_n low for the given core cycles and for at least two ring cycles from its fall, and returns
+  // half a core cycle before the rise
+  task automatic hold_core_reset(int length, realtime fall_time);
+    repeat (length)
+      @(posedge core_clk_out);
+    while ($realtime + core_period / 2.0 - fall_time < 2.0 * RING_PERIOD)
+      @(posedge core_clk_out);
+  endtask
+
   // Reset pins, moved half a cycle away from their clock's edges
   task automatic core_reset_pulse(int length, bit open_end = 1'b0, bit ready_check = 1'b1);
+    realtime fall_time;
     @(posedge core_clk_out);
     #(core_period / 2.0);
     rst_n = 1'b0;
+    fall_time = $realtime;
     core_effect_edge = edge_count + reset_edges;
     core_end_edge = NEVER;
     core_open_end = 1'b0;
-    repeat (length)
-      @(posedge core_clk_out);
+    hold_core_reset(length, fall_time);
     #(core_period / 2.0);
     rst_n = 1'b1;
     core_end_edge = edge_count + reset_edges;
@@ -756,6 +766,7 @@ module rxv_tb;
   // All three pins fall at one instant, half a cycle away from the ring and core edges, and each rises after
   // its own minimum length.
   task automatic all_resets_pulse();
+    realtime fall_time;
     @(posedge ring_clk);
     #(RING_PERIOD / 2.0);
     @(posedge core_clk_out);
@@ -763,6 +774,7 @@ module rxv_tb;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     pll_rst_n = 1'b0;
+    fall_time = $realtime;
     core_effect_edge = edge_count + 3;
     core_end_edge = NEVER;
     core_open_end = 1'b1;
@@ -770,8 +782,7 @@ module rxv_tb;
     gen_enable = 1'b0;
     fork
       begin
-        repeat (8)
-          @(posedge core_clk_out);
+        hold_core_reset(8, fall_time);
         #(core_period / 2.0);
         rst_n = 1'b1;
         core_end_edge = edge_count + 3;
@@ -829,8 +840,7 @@ module rxv_tb;
         ring_rst_n = 1'b1;
       end
       begin
-        repeat (core_cycles)
-          @(posedge core_clk_out);
+        hold_core_reset(core_cycles, 0.0);
         #(core_period / 2.0);
         rst_n = 1'b1;
         core_end_edge = edge_count + 3;
