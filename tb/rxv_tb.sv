@@ -16,6 +16,7 @@ module rxv_tb;
   localparam int LATENCY_LIMIT = 22;
   localparam int QP_GAP_LIMIT = 8;
   localparam int TOP_LATENCY_BUDGET = 6;
+  localparam int RERUN_LIMIT = 6;
   localparam real THROUGHPUT_GOAL = 99.0;
   localparam int DRAIN_TIMEOUT = 3000;
   localparam int HOP_TOP = 0;
@@ -2077,7 +2078,8 @@ module rxv_tb;
     end
 
     // The reset swept over the end of a setup's busy flag. A setup busy when the reset takes effect, or
-    // whose flag cleared at most four ring cycles before, leaves a valid QP; long before, the reset clears it.
+    // whose flag cleared at most RERUN_LIMIT ring cycles before, leaves a valid QP; long before, the reset
+    // clears it.
     for (int k = 0; k < 24; k++) begin
       q = qp_of(k % 4, 200 + k);
       write_setup_psn(24'h00_3300);
@@ -2103,7 +2105,7 @@ module rxv_tb;
       wait_setup_idle(busy_steps, dropped);
       // The status is read at the hub one ring cycle after ring_in samples the frame.
       gap = clear_time < 0.0 ? -1.0 : (reset_effect_time - clear_time) / RING_PERIOD;
-      if (clear_time < 0.0 || gap <= 3.0) begin
+      if (clear_time < 0.0 || gap <= real'(RERUN_LIMIT)) begin
         apply_setup(q, 24'h00_3300);
         outcome = "valid";
       end else if (gap <= 16.0) begin
