@@ -16,6 +16,8 @@ module rxv_tb;
   localparam int LATENCY_LIMIT = 22;
   localparam int QP_GAP_LIMIT = 8;
   localparam int TOP_LATENCY_BUDGET = 6;
+  localparam int HUB_HOLD = QUEUE_DEPTH + 2;
+  localparam int SWEEP_CYCLES = 256;
   localparam int RERUN_LIMIT = 6;
   localparam real THROUGHPUT_GOAL = 99.0;
   localparam int DRAIN_TIMEOUT = 3000;
@@ -215,6 +217,15 @@ module rxv_tb;
   longint core_resets = 0;
   longint last_core_end_edge = -1;
   longint ready_return_edge = -1;
+
+  // Headers the hub takes for each slice while the slices sweep after a core reset
+  bit      sweep_armed = 1'b0;
+  bit      sweep_open = 1'b0;
+  longint  sweep_end_edge = -1;
+  int      sweep_held [4] = '{0, 0, 0, 0};
+  int      sweep_short_lows = 0;
+  int      sweep_low_run = 0;
+  int      hub_full_seen [4] = '{0, 0, 0, 0};
 
   // Core reset that the bench does not time itself (clock good): noticed by hdr_ready falling
   bit     core_watch = 1'b0;
@@ -592,6 +603,8 @@ module rxv_tb;
       in_zone = 1'b1;
     end
 
+    sweep_watch(in_zone, west_taken, now_ready);
+
     // Port rules
     for (int p = 0; p < STREAMS; p++) begin
       if (!in_zone && core_resets > 0 && seen_valid[p] && !driven_ready[p]) begin
@@ -637,6 +650,65 @@ module rxv_tb;
     ack_ready = driven_ready[ACK];
     cpl_ready = driven_ready[CPL];
   endtask
+
+  // While the slices sweep they take nothing, so the hub holds exactly HUB_HOLD headers for a slice when
+  // hdr_ready falls. A setup takes the input stage with hdr_ready low for one edge, and its entry takes a
+  // place in its queue, so each such single low edge lowers the count that a longer fall must reach.
+  function automatic void sweep_watch(bit in_zone, bit west_taken, logic now_ready);
+    int s;
+    int most = 0;
+    int fullest = 0;
+    if (in_zone) begin
+      sweep_armed = 1'b1;
+      sweep_open = 1'b0;
+      sweep_end_edge = edge_count + SWEEP_CYCLES;
+      return;
+    end
+    if (sweep_armed && now_ready === 1'b1) begin
+      sweep_armed = 1'b0;
+      sweep_open = 1'b1;
+      sweep_held = '{0, 0, 0, 0};
+      sweep_short_lows = 0;
+      sweep_low_run = 0;
+      // the end of the window keeps clear of the first header a slice can take after its sweep
+      sweep_end_edge = sweep_end_edge - 16;
+    end
+    if (!sweep_open)
+      return;
+    if (edge_count > sweep_end_edge) begin
+      sweep_open = 1'b0;
+      return;
+    end
+
+    if (west_taken) begin
+      s = int'(driven_hdr_data[HDR_QPN_LSB +: 2]);
+      sweep_held[s]++;
+      if (sweep_held[s] > HUB_HOLD)
+        fail($sformatf("hub took %0d headers for slice %0d during its sweep, more than %0d", sweep_held[s], s, HUB_HOLD));
+    end
+    for (int k = 0; k < 4; k++)
+      if (sweep_held[k] > most) begin
+        most = sweep_held[k];
+        fullest = k;
+      end
+
+    if (now_ready === 1'b0) begin
+      sweep_low_run++;
+      if (sweep_low_run == 2) begin
+        if (most + sweep_short_lows < HUB_HOLD)
+          fail($sformatf("hdr_ready fell during the sweep with %0d headers held for slice %0d, not %0d",
+                         most, fullest, HUB_HOLD));
+        else if (most == HUB_HOLD)
+          hub_full_seen[fullest]++;
+        note($sformatf("hdr_ready fell during the sweep with %0d headers held for slice %0d (%0d setup edges before)",
+                       most, fullest, sweep_short_lows));
+      end
+    end else begin
+      if (sweep_low_run == 1)
+        sweep_short_lows++;
+      sweep_low_run = 0;
+    end
+  endfunction
 
   function automatic void apply_setup(int q, logic [23:0] psn);
     model.setup(q, psn);
@@ -2009,6 +2081,7 @@ module rxv_tb;
     logic [31:0] data;
     int          busy_steps;
     bit          dropped;
+    int          full_before;
     watchdog_us = 400.0;
     start_up();
     pick_qps(4, 30, qps);
@@ -2048,6 +2121,18 @@ module rxv_tb;
     cycles(50);
     gen_enable = 1'b0;
     drain("after the shortest reset");
+
+    // Headers for one slice while it sweeps, more than its queue and output stage hold
+    for (int s = 0; s < 4; s++) begin
+      full_before = hub_full_seen[s];
+      core_reset_pulse(8);
+      wait_core_ready();
+      for (int i = 0; i < HUB_HOLD + 12; i++)
+        send(make_header(qp_of(s, 100 + i), 24'(i), 1'b0, 1'b1, 1'b0));
+      drain("a full queue during the sweep");
+      if (hub_full_seen[s] == full_before)
+        fail($sformatf("no fall of hdr_ready judged with %0d headers held for slice %0d", HUB_HOLD, s));
+    end
 
     // The reset in each cycle of a header's way through
     for (int k = 0; k < 27; k++) begin
