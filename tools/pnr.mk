@@ -32,15 +32,16 @@ pnr_inputs_rxv_slice = $(NETLIST_rxv_slice) $(FUNC_SDC_rxv_slice)
 pnr_inputs_rxv_top = $(NETLIST_rxv_top) $(FUNC_SDC_rxv_top) $(PARTITION_VIEWS) $(PLL_VIEWS)
 
 pnr_env = LEVEL=$(1) LAYOUT_DIR=build/$(1)/layout PLATFORM_DIR=$(PLATFORM_DIR) \
-  THREADS=$(PNR_THREADS) NETLIST=$(NETLIST_$(1)) FUNC_SDC=$(FUNC_SDC_$(1)) \
+  THREADS=$(if $(2),$(2),$(PNR_THREADS)) NETLIST=$(NETLIST_$(1)) FUNC_SDC=$(FUNC_SDC_$(1)) \
   SHIFT_SDC=$(SHIFT_SDC_$(1)) VIEWS_DIR=build/$(1)/abstract
 
 # A stage runs again only when the content of its inputs changes. Its hash file is
-# rewritten only then, so its date moves only then.
+# rewritten only then, so its date moves only then. The thread count is part of a stage's
+# settings, so a run with another PNR_THREADS redoes every stage.
 pnr_settings = $(PNR_THREADS) $(PLATFORM_DIR) $(shell $(PNR) -version 2>/dev/null)
 define pnr_hash
 	@mkdir -p $(@D)
-	@{ echo '$(pnr_settings) $(2)'; sha256sum $(1); } > $@.new
+	@{ echo '$(if $(3),$(3),$(pnr_settings)) $(2)'; sha256sum $(1); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -82,17 +83,26 @@ build/$(1)/layout/reports/timing.rpt: build/$(1)/layout/timing.hash
 endef
 $(foreach level,$(PNR_LEVELS),$(eval $(call pnr_report,$(level))))
 
-# Partition views for the top: abstract and one timing view per corner, each in its own session.
-# The abstract keeps the real shapes in a band of ABSTRACT_EDGE um along the edges.
+# Views of every level: abstract and one timing view per corner, each in its own session.
+# The partitions' views serve the top's flow, and every level's go to the hand-off. The
+# abstract keeps the real shapes in a band of ABSTRACT_EDGE um along the edges.
+# Views and parasitics came out the same on 4 threads as on 8, so VIEW_THREADS is left out
+# of their hashes.
 ABSTRACT_EDGE := 2.0
+VIEW_THREADS ?= $(PNR_THREADS)
+VIEW_RUN = $(PNR) -no_splash -threads $(VIEW_THREADS) -exit
+view_settings = $(PLATFORM_DIR) $(shell $(PNR) -version 2>/dev/null)
+view_inputs_rxv_top := $(PARTITION_VIEWS) $(PLL_VIEWS)
+view_constraints = $(FUNC_SDC_$(1)) $(wildcard constraints/rxv_common.sdc constraints/$(1)_crossings.sdc)
+
 define pnr_views
-build/$(1)/abstract/$(1).hash: build/$(1)/layout/final.odb FORCE
-	$$(call pnr_hash,flow/setup.tcl flow/$(1).tcl flow/abstract.tcl flow/abstract_pins.py build/$(1)/layout/final.odb,$(ABSTRACT_EDGE))
+build/$(1)/abstract/$(1).hash: build/$(1)/layout/final.odb $(view_inputs_$(1)) FORCE
+	$$(call pnr_hash,flow/setup.tcl flow/$(1).tcl flow/abstract.tcl flow/abstract_pins.py $(call view_constraints,$(1)) build/$(1)/layout/final.odb $(view_inputs_$(1)),$(ABSTRACT_EDGE),$$(view_settings))
 
 build/$(1)/abstract/$(1).lef: build/$(1)/abstract/$(1).hash
 	@mkdir -p build/$(1)/layout/logs
 	@echo "$(1): abstract"
-	@$(call pnr_env,$(1)) VIEW=lef ABSTRACT_EDGE=$(ABSTRACT_EDGE) $(PNR_RUN) -log build/$(1)/layout/logs/abstract_lef.log \
+	@$(call pnr_env,$(1),$(VIEW_THREADS)) VIEW=lef ABSTRACT_EDGE=$(ABSTRACT_EDGE) $(VIEW_RUN) -log build/$(1)/layout/logs/abstract_lef.log \
 	  flow/abstract.tcl > build/$(1)/layout/logs/abstract_lef.out 2>&1 || { tail -n 20 build/$(1)/layout/logs/abstract_lef.out; exit 1; }
 	@$(PYTHON) flow/abstract_pins.py --edge $(ABSTRACT_EDGE) build/$(1)/abstract/$(1).raw.lef $$@ \
 	  >> build/$(1)/layout/logs/abstract_lef.out 2>&1 || { tail -n 5 build/$(1)/layout/logs/abstract_lef.out; exit 1; }
@@ -100,10 +110,31 @@ build/$(1)/abstract/$(1).lef: build/$(1)/abstract/$(1).hash
 build/$(1)/abstract/$(1)_%.lib: build/$(1)/abstract/$(1).hash
 	@mkdir -p build/$(1)/layout/logs
 	@echo "$(1): timing view $$*"
-	@$(call pnr_env,$(1)) VIEW=$$* $(PNR_RUN) -log build/$(1)/layout/logs/abstract_$$*.log flow/abstract.tcl \
+	@$(call pnr_env,$(1),$(VIEW_THREADS)) VIEW=$$* $(VIEW_RUN) -log build/$(1)/layout/logs/abstract_$$*.log flow/abstract.tcl \
 	  > build/$(1)/layout/logs/abstract_$$*.out 2>&1 || { tail -n 20 build/$(1)/layout/logs/abstract_$$*.out; exit 1; }
 endef
-$(foreach level,$(PNR_PARTITIONS),$(eval $(call pnr_views,$(level))))
+$(foreach level,$(PNR_LEVELS),$(eval $(call pnr_views,$(level))))
+
+# Parasitics of every level at each corner, one session a corner. Each corner is extracted
+# with its own libraries loaded, since the extraction's result depends on the libraries in
+# the session. The platform has one set of rules for every corner.
+RC_RULES_SS ?= $(PLATFORM_DIR)/rcx_patterns.rules
+RC_RULES_TT ?= $(PLATFORM_DIR)/rcx_patterns.rules
+RC_RULES_FF ?= $(PLATFORM_DIR)/rcx_patterns.rules
+
+define pnr_parasitics
+build/$(1)/parasitics/$(2).hash: build/$(1)/layout/final.odb $(view_inputs_$(1)) FORCE
+	$$(call pnr_hash,flow/setup.tcl flow/$(1).tcl flow/parasitics.tcl $(PLATFORM_DIR)/setRC.tcl $(RC_RULES_$(2)) build/$(1)/layout/final.odb $(view_inputs_$(1)),$(2),$$(view_settings))
+
+build/$(1)/parasitics/$(2).spef: build/$(1)/parasitics/$(2).hash
+	@mkdir -p build/$(1)/layout/logs
+	@echo "$(1): parasitics $(2)"
+	@$(call pnr_env,$(1),$(VIEW_THREADS)) CORNER=$(2) RC_RULES=$(RC_RULES_$(2)) SPEF_OUT=$$@.new $(VIEW_RUN) \
+	  -log build/$(1)/layout/logs/parasitics_$(2).log flow/parasitics.tcl > build/$(1)/layout/logs/parasitics_$(2).out 2>&1 \
+	  || { tail -n 20 build/$(1)/layout/logs/parasitics_$(2).out; exit 1; }
+	@mv $$@.new $$@
+endef
+$(foreach level,$(PNR_LEVELS),$(foreach corner,$(PNR_CORNERS),$(eval $(call pnr_parasitics,$(level),$(corner)))))
 
 # GDS
 STREAM_CELL_LEFS := $(foreach f,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(f)_1x_220121a.lef)

@@ -44,7 +44,8 @@ eqcheck_run = $(PYTHON) tools/eqcheck_level.py --level $(1) --design designs/$(1
   $(addprefix --clock ,$(eqcheck_clocks_$(1))) --golden-x $(eqcheck_x_$(1)) \
   --threads $(EQCHECK_THREADS) --budget $(EQCHECK_BUDGET)
 
-.PHONY: eqcheck eqcheck-cases $(addprefix eqcheck-,$(EQCHECK_LEVELS)) $(addprefix eqcheck-synth-,$(EQCHECK_LEVELS))
+.PHONY: equivalence equivalence-cases $(addprefix equivalence-,$(EQCHECK_LEVELS)) \
+  $(addprefix equivalence-synth-,$(EQCHECK_LEVELS))
 
 # Routed netlists come from the final layout stage
 build/%/layout/final.v: build/%/layout/final.odb ;
@@ -52,13 +53,13 @@ build/%/layout/final.v: build/%/layout/final.odb ;
 # Synthesis runs again with its inner stages, into a folder of its own so that the layout's
 # inputs stay untouched. The netlist is the same as the layout's, byte for byte.
 define eqcheck_level
-eqcheck-synth-$(1):
+equivalence-synth-$(1):
 	@mkdir -p $(EQCHECK_BUILD)
 	@$(MAKE) --no-print-directory -f tools/synth.mk BUILD=$(EQCHECK_BUILD)/synth SYNTH_STAGES=1 \
 	  SYNTH_THREADS=$(EQCHECK_THREADS) synth-$(1) > $(EQCHECK_BUILD)/synth-$(1).log 2>&1 \
 	  || { cat $(EQCHECK_BUILD)/synth-$(1).log; exit 1; }
 
-eqcheck-$(1): build/$(1)/layout/final.v eqcheck-synth-$(1)
+equivalence-$(1): build/$(1)/layout/final.v equivalence-synth-$(1)
 	@mkdir -p $(EQCHECK_BUILD)
 	@start=$$$$(date +%s); \
 	$(call eqcheck_run,$(1),build/$(1)/layout/final.v,$(EQCHECK_BUILD)/$(1)) > $(EQCHECK_BUILD)/$(1).log 2>&1; \
@@ -72,17 +73,17 @@ $(foreach level,$(EQCHECK_LEVELS),$(eval $(call eqcheck_level,$(level))))
 # Every level in turn, so that the thread count holds under make -j. A failed level does not stop
 # the others. The inner make reads the same file as this one.
 eqcheck_makefile := $(firstword $(MAKEFILE_LIST))
-eqcheck:
+equivalence:
 	@status=0; \
 	for level in $(EQCHECK_LEVELS); do \
-	  $(MAKE) --no-print-directory -f $(eqcheck_makefile) eqcheck-$$level || status=1; \
+	  $(MAKE) --no-print-directory -f $(eqcheck_makefile) equivalence-$$level || status=1; \
 	done; \
 	exit $$status
 
 # Bad input: the routed hub with the NOR2 that drives hdr_ready (_05343_) made a NAND2. The
 # check must find the difference and name that cell.
-eqcheck_case := tests/cases/eqcheck_hub_gate_changed.v
-eqcheck-cases: eqcheck-synth-rxv_hub
+eqcheck_case := tests/cases/equivalence_hub_gate_changed.v
+equivalence-cases: equivalence-synth-rxv_hub
 	@mkdir -p $(EQCHECK_BUILD)
 	@if $(call eqcheck_run,rxv_hub,$(eqcheck_case),$(EQCHECK_BUILD)/case_hub_gate_changed) \
 	    > $(EQCHECK_BUILD)/case_hub_gate_changed.log 2>&1; then \
