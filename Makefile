@@ -7,7 +7,7 @@ include tools/pnr.mk
 -include tools/sim.mk
 -include tools/timing.mk
 -include tools/power.mk
--include tools/eqcheck.mk
+-include tools/equivalence.mk
 -include model/murphi/model.mk
 include ci.mk
 include signoff.mk

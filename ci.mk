@@ -7,7 +7,7 @@ LEVELS := rxv_hub rxv_slice rxv_top
 .PHONY: test test-model bench-signoff early-signoff placed-slack routed-check
 
 test: test-model check-floorplan-cases bench-signoff place early-signoff \
-  route routed-check check-sim-cases scan-sim reset-sim eqcheck eqcheck-cases
+  route routed-check check-sim-cases scan-sim reset-sim equivalence equivalence-cases
 
 # Reference model and trace checker
 test-model:

@@ -21,47 +21,57 @@ signoff-levels: gds $(PARTITION_VIEWS)
 
 own-checks: gds
 	@status=0; \
-	for target in scan-sim reset-sim flat-timing partition-budgets slvt-share idle-power eqcheck; do \
+	for target in scan-sim reset-sim flat-timing partition-budgets slvt-share idle-power equivalence; do \
 	  $(MAKE) --no-print-directory $$target || { echo "own check $$target failed"; status=1; }; \
 	done; \
 	exit $$status
 
-# Hand-off views of each level
+# Hand-off
+# Every file is copied under its own name, and the SDC files that a mode sources go along
+# so that each level's folder reads alone.
+handoff_files :=
+define handoff_copy
+$(HANDOFF)/$(1): $(2)
+	@mkdir -p $$(@D)
+	cp $(3) $$@
+
+handoff_files += $(HANDOFF)/$(1)
+
+endef
+
 define handoff_level
-$(HANDOFF)/$(1)/$(1).gds: build/$(1)/layout/final.gds
-	@mkdir -p $$(@D)
-	cp $$< $$@
-
-$(HANDOFF)/$(1)/$(1).v: build/$(1)/layout/final.odb
-	@mkdir -p $$(@D)
-	cp build/$(1)/layout/final.v $$@
-
-$(HANDOFF)/$(1)/$(1).spef: build/$(1)/layout/final.odb
-	@mkdir -p $$(@D)
-	cp build/$(1)/layout/final.spef $$@
-
-$(HANDOFF)/$(1)/$(1)_func.sdc: constraints/$(1)_func.sdc
-	@mkdir -p $$(@D)
-	cp $$< $$@
-
-$(HANDOFF)/$(1)/$(1)_shift.sdc: constraints/$(1)_shift.sdc
-	@mkdir -p $$(@D)
-	cp $$< $$@
-
-handoff: $(addprefix $(HANDOFF)/$(1)/$(1),.gds .v .spef _func.sdc _shift.sdc)
+$(call handoff_copy,$(1)/$(1).gds,build/$(1)/layout/final.gds,$$<)
+$(call handoff_copy,$(1)/$(1).lef,build/$(1)/abstract/$(1).lef,$$<)
+$(call handoff_copy,$(1)/$(1).v,build/$(1)/layout/final.odb,build/$(1)/layout/final.v)
+$(foreach c,SS TT FF,$(call handoff_copy,$(1)/$(1)_$(c).lib,build/$(1)/abstract/$(1)_$(c).lib,$$<))
+$(foreach c,SS TT FF,$(call handoff_copy,$(1)/$(1)_$(c).spef,build/$(1)/parasitics/$(c).spef,$$<))
+$(foreach f,$(1)_func $(1)_shift rxv_common $(1)_crossings,$(call handoff_copy,$(1)/$(f).sdc,constraints/$(f).sdc,$$<))
 endef
 $(foreach level,rxv_hub rxv_slice rxv_top,$(eval $(call handoff_level,$(level))))
 
-# Partitions hand off their abstract and timing views too
-define handoff_views
-$(HANDOFF)/$(1)/$(1).lef: build/$(1)/abstract/$(1).lef
-	@mkdir -p $$(@D)
-	cp $$< $$@
+$(foreach f,core_pll.lef core_pll_ss.lib core_pll_tt.lib core_pll_ff.lib core_pll.v,\
+  $(eval $(call handoff_copy,core_pll/$(f),views/core_pll/$(f),$$<)))
 
-$(HANDOFF)/$(1)/$(1)_%.lib: build/$(1)/abstract/$(1)_%.lib
-	@mkdir -p $$(@D)
-	cp $$< $$@
+# The manifest names the commit of the checkout, marked dirty when the checkout differs
+# from it, and is written anew on every run. Files that the hand-off no longer holds are
+# removed from the folder.
+handoff: $(HANDOFF)/manifest.txt
 
-handoff: $(HANDOFF)/$(1)/$(1).lef $(foreach c,SS TT FF,$(HANDOFF)/$(1)/$(1)_$(c).lib)
-endef
-$(foreach level,rxv_hub rxv_slice,$(eval $(call handoff_views,$(level))))
+$(HANDOFF)/manifest.txt: $(handoff_files) FORCE
+	@commit=$$(git rev-parse HEAD) || exit 1; \
+	changed=$$(git status --porcelain | wc -l); \
+	if [ "$$changed" -gt 0 ]; then commit="$$commit-dirty"; fi; \
+	{ echo "# Tinos-RXV hand-off, written by make handoff"; \
+	  echo "# file, commit of the checkout, sha256"; \
+	  if [ "$$changed" -gt 0 ]; then echo "# dirty: $$changed paths differ from the commit (git status --porcelain)"; fi; \
+	  for file in $(patsubst $(HANDOFF)/%,%,$(handoff_files)); do \
+	    sum=$$(sha256sum $(HANDOFF)/$$file | cut -d " " -f 1) || exit 1; \
+	    echo "$$file $$commit $$sum"; \
+	  done; } > $@.new
+	@mv $@.new $@
+	@cd $(HANDOFF) && find . -type f ! -name manifest.txt ! -name .present | sed 's|^\./||' | sort > .present; \
+	sed -n 's/^\([^#][^ ]*\) .*/\1/p' manifest.txt | sort | comm -23 .present - | while read -r stale; do \
+	  echo "handoff: removed $$stale, which the hand-off no longer holds"; rm -f "$$stale"; \
+	done; \
+	rm -f .present
+	@echo "handoff: $$(grep -c -v '^#' $@) files in $(HANDOFF), listed in $@"

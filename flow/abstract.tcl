@@ -1,4 +1,4 @@
-# Partition views for the top: the abstract, or the timing view of one corner
+# Views of a level: the abstract, or the timing view of one corner
 
 source [file join [file dirname [info script]] setup.tcl]
 set view $::env(VIEW)
@@ -6,7 +6,7 @@ set views_dir $::env(VIEWS_DIR)
 file mkdir $views_dir
 
 # One corner a session, since with several loaded the fast view would take the slow
-# clock-to-output and hide hold misses at the top.
+# clock-to-output and hide hold misses in the level above.
 set corner [expr {$view eq "lef" ? "SS" : $view}]
 read_libraries $corner
 read_db $layout_dir/final.odb

@@ -101,11 +101,11 @@ the M7 and via changes) failed both.
   checks passed because they ran on 40 of 200 windows.
 - DRC, V4.S.1-2-3: one marker at the hub's east edge (337.24, 171.42); none in the final run.
 - Routing: 4,062 end-of-line keep-out markers (Lef58EolKeepOut) on M5 and 6 on M4, each between a top
-  net and a partition, at the inner end of the partition's pin. laypnr's own check finds none in the
+  net and a partition, at the inner end of the partition's pin. The router's own check finds none in the
   same region; OpenROAD's checker on the same DEF and LEFs finds 287 in a 22 x 16 um box at slice 3.
   Pins of 0.3 um and a blockage cleared for 60 nm past each pin's inner end were tried in a separate
-  build folder and left 292 and 386 markers in that box, so neither was kept. The final run has
-  4,138. This stays open.
+  build folder and left 292 and 386 markers in that box, so neither was kept. The final run has 4,138.
+  This stays open.
 
 Final runs
 ----------
@@ -149,7 +149,8 @@ The project's own checks on the same layouts:
 
 - ``make scan-sim``: every chain of every level shifts (74 chains, 26,869 flops at the top).
 - ``make reset-sim``: no control output unknown after reset at any level.
-- ``make eqcheck``: every level equivalent, RTL to synthesis to the routed netlist.
+- The equivalence check (the target now named ``equivalence``): every level equivalent, RTL to
+  synthesis to the routed netlist.
 - ``make slvt-share``: 4.6% slice, 13.5% hub, 6.1% top, 5.5% over the chip.
 - ``make flat-timing`` with sign-off's parasitics: setup +67.6 ps (SS) and hold +3.5 ps (FF, inside
   the hub) in the functional mode; the shift mode meets by more.

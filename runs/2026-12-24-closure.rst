@@ -133,9 +133,10 @@ between them change only the GDS writer (no time stamps) and the pending list. T
 was streamed again for them, so the hub and the slice were run whole again before the top, whose
 levels check looks for each partition's own run on the same GDS.
 
-Own checks on the layouts of commit b4e7e60: ``scan-sim``, ``reset-sim`` and ``eqcheck`` pass at every
-level; SLVT share 4.6% slice, 14.6% hub, 7.8% top, 6.0% overall (``make slvt-share``); idle power
-3.71% of full load at TT and 7.96% at SS (``make idle-power``, sign-off parasitics of the top's run on
-the same layout); flat timing and the partition budgets as above.
+Own checks on the layouts of commit b4e7e60: ``scan-sim``, ``reset-sim`` and the equivalence check (the
+target now named ``equivalence``) pass at every level; SLVT share 4.6% slice, 14.6% hub, 7.8% top, 6.0%
+overall (``make slvt-share``); idle power 3.71% of full load at TT and 7.96% at SS (``make idle-power``,
+sign-off parasitics of the top's run on the same layout); flat timing and the partition budgets as
+above.
 
 Power and IR figures rest on typical-only SRAM views and are estimates.

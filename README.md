@@ -76,11 +76,59 @@ sign-off and must be installed on the machine.
                      # router violations against signoff/pending, scan shift, reset and equivalence checks
     make gds         # every level to GDS (gds-rxv_hub, gds-rxv_slice, gds-rxv_top)
     make signoff     # every level to GDS, the whole sign-off at hub, slice and top, then the own checks
-    make handoff     # GDS, netlist, SPEF and SDC of every level, LEF and Liberty of the partitions
+    make handoff     # the views for chip integration in build/handoff (see Hand-off below)
     make model       # the Murphi models (outside CI)
 
 The project's own checks, which cover what the sign-off command does not, are `scan-sim` (every chain of
 every level), `reset-sim` (four-state, no control output unknown after reset), `flat-timing` and
-`partition-budgets`, `slvt-share`, `idle-power` and `eqcheck`. Each has a target that shows it failing on
-a kept bad input (`check-sim-cases`, `check-timing-cases`, `check-slvt-cases`, `check-power-cases`,
-`eqcheck-cases`, and the pytest cases in `tests/`).
+`partition-budgets`, `slvt-share`, `idle-power` and `equivalence`. Each has a target that shows it
+failing on a kept bad input (`check-sim-cases`, `check-timing-cases`, `check-slvt-cases`,
+`check-power-cases`, `equivalence-cases`, and the pytest cases in `tests/`).
+
+## Hand-off
+
+`make handoff` collects what the chip's integration needs into `build/handoff/`, with a folder for each
+level (`rxv_top`, `rxv_hub`, `rxv_slice`) and one for the PLL. Every file is built by make from the
+checkout, from the routed database of its level, and none is taken from a sign-off run. Nothing in
+`build/` is committed.
+
+| File | Contents |
+|---|---|
+| `<level>.gds` | Layout. The top's has the partitions' layouts merged in. The PLL, the SRAMs and the register files are empty cells, since none of them has a layout. |
+| `<level>.lef` | Abstract, with the real shapes within 2 um of the edge and the rest closed |
+| `<level>_SS.lib`, `_TT.lib`, `_FF.lib` | Timing model of the functional mode, one session a corner |
+| `<level>.v` | Routed netlist, without fill and tap cells |
+| `<level>_SS.spef`, `_TT.spef`, `_FF.spef` | Parasitics, extracted in one session a corner with that corner's libraries |
+| `<level>_func.sdc`, `<level>_shift.sdc` | Constraints of both modes, beside `rxv_common.sdc` and `<level>_crossings.sdc`, which they source |
+| `core_pll/` | The PLL's LEF, Liberty (`ss`, `tt`, `ff`) and simulation model, from `views/core_pll/` |
+| `manifest.txt` | Every file above with the commit of the checkout and its sha256 |
+
+The timing models are written from the functional constraints with `set_driving_cell` left out, since
+the model would otherwise count the clock port's driver into every arc. Views of several corners are
+never written in one session, because the fast model would then take the slow clock-to-output. The
+partitions' abstracts and models are the ones that the top's own layout reads. The top's go to
+`build/rxv_top/abstract/`, which its flow does not read, and take the partitions and the PLL as
+macros.
+
+The manifest marks the commit `-dirty` and counts the differing paths when `git status` lists any, so a
+hand-off for release is made from a committed, clean checkout. Files that an earlier hand-off left and
+this one no longer holds are removed from the folder.
+
+Some limits of the views should be known before they are used:
+
+- The platform has one set of extraction rules for every corner. The three SPEF files of a level
+  therefore differ only in how a few nets are split into nodes, with equal totals: 1 of 7,933 nets at
+  the hub, 9 of 23,030 at the slice and none of 40,103 at the top (`make handoff` on the layouts of
+  commit b4e7e60).
+- The top's core clock starts at the PLL output inside the top, so the top's models have no arcs at
+  the core-clock ports (`hdr_*`, `dma_*`, `ack_*`, `cpl_*`). Their budgets are given only in
+  `rxv_top_func.sdc`.
+- The model writer leaves out path exceptions given with `-through` or `-to`, which can make a model
+  tighter than the constraints.
+- The constraints source the sign-off command's helper `/opt/signoff/sdc.tcl`, which the hand-off does
+  not contain.
+
+The view and extraction sessions run on `VIEW_THREADS` threads (by default `PNR_THREADS`), which can
+be lowered on a busy machine. The partitions' views written on 4 threads equalled those of 8 byte for
+byte. `PNR_THREADS` is part of every layout stage's hash, so a hand-off run with another value would
+redo the whole flow.
