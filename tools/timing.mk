@@ -1,4 +1,5 @@
-# Flat timing of the whole hierarchy and the partition budget check, with laypnr
+# Flat timing of the whole hierarchy, the partition budget check and the forwarded clock's
+# latency, with laypnr
 
 FLAT_THREADS ?= 2
 FLAT_TIMEOUT ?= 1200
@@ -106,3 +107,53 @@ check-timing-cases: $(FLAT_OUT)/func_SS/status
 	@grep -q "^FAIL  u_slice0/.* (input): the top takes .* the budget in tests/cases/timing_slice_budget.toml is 100.0 ps" \
 	  $(TIMING_CASES)/slice_budget.txt || { echo "timing_slice_budget: no input of u_slice0 failed"; exit 1; }
 	@echo "timing cases: a tight SDC and a tight slice budget both failed"
+
+# Forwarded clock
+# core_clk_out against the mean clock arrival at every register of the block, the partitions'
+# included, in the functional mode at each corner. Only the routed netlists have a clock tree.
+LATENCY_DIR := build/clock_out_latency
+LATENCY_CORNERS := SS TT FF
+
+latency_inputs = $(foreach l,$(FLAT_LEVELS),NETLIST_$(l)=$(call flat_netlist,$(l)) SPEF_$(l)=$(call flat_spef,$(l),$(1)))
+latency_session = CORNER=$(1) SDC=constraints/rxv_top_func.sdc OUT_DIR=$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
+  THREADS=$(FLAT_THREADS) PARASITICS=$(subst $(space),$(comma),$(strip $(foreach l,$(FLAT_LEVELS),$(l):$(call flat_spef_source,$(l),$(1))))) \
+  $(3) $(FLAT_RUN) -log $(2)/session.log scripts/clock_out_latency.tcl > $(2)/session.out 2>&1
+
+define latency_run
+$(LATENCY_DIR)/$(1)/summary.txt: scripts/clock_out_latency.tcl FORCE
+	@test "$(FLAT_INPUTS)" = routed || { echo "clock-out latency: a level has no routed netlist"; exit 1; }
+	@rm -rf $$(@D) && mkdir -p $$(@D)
+	@echo "clock-out latency: $(1)"
+	@$$(call latency_session,$(1),$$(@D),$$(call latency_inputs,$(1))) || { tail -n 3 $$(@D)/session.out; exit 1; }
+endef
+$(foreach c,$(LATENCY_CORNERS),$(eval $(call latency_run,$(c))))
+
+$(LATENCY_DIR)/TT/summary.txt: | $(LATENCY_DIR)/SS/summary.txt
+$(LATENCY_DIR)/FF/summary.txt: | $(LATENCY_DIR)/TT/summary.txt
+
+.PHONY: clock-out-latency check-latency-cases
+clock-out-latency: $(foreach c,$(LATENCY_CORNERS),$(LATENCY_DIR)/$(c)/summary.txt)
+	@for corner in $(LATENCY_CORNERS); do \
+	  test "$$(tail -n 1 $(LATENCY_DIR)/$$corner/summary.txt)" = end \
+	    || { echo "clock-out latency: no end line at $$corner"; exit 1; }; \
+	done
+	@awk '$$1 == "corner" {corner = $$2; corners[++count] = corner} \
+	  $$1 == "parasitics" {inputs[corner] = $$2} $$1 == "port_ps" {port[corner] = $$4} \
+	  $$1 == "register_mean_ps" {mean[corner] = $$2; registers[corner] = $$3} \
+	  $$1 == "offset_ps" {offset[corner] = $$2} \
+	  END {print "core_clk_out against the mean register clock arrival, functional mode, routed netlists"; \
+	    for (i = 1; i <= count; i++) print "  " corners[i] " parasitics: " inputs[corners[i]]; print ""; \
+	    printf "%-6s %8s %10s %10s %8s\n", "corner", "port", "mean", "registers", "offset"; \
+	    for (i = 1; i <= count; i++) {c = corners[i]; printf "%-6s %8s %10s %10s %8s\n", c, port[c], mean[c], registers[c], offset[c]} \
+	    print "(ps; offset is the port less the mean)"}' \
+	  $(foreach c,$(LATENCY_CORNERS),$(LATENCY_DIR)/$(c)/summary.txt) > $(LATENCY_DIR)/latency.txt
+	@cat $(LATENCY_DIR)/latency.txt
+
+# Bad input: the session must fail on a missing SPEF
+check-latency-cases:
+	@rm -rf $(LATENCY_DIR)/cases && mkdir -p $(LATENCY_DIR)/cases
+	@if $(call latency_session,SS,$(LATENCY_DIR)/cases,$(call latency_inputs,SS) SPEF_rxv_hub=$(LATENCY_DIR)/cases/absent.spef); then \
+	  echo "latency case: passed without the hub's SPEF"; exit 1; fi
+	@grep -q "missing input: $(LATENCY_DIR)/cases/absent.spef" $(LATENCY_DIR)/cases/session.out \
+	  || { echo "latency case: failed, but not on the missing SPEF"; exit 1; }
+	@echo "latency case: the session failed on the missing SPEF"
