@@ -1,11 +1,12 @@
 Timing constraints
 ==================
 
-Each level has one SDC file for each mode in ``constraints/``: ``rxv_top_func.sdc``,
-``rxv_top_shift.sdc``, ``rxv_hub_func.sdc``, ``rxv_hub_shift.sdc``, ``rxv_slice_func.sdc`` and
-``rxv_slice_shift.sdc``. They source ``rxv_common.sdc`` (uncertainty, derates, port drive and load) and
-the level's crossing file. Times are in ps and loads in fF. Every file names ports and leaf pins only, so
-it reads the same on the synthesized netlist and on the flat layout.
+Tinos-RXV runs its core at 952 ps on the PLL's clock, with the register ring at 4 ns and the PLL's
+reference at 6.667 ns beside it. Each level has one SDC file for each mode in ``constraints/``:
+``rxv_top_func.sdc``, ``rxv_top_shift.sdc``, ``rxv_hub_func.sdc``, ``rxv_hub_shift.sdc``,
+``rxv_slice_func.sdc`` and ``rxv_slice_shift.sdc``. They source ``rxv_common.sdc`` (uncertainty,
+derates, port drive and load) and the level's crossing file. Times are in ps and loads in fF. Every file
+names ports and leaf pins only, so it reads the same on the synthesized netlist and on the flat layout.
 
 Clocks and margins
 ------------------
@@ -45,26 +46,27 @@ shift paths between the two domains are timed as synchronous ones.
 
 Port budgets count from the mean clock arrival at the level's registers, through the sign-off helper's
 ``at_mean_arrival``. A budget is the time that the outside of a level takes, written as the input or
-output delay.
+output delay. Where the three netlists are timed flat, the mean takes in the partitions' registers too.
+``core_clk_out`` is a generated clock on its port and lags that mean. ``make clock-out-latency``
+measures the lag at SS, TT and FF, and the integration notes give the figures.
 
 Top-level budgets
 -----------------
 
-The top's functional budgets are the specification's: 380 ps on the west header port, 520 ps on the
-placement port, 470 ps on the ACK port, 430 ps on the completion port and 1800 ps on the ring, with a
-minimum of 0. In the shift mode every timed port has 3000 ps on each side. Reset and header ports
-are timed against ``core_clk`` there, which is the tester's reference clock behind the bypass. The PLL's
-configuration pins are timed by its Liberty (150 ps setup and 50 ps hold to ``ref_clk``), and ``lock`` by
-its 300 ps arc.
+The top's budgets are those of the interface page, each with a minimum of 0. In the shift mode
+``rst_n``, ``scan_en`` and the core ports are timed against ``core_clk``, which is the tester's
+reference clock behind the bypass, ``ring_rst_n`` against ``ring_clk`` and ``pll_rst_n`` against
+``ref_clk``. The PLL's configuration pins are timed by its Liberty (150 ps setup and 50 ps hold to
+``ref_clk``), and ``lock`` by its 300 ps arc.
 
 Scan ports
 ----------
 
-Each scan input and output is timed to the clock of its chain in both modes. The chains' order is fixed by
-the layout flow's scan plan: at the top, chains 0 to 15 shift on the core clock, 16 on the ring clock and
-17 on the reference clock, and the partitions' chains follow at bits 18 to 73, each partition's last
-chain on the ring clock. In the functional mode the scan inputs and outputs take the top's west budget of
-380 ps, and a partition's those of its core ports (470 ps in, 672 ps out). The raw resets keep their
+Each scan input and output is timed to the clock of its chain in both modes. The layout flow's scan plan
+fixes the chains' order. At the top, chains 0 to 15 shift on the core clock, 16 on the ring clock and 17
+on the reference clock. The partitions' chains follow at bits 18 to 73, and each partition's last chain
+shifts on the ring clock. In the functional mode the scan inputs and outputs take the top's west budget
+of 380 ps, and a partition's those of its core ports (470 ps in, 672 ps out). The raw resets keep their
 bound to the reset synchronizers in the shift mode too, on top of the tester's budget, because the
 synchronizers still sample them while scan bypasses them.
 
@@ -201,9 +203,6 @@ The synchronizers still sample the raw resets there, though no register uses the
 bound in that mode is one tester period (10,000 ps), as for every other register of the mode. The bound
 ignores clock latency, while the reset's input delay of 3,000 ps counts from the mean register clock
 arrival. A bound of the tester's 3,000 ps plus the functional share failed at the top by 126.7 ps
-(whole sign-off run on the layout of commit 983b43e), although the route from the pin took only 232 ps:
-the other 421 ps were the clock latency at the reference register, which the input delay counts and
+(whole sign-off run on the layout of commit 983b43e), although the route from the pin took only 232 ps.
+The other 421 ps were the clock latency at the reference register, which the input delay counts and
 the bound does not (sign-off slack check of the same layout, shift mode, SS).
-
-The scan outputs carry no functional data, so paths to them are cut in the functional mode and timed in
-the shift mode.

@@ -1,39 +1,561 @@
 Integration notes
 =================
 
-These notes are for the SmartNIC top owner who places Tinos-RXV. They grow with the layout. Figures
-that are not measured yet are marked as open.
+Tinos-RXV (``rxv_top``) is the selective-repeat receive validator of one 400GbE port. It is delivered
+as a hard block in ASAP7 for 1.05 GHz. Inside it the top level places the hub partition ``rxv_hub``,
+four copies of the slice partition ``rxv_slice`` and the core-clock PLL ``core_pll``. The SmartNIC top
+places ``rxv_top`` as one block. These notes give what the owner of that top needs to place, power,
+clock, time and test it. The ports and their behaviour are specified in the interface page.
+
+Every figure below names the run that made it. Unless another run is named, figures come from the
+layouts of commit b4e7e60 and the whole sign-off runs on them (``runs/2026-12-24-closure.rst``,
+``runs/signoff/*-b4e7e60.txt``). The floorplan is being reworked to a die of about 477 x 298 um, so
+the outline, pin and placement figures will change with the next layouts.
 
 Hand-off views
 --------------
 
-Each level is handed over as GDS, LEF, Liberty for the SS, TT and FF corners, netlist, SPEF and SDC,
-all built by ``make`` from this repository. The PLL ``core_pll`` comes with its own LEF, Liberty and
-simulation model in ``views/core_pll``, written from the analog data sheet figures (40 x 30 um, 60 ps
-output latency, lock valid 300 ps after a reference edge, 150 ps setup and 50 ps hold on its
-configuration pins). Routed views are open until the first full pass.
+``make handoff`` copies the views of each level into ``build/handoff/<level>/``. Every view is built by
+``make`` from this repository. The layout flow and the scripts named below are listed with their
+tools in ``tools/README.rst``.
+
+.. list-table:: Views of each level
+   :header-rows: 1
+
+   * - View
+     - Files
+     - How it is made
+   * - GDS
+     - ``<level>.gds``
+     - Streamed from the routed DEF of each level. The top's GDS takes in the hub's and the slice's
+       own GDS. The SRAMs, register files and the PLL stay black boxes, named by their cells.
+   * - Netlist
+     - ``<level>.v``
+     - Written by the layout flow's final stage, without fill and tap cells
+   * - SPEF
+     - ``<level>.spef``
+     - Extracted from the routed layout with the kit's RC rules. The kit has one set of rules for every
+       corner, so one file serves SS, TT and FF.
+   * - SDC
+     - ``<level>_func.sdc``, ``<level>_shift.sdc``
+     - The committed constraints of the functional and the scan shift mode (``constraints/``)
+   * - Abstract LEF
+     - ``<level>.lef`` (partitions)
+     - Written from the routed database. Real shapes are kept within 2 um of the edge and the rest is
+       closed. ``flow/abstract_pins.py`` then merges into each pin the blockage shapes of its own metal
+       that touch it.
+   * - Liberty
+     - ``<level>_SS.lib``, ``<level>_TT.lib``, ``<level>_FF.lib`` (partitions)
+     - Timing models written from the routed database, one corner a session, with the flow's SPEF and
+       the functional SDC read without its ``set_driving_cell`` lines, so that no arc holds the
+       driver of a clock port
+
+The PLL's own views stand in ``views/core_pll/``: ``core_pll.lef``, ``core_pll_ss.lib``,
+``core_pll_tt.lib``, ``core_pll_ff.lib`` and the simulation model ``core_pll.v``. They are written from
+the analog data sheet, which gives one set of figures, so the three Liberty files carry the same
+values at their own operating points.
+
+The whole sign-off runs of commit b4e7e60 extracted each level at SS, TT and FF separately, and the
+three files of each level are identical.
+
+Several parts of the hand-off are still missing from ``make handoff``. They are listed under open
+items at the end.
+
+Outline, pins and layers
+------------------------
+
+The die and the core are one rectangle of 454.57 x 313.20 um (142,372 um2), at 62.0% utilization in
+the top's sign-off run. There is no I/O ring and no power ring. The long side runs east and west.
+
+.. list-table:: Blocks inside the die (lower left corner, um)
+   :header-rows: 1
+
+   * - Instance
+     - Master
+     - Origin
+     - Orientation
+     - Size
+   * - ``u_slice0``, ``u_slice1``
+     - ``rxv_slice``
+     - (4.992, 189.600), (219.264, 189.600)
+     - R0
+     - 190.30 x 95.58
+   * - ``u_slice2``, ``u_slice3``
+     - ``rxv_slice``
+     - (4.992, 27.948), (219.264, 27.948)
+     - MX
+     - 190.30 x 95.58
+   * - ``u_hub``
+     - ``rxv_hub``
+     - (77.280, 139.584)
+     - R0
+     - 260.01 x 34.02
+   * - ``u_pll``
+     - ``core_pll``
+     - (364.560, 141.600)
+     - R0
+     - 40.00 x 30.00
+
+Signal pins stand on the die edge. Horizontal edges take their pins on M5 and vertical edges on M4.
+
+.. list-table:: Pins of ``rxv_top``
+   :header-rows: 1
+
+   * - Side
+     - Layer
+     - Ports
+     - Span along the edge (um)
+   * - west
+     - M4
+     - ``hdr_valid``, ``hdr_data[127:0]``, ``hdr_ready``
+     - y 141.6 to 171.6
+   * - east
+     - M4
+     - ``dma_valid``, ``dma_data[127:0]``, ``dma_ready``, ``ack_valid``, ``ack_data[127:0]``,
+       ``ack_ready``, ``cpl_valid``, ``cpl_data[63:0]``, ``cpl_ready``
+     - y 10.1 to 181.2
+   * - north
+     - M5
+     - ``ring_in[47:0]``, ``ring_out[47:0]``, ``ring_clk``, ``ring_rst_n``
+     - x 192.6 to 237.2
+   * - south
+     - M5
+     - ``ref_clk``, ``pll_rst_n``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[73:0]``,
+       ``scan_out[73:0]``, ``core_clk_out``
+     - x 20.1 to 434.3 (``core_clk_out`` at x 265.3)
+
+The pin plan in ``flow/rxv_top.tcl`` keeps the west pins within 40 um of the die's middle height, the
+east pins 10 um from the corners, the south pins 20 um from the corners and the ring pins within 30 um
+of the channel between the slice columns. The spans above follow from it on this die.
+
+The block routes its signals on M1 to M7, and M7 is its only layer over the partitions. M8 and M9 carry
+its power grid and nothing else. M8 has 2.0 um straps every 6 um over the whole die, and M9 has 1.6 um
+straps every 40 um for each supply. No layer is left free over the outline, so the owner's wires must
+go around the block.
+
+PLL
+---
+
+The PLL is placed at the east end of the hub row, with its signal pins on its west edge facing the
+hub. A halo of 5 um around it holds no cells and no rows. No top signal crosses it below M8. Its LEF
+closes M1 to M7 except the M4 notches at its pins, and the top's floorplan adds routing blockages on
+M1 to M3 and M5 to M7 over it. The root clock gates of the four slices and of the merge branches stand
+just outside the halo, level with ``clk_out``.
+
+.. list-table:: PLL pins (all on M4 at the west edge, except the supplies)
+   :header-rows: 1
+
+   * - Pin
+     - Dir
+     - Timing in the Liberty views
+   * - ``ref_clk``
+     - in
+     - Clock, 1 fF
+   * - ``reset``
+     - in
+     - 150 ps setup and 50 ps hold to the rise of ``ref_clk``
+   * - ``mult[3:0]``
+     - in
+     - 150 ps setup and 50 ps hold to the rise of ``ref_clk``
+   * - ``bypass``
+     - in
+     - No arc, since it is static in each mode
+   * - ``clk_out``
+     - out
+     - 60 ps from ``ref_clk`` (the bypass arc, and the source latency of ``core_clk`` in the
+       functional mode), 64 fF at most
+   * - ``lock``
+     - out
+     - 300 ps after the rise of ``ref_clk``
+   * - ``VDDPLL``, ``VSS``
+     - power
+     - M7 stripes in the LEF, fed by the top's own M8 and M9 straps
+
+The PLL multiplies the 150 MHz reference by 7 after ``pll_rst_n``. The multiplier can be changed over
+the register ring (``PLL_APPLY``), and the core is held in reset while the PLL relocks. The interface
+page gives the sequence.
+
+The PLL has its own 0.7 V supply ``VDDPLL`` from a dedicated bump. Its M9 strap runs at x = 383.76 um
+over the PLL, and its ground strap at x = 390 um, in line with the block's other ``VSS`` straps. The
+block's ``VDD`` strap at x = 370 um stops at the PLL. The PLL draws 3 mA (2.1 mW), which its Liberty
+books as static power.
+
+Supplies and IR drop
+--------------------
+
+The block has three supply nets, ``VDD`` and ``VSS`` (0.7 V nominal) for the logic and memories and
+the PLL's ``VDDPLL``. They are taken from bumps on M9 on a 40 um pitch. The M9 straps run north and
+south over the full height of the die, ``VDD`` at x = 10 + 40k um and ``VSS`` at x = 30 + 40k um, apart
+from the ``VDD`` strap at x = 370 um, which stops at the PLL.
+
+Static IR drop has a budget of 2% on every supply, split as 1.5% at the top and 0.5% inside a
+partition. The figures are estimates, because the SRAM and register file views are typical only and
+their power is taken from those views and the workload.
+
+.. list-table:: Static IR drop
+   :header-rows: 1
+
+   * - Level
+     - Net
+     - Budget
+     - Drop
+     - Run
+   * - ``rxv_hub``
+     - worst
+     - 0.5%
+     - 0.33% (2.32 mV)
+     - whole sign-off run, commit b4e7e60
+   * - ``rxv_slice``
+     - worst
+     - 0.5%
+     - 0.19% (1.35 mV)
+     - whole sign-off run, commit b4e7e60
+   * - ``rxv_top``
+     - ``VSS``
+     - 1.5%
+     - 1.42% (9.92 mV), at the hub
+     - whole sign-off run, commit b4e7e60
+   * - ``rxv_top``
+     - ``VDD``
+     - 1.5%
+     - 1.30%, at the hub
+     - whole sign-off run, commit b4e7e60
+   * - ``rxv_top``
+     - ``VDDPLL``
+     - 1.5%
+     - 0.51%
+     - whole sign-off run, commit b4e7e60
+
+The sign-off power check of the same top run gives 235.8 mW for the block, also an estimate.
 
 Clocks
 ------
 
-The parser, the DMA write engine and the transmit scheduler must be clocked from ``core_clk_out``. Every
-port budget counts from the mean clock arrival at the block's registers, and ``core_clk_out``'s latency
-against that arrival is given here once the clock tree is built (open).
+``core_clk`` is the PLL output at 952 ps. The SDC defines it at ``u_pll/clk_out`` with 60 ps of
+source latency from the reference edge. ``core_clk_out`` is a generated copy of it on the output port,
+which the block forwards to the parser, the DMA write engine and the transmit scheduler.
+``ring_clk`` (4 ns) and ``ref_clk`` (6.667 ns) come in from the pins and are asynchronous to the core
+and to each other.
 
-``ring_clk`` and ``ref_clk`` are asynchronous to the core and to each other. In scan shift the tester
-drives ``ref_clk`` at 100 MHz with ``test_mode`` high.
+Every port budget of the block counts from the mean clock arrival at the block's registers, not from
+``core_clk_out``. We measured both on the routed top with the hub's and the slices' netlists read
+flat, so that the mean takes in all 26,231 registers on the rising edge of ``core_clk`` (the top's
+6,214, the hub's 1,169 and 4,712 in each slice). Macros and clock gates are left out of the mean. Each
+time is taken midway between its early and late arrival with the 5% derates, and counts from the
+ideal edge, so the 60 ps source latency is part of every figure.
 
-Supplies
---------
+.. list-table:: ``core_clk_out`` against the mean register clock arrival, functional mode
+   :header-rows: 1
 
-The block takes ``VDD`` and ``VSS`` from the chip's bumps on M9 at a 40 um pitch, and the PLL takes its
-own 0.7 V ``VDDPLL`` (3 mA) from a dedicated bump. The ``VSS`` strap over the PLL, in line with the
-other ``VSS`` straps, is a bump line too. Of the 2% static IR budget, 1.5% belongs to the top and 0.5% to
-each partition.
+   * - Corner
+     - ``core_clk_out`` at the port
+     - Mean register arrival
+     - Registers, earliest to latest
+     - ``core_clk_out`` lags the mean by
+   * - SS
+     - 574.1 ps
+     - 476.2 ps
+     - 456.2 to 527.2 ps
+     - 97.9 ps
+   * - TT
+     - 438.7 ps
+     - 370.0 ps
+     - 352.2 to 410.8 ps
+     - 68.7 ps
+   * - FF
+     - 360.5 ps
+     - 309.6 ps
+     - 292.6 to 344.6 ps
+     - 51.0 ps
+
+These figures come from ``make clock-out-latency`` on the layouts of commit b4e7e60 with the parasitics
+of their whole sign-off runs. They were taken with the 4 fF load that the SDC puts on every output.
+The port is driven by one ``BUFx3`` buffer, so a heavier load outside will delay it further.
+
+The parser, the DMA engine and the scheduler are clocked from ``core_clk_out``. Their registers see the
+edge later than the block's mean by the lag above plus the insertion delay of their own tree, and the
+budgets do not include that difference. The owner must therefore time each interface with that offset.
+
+* Inputs of the block (``hdr_valid``, ``hdr_data``, ``dma_ready``, ``ack_ready``, ``cpl_ready``) are
+  launched late by the offset, so it comes out of their budget. At SS with no tree outside, the
+  parser has 380 - 97.9 = 282.1 ps for its clock to output and wire to the west pins.
+* Outputs of the block are captured late by the offset, so setup gains it and hold loses it. The
+  outputs are only known not to change before the mean register arrival plus 8 ps (a minimum output
+  delay of 0). The paths from the block's outputs to the partners' registers therefore need a minimum
+  delay of at least the offset at each corner, for example 51.0 ps at FF plus the insertion delay of
+  the partners' tree.
+
+The partners' own tree should be short and balanced, since every picosecond of it adds to the
+offset.
+
+Port budgets
+------------
+
+A budget is the time outside the block, written as the input or output delay. Each counts from the
+mean register clock arrival of its clock, with a minimum of 0. Every input is driven by a
+``BUFx4_ASAP7_75t_R`` and every output drives 4 fF. The functional budgets are the specification's,
+and the whole top sign-off judges them as ``[[timing.port]]`` entries of ``signoff/rxv_top.toml``.
+
+.. list-table:: Port budgets of ``rxv_top``
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Functional mode
+     - Shift mode
+   * - West header
+     - ``hdr_valid``, ``hdr_data`` in, ``hdr_ready`` out
+     - ``core_clk``
+     - 380 ps in and out
+     - 3000 ps
+   * - Placement
+     - ``dma_valid``, ``dma_data`` out, ``dma_ready`` in
+     - ``core_clk``
+     - 520 ps in and out
+     - 3000 ps
+   * - ACK
+     - ``ack_valid``, ``ack_data`` out, ``ack_ready`` in
+     - ``core_clk``
+     - 470 ps in and out
+     - 3000 ps
+   * - Completion
+     - ``cpl_valid``, ``cpl_data`` out, ``cpl_ready`` in
+     - ``core_clk``
+     - 430 ps in and out
+     - 3000 ps
+   * - Ring
+     - ``ring_in`` in, ``ring_out`` out
+     - ``ring_clk``
+     - 1800 ps in and out
+     - 3000 ps
+   * - Scan
+     - ``scan_in``, ``scan_out``
+     - the clock of each chain
+     - 380 ps in and out
+     - 3000 ps
+   * - Scan enable
+     - ``scan_en``
+     - ``core_clk``
+     - held at 0
+     - 3000 ps
+   * - Resets
+     - ``rst_n``, ``ring_rst_n``, ``pll_rst_n``
+     - asynchronous
+     - 550 ps from the pin to each reset synchronizer, clock latency ignored
+     - 3000 ps, and one tester period to each synchronizer
+   * - Test mode
+     - ``test_mode``
+     - static
+     - held at 0
+     - held at 1
+
+The scan chains' clocks are given under Scan. In the shift mode ``core_clk`` is the tester's
+``ref_clk`` through the PLL bypass, so every port there counts from the tester's clock.
+
+Partition budgets
+-----------------
+
+The hub and the slices were closed on their own against budgets at their pins, which split each
+boundary path of 952 ps between the two levels and the top's wire. The split and its reasons are in the
+constraints page. ``scripts/budgets.py`` checks every partition pin in the flat timing against these
+budgets, at all four slice placements (``make partition-budgets``).
+
+.. list-table:: Partition budgets, outside the partition
+   :header-rows: 1
+
+   * - Ports
+     - Functional mode
+     - Shift mode
+   * - Hub ``hdr_valid``, ``hdr_data``
+     - 580 ps in
+     - 4020 ps in
+   * - Hub ``hdr_ready``
+     - 520 ps out
+     - 4020 ps out
+   * - Other core ports, inputs
+     - 470 ps
+     - 4020 ps
+   * - Other core ports, outputs
+     - 672 ps
+     - 7970 ps
+   * - ``ring_in``
+     - 2020 ps
+     - 4020 ps
+   * - ``ring_out``
+     - 2970 ps
+     - 7970 ps
+   * - Scan ports, ``scan_en`` and raw resets
+     - no budget (held or asynchronous)
+     - 4020 ps in and out
+
+.. list-table:: Tightest partition pins, func SS
+   :header-rows: 1
+
+   * - Instance
+     - Pin
+     - Budget
+     - Taken by the top
+     - Margin
+   * - ``u_slice0``
+     - ``res_dma_ready`` (in)
+     - 470.0 ps
+     - 455.1 ps
+     - 14.9 ps
+   * - ``u_slice1``
+     - ``res_ack_ready`` (in)
+     - 470.0 ps
+     - 423.8 ps
+     - 46.2 ps
+   * - ``u_slice2``
+     - ``sleep_ack`` (out)
+     - 672.0 ps
+     - 652.3 ps
+     - 19.7 ps
+   * - ``u_slice3``
+     - ``res_cpl_ready`` (in)
+     - 470.0 ps
+     - 426.1 ps
+     - 43.9 ps
+   * - ``u_hub``
+     - ``hdr_ready`` (out)
+     - 520.0 ps
+     - 497.8 ps
+     - 22.2 ps
+
+The margins are from ``make partition-budgets`` on the layouts of commit b4e7e60 with the sign-off
+parasitics. Every pin met its budget.
+
+Flat timing
+-----------
+
+The top's own sign-off sees the partitions through their Liberty views. The flat timing reads the three
+routed netlists and their parasitics together instead, with the top's SDC and each partition's
+crossings, so it times every path across the hierarchy in one piece. It runs the functional and the
+shift mode at SS and FF, and is repeated with ``make flat-timing``.
+
+.. list-table:: Flat timing of the whole hierarchy
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS
+     - Hold WNS
+     - Failing endpoints
+   * - func, SS
+     - +38.9 ps
+     - +27.3 ps
+     - 0
+   * - func, FF
+     - +214.4 ps
+     - +7.6 ps
+     - 0
+   * - shift, SS
+     - +4962.8 ps
+     - +27.3 ps
+     - 0
+   * - shift, FF
+     - +5950.0 ps
+     - +7.6 ps
+     - 0
+
+These are from ``make flat-timing`` on the layouts of commit b4e7e60 with the sign-off parasitics. The
+worst setup path ends at ``scan_out[2]``, and the worst hold path runs from the top's merge into the
+sleep controller's scan input. The whole sign-off runs of the same layouts give setup and hold slack of
++31.3 and +7.4 ps in the hub, +49.6 and +10.0 ps in the slice and +70.8 and +7.6 ps at the top.
 
 Resets
 ------
 
-The three resets may be applied in any order. ``rst_n`` must be low for at least 8 core cycles,
-``ring_rst_n`` for 8 ring cycles and ``pll_rst_n`` for 8 reference cycles. After ``pll_rst_n`` the core
-stays in reset until the PLL has been locked for 64 reference cycles.
+The block has one reset for each domain, all active low and asynchronous at the pins. They may be
+applied and released in any order. Inside each level a reset passes a two-flop synchronizer and one
+more register, so it takes effect at the third clock edge after the pin falls and ends at the third
+edge after it rises (the fourth when the pin moves inside the synchronizer's setup window).
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Minimum length
+     - Effect
+   * - ``rst_n``
+     - core
+     - 8 ``core_clk`` cycles
+     - Clears the core. ``hdr_ready`` rises at the fourth core edge after release, and each slice then
+       sweeps its QP state for 256 cycles while headers wait in the hub's queues.
+   * - ``ring_rst_n``
+     - ring
+     - 8 ``ring_clk`` cycles
+     - Clears the ring nodes. The PLL setting and the QP state stay.
+   * - ``pll_rst_n``
+     - reference
+     - 8 ``ref_clk`` cycles
+     - Restores the multiplier of 7 and resets the PLL. The core stays in reset until the PLL has been
+       locked for 64 reference cycles.
+
+At power-up the three resets can be held low together until ``ref_clk`` and ``ring_clk`` run and the
+minimum lengths have passed, and then released in any order. The core leaves reset by itself once the
+PLL has been locked for 64 reference cycles. ``core_clk_out`` runs whenever the PLL runs, also during
+the core reset.
+
+Scan
+----
+
+Every level has full scan. Only the reset and clock-domain synchronizers stay off the chains. The top
+brings out 74 chains on ``scan_in[73:0]`` and ``scan_out[73:0]``, none longer than 400 flops.
+
+.. list-table:: Scan chains at the top's pins
+   :header-rows: 1
+
+   * - Bits
+     - Level
+     - Shift clock
+   * - 0 to 15
+     - ``rxv_top``
+     - ``core_clk``
+   * - 16
+     - ``rxv_top``
+     - ``ring_clk``
+   * - 17
+     - ``rxv_top``
+     - ``ref_clk``
+   * - 18 to 20, 21
+     - ``u_hub``
+     - ``core_clk``, ``ring_clk``
+   * - 22 to 33, 34
+     - ``u_slice0``
+     - ``core_clk``, ``ring_clk``
+   * - 35 to 46, 47
+     - ``u_slice1``
+     - ``core_clk``, ``ring_clk``
+   * - 48 to 59, 60
+     - ``u_slice2``
+     - ``core_clk``, ``ring_clk``
+   * - 61 to 72, 73
+     - ``u_slice3``
+     - ``core_clk``, ``ring_clk``
+
+For shifting, ``test_mode`` is held at 1. It selects the PLL bypass, so ``core_clk`` is ``ref_clk``
+delayed by the PLL's 60 ps arc, opens every clock gate and takes every reset past its synchronizer.
+The tester drives ``ref_clk`` and ``ring_clk`` at 100 MHz and in phase, and ``scan_en`` high during
+the shift. Each ``scan_out`` shows the inverted state of its chain's last flop. The chains hold 26,869
+flops, the longest 392 (scan shift of the stitched netlists, commit 493a94a,
+``runs/2026-12-23-gate-sim.rst``), and ``make scan-sim`` shifted every chain with its reported length on
+the routed netlists of commit b4e7e60.
+
+In the functional mode ``test_mode`` and ``scan_en`` must be held at 0.
+
+Open items
+----------
+
+* The outline, pin, PLL and grid figures are those of the 454.57 x 313.20 um die. The layouts are being
+  rebuilt on a die of about 477 x 298 um, and every figure above is then measured again.
+* ``make handoff`` does not yet build the top's abstract LEF or its Liberty views, copy the PLL's views,
+  or write a manifest. Each level has one SPEF file, which serves every corner.
+* The handed-over SDC files source ``rxv_common.sdc``, the level's crossings file and the sign-off
+  command's ``sdc.tcl``, none of which is handed over yet. They must be delivered beside the SDC, or the
+  port budgets given as plain delays, before the owner can read them.
+* ``core_clk_out`` lags the mean register clock arrival by 51.0 to 97.9 ps, which the partners' timing
+  must take up as described under Clocks. It was measured with a 4 fF load only.
+* The power and IR figures rest on typical-only SRAM and register file views, and the PLL's views on
+  data sheet figures.

@@ -127,7 +127,7 @@ held while valid is high and ready is low.
    * - ``scan_in``, ``scan_out``
      - ``TOP_SCAN_CHAINS``
      - in, out
-     - ref_clk (shift)
+     - the chain's clock (shift)
      - south
      - Scan chains of every level, brought to the top
    * - ``core_clk_out``
@@ -139,12 +139,56 @@ held while valid is high and ready is low.
 
 ``TOP_SCAN_CHAINS`` is the sum of the top's own chains, the hub's and four times the slice's, all set in
 ``rxv_pkg`` (``SLICE_SCAN_CHAINS``, ``HUB_SCAN_CHAINS``, ``OWN_SCAN_CHAINS``). No chain holds more than
-400 flops. Before scan insertion the scan outputs are driven low.
+400 flops. Before scan insertion the scan outputs are driven low. Each partition's last chain and the
+top's chain 16 shift on ``ring_clk``. The top's chain 17 shifts on ``ref_clk``, and every other chain on
+``core_clk``, which in scan shift is ``ref_clk`` through the PLL bypass.
 
-The external delays in the functional mode are 380 ps on the west interface, 520 ps on the placement
-port, 470 ps on the ACK port, 430 ps on the completion port and 1.8 ns on the ring. They count from the
-mean clock arrival at the block's registers. Inputs and outputs of one interface carry the same budget.
-In scan shift every timed port has 3.0 ns on each side of the 10 ns tester period.
+Each interface has a budget, the time taken outside the block, which inputs and outputs of the
+interface share. Budgets count from the mean clock arrival at the block's registers, and each has a
+minimum of 0. ``core_clk_out`` lags that mean arrival, and the integration notes give the lag at each
+corner with its run.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Functional mode
+     - Scan shift
+   * - ``hdr_*``
+     - core_clk
+     - 380 ps
+     - 3.0 ns
+   * - ``dma_*``
+     - core_clk
+     - 520 ps
+     - 3.0 ns
+   * - ``ack_*``
+     - core_clk
+     - 470 ps
+     - 3.0 ns
+   * - ``cpl_*``
+     - core_clk
+     - 430 ps
+     - 3.0 ns
+   * - ``ring_in``, ``ring_out``
+     - ring_clk
+     - 1.8 ns
+     - 3.0 ns
+   * - ``scan_in``, ``scan_out``
+     - the chain's clock
+     - 380 ps
+     - 3.0 ns
+   * - ``scan_en``
+     - core_clk
+     - held at 0
+     - 3.0 ns
+   * - ``rst_n``, ``ring_rst_n``, ``pll_rst_n``
+     - core_clk, ring_clk and ref_clk in shift
+     - asynchronous
+     - 3.0 ns
+
+The scan shift mode runs every clock at the 10 ns tester period.
 
 Header format
 -------------
@@ -178,7 +222,7 @@ Header format
      - The sender asks for an acknowledgement
    * - 115
      - ``command``
-     - Inside the block only: the entry is a QP setup. The hub clears this bit at the west input.
+     - Marks a QP setup inside the block. The hub clears this bit at the west input.
    * - 127:116
      - reserved
      - Ignored
@@ -319,11 +363,11 @@ consecutive set bits from bit 0 (find-first-zero), and the bitmap shifts down by
 (``(P - E) mod 2^24`` greater than ``(H - E) mod 2^24``, or ``H`` lies behind ``E``). A refused header
 changes no state.
 
-ACK policy. A new in-order header produces an ACK request when ``ack_req`` is set or when any bit of
-the bitmap is still set after its update (SACK ranges remain). Every other header produces exactly one ACK, NAK or duplicate request, as the
-table says. The request carries the state after the header's update. NAK and duplicate requests carry
-``cumulative``, ``ranges`` and ``highest`` as an ACK would. A NAK for an invalid QP carries only
-``qpn``, ``kind`` and ``syndrome``, and every other field is zero.
+ACK policy. A new in-order header produces an ACK request when ``ack_req`` is set or when any bit of the
+bitmap is still set after its update (SACK ranges remain). Every other header produces exactly one ACK,
+NAK or duplicate request, as the table says. The request carries the state after the header's update.
+NAK and duplicate requests carry ``cumulative``, ``ranges`` and ``highest`` as an ACK would. A NAK for
+an invalid QP carries only ``qpn``, ``kind`` and ``syndrome``, and every other field is zero.
 
 Because an in-order header without ``ack_req`` and with nothing above the cumulative point gets no
 response, a sender that loses the last ACK of a stream learns of its delivery from the duplicate
@@ -344,18 +388,18 @@ A header that completes at least one message produces one completion, whose ``co
 messages completed (its own end included, so at most 5) and whose ``last_psn`` is the end PSN of the
 newest of them. A header that completes none produces no completion.
 
-QP setup. A setup runs through the slice like a header: it waits behind an operation on its QP in the
+QP setup. A setup runs through the slice like a header. It waits behind an operation on its QP in the
 loop and reserves an entry in each result buffer, although it produces no result. A setup for QP *q*
-with starting PSN *S* sets the valid flag, ``E = S``, ``H = S - 1``, clears
-the bitmap and frees every record. It produces no result. A setup of a QP already in use replaces its
-state in the same way: messages pending in its records are dropped without a completion.
+with starting PSN *S* sets the valid flag, ``E = S``, ``H = S - 1``, clears the bitmap and frees every
+record. A setup of a QP already in use replaces its state in the same way, and messages pending in its
+records are dropped without a completion.
 
 Throughput and latency
 ----------------------
 
 The block takes one header per cycle. Each slice starts a loop operation every second cycle (SRAM reads
 on even cycles, write-backs on odd cycles), and a header whose QP is still in the loop waits until that
-QP's write-back: a second header on the same QP starts at least 8 cycles after the first
+QP's write-back. A second header on the same QP therefore starts at least 8 cycles after the first
 (``qp_gap_cycles``). Random QPs over all 2048 at one header per cycle, with every output ready, give at
 least 99 accepted headers per 100 cycles.
 
@@ -401,11 +445,15 @@ Requests that meet
        buffers, so back-pressure stalls the slice front, then the hub queue, then ``hdr_ready``.
        No result is dropped.
    * - A setup of a QP in use
-     - The state is replaced; pending message ends are dropped without a completion.
+     - The state is replaced, and pending message ends are dropped without a completion.
    * - A ring setup while another is busy
-     - The second is dropped and ``SETUP_STATUS.dropped`` is set.
+     - The second is dropped and ``SETUP_STATUS.dropped`` is set. ``SETUP_CMD`` still reads the
+       dropped QP number, since it returns the last value written.
+   * - A ``SETUP_PSN`` write while a setup is busy
+     - The busy setup keeps the PSN that it started with. The new value is used by the next setup.
    * - A PLL apply while another is busy
-     - The second is dropped and ``PLL_STATUS.dropped`` is set.
+     - The second is dropped and ``PLL_STATUS.dropped`` is set. ``PLL_APPLY`` still reads the value
+       being applied.
    * - Results of several slices at one output in one cycle
      - Round robin between slices. The order between slices is free.
    * - A header and a slice's sleep handshake
@@ -484,7 +532,7 @@ for one cycle, whichever node answers it (``RING_LATENCY`` = 8 in ``rxv_pkg``).
      - 0x011
      - ``PLL_STATUS``
      - RO, W clears
-     - 3:0 multiplier in effect, 4 lock, 5 clock good, 6 busy, 7 dropped (sticky; any write clears it)
+     - 3:0 multiplier in effect, 4 lock, 5 clock good, 6 busy, 7 dropped (sticky, cleared by any write)
    * - top
      - 0x012
      - ``SLEEP_STATUS``
@@ -504,14 +552,14 @@ for one cycle, whichever node answers it (``RING_LATENCY`` = 8 in ``rxv_pkg``).
      - 0x022
      - ``SETUP_STATUS``
      - RO, W clears
-     - 0 busy, 1 dropped (sticky; any write clears it)
+     - 0 busy, 1 dropped (sticky, cleared by any write)
    * - slice
      - 0x030
      - ``SLICE_STATUS``
      - RO
      - 0 sweep done, 1 asleep (``sleep_ack``)
 
-``SETUP_PSN``, ``SETUP_CMD`` and ``PLL_APPLY`` have no reset: the ring's reset leaves their last value.
+``SETUP_PSN``, ``SETUP_CMD`` and ``PLL_APPLY`` have no reset. The ring's reset leaves their last value.
 Status bits that come from another clock are read through synchronizers and lag by up to three ring
 cycles.
 
@@ -532,9 +580,10 @@ A ring reset never changes it. An apply runs in the reference domain in this ord
 #. The apply is acknowledged to the ring domain once the new value is on the pins, and
    ``PLL_STATUS.busy`` clears.
 
-A multiplier of 0 never locks, so the core stays in reset until ``pll_rst_n``. The clock good flag is cleared on the first reference cycle at which ``lock`` is sampled low, and set
-after 64 consecutive cycles sampled high. The PLL's own reset pin is held while the reference domain is
-in reset and released at the first reference edge after.
+A multiplier of 0 never locks, so the core stays in reset until ``pll_rst_n``. The clock good flag is
+cleared on the first reference cycle at which ``lock`` is sampled low, and set after 64 consecutive
+cycles sampled high. The PLL's own reset pin is held while the reference domain is in reset and released
+at the first reference edge after.
 
 Resets
 ------
