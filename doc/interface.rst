@@ -443,7 +443,8 @@ Requests that meet
    * - A full result buffer
      - A slice admits a loop operation only with a free entry reserved in each of its three result
        buffers, so back-pressure stalls the slice front, then the hub queue, then ``hdr_ready``.
-       No result is dropped.
+       No result is dropped. While its slice takes nothing, the hub holds 66 headers for it, 64 in
+       the queue and two in its output stage, before ``hdr_ready`` falls.
    * - A setup of a QP in use
      - The state is replaced, and pending message ends are dropped without a completion.
    * - A ring setup while another is busy
@@ -611,7 +612,7 @@ while the core is in reset, so that gated slices see the reset.
      - Effect
    * - ``rst_n``
      - core
-     - 8 ``core_clk`` cycles
+     - 8 ``core_clk`` cycles and at least two ``ring_clk`` cycles
      - Clears the core domain of every partition. Each slice then sweeps its state SRAMs (256 cycles)
        and every QP is invalid.
    * - ``ring_rst_n``
@@ -653,9 +654,9 @@ The core is also held in reset while the clock good flag is low.
 Resets of one domain alone meet the other domains only in the ring crossings:
 
 * A core reset while a setup is busy: the hub carries the setup out after the reset and the slices run
-  it after their sweep, so that QP is valid after the reset. A setup whose busy flag clears in the four
-  ring cycles around the reset may be run again after it (the outcome, a valid QP at the written PSN, is
-  the same).
+  it after their sweep, so that QP is valid after the reset. A setup whose busy flag cleared at most
+  six ring cycles before a core reset takes effect is run again after it (the outcome, a valid QP at the
+  written PSN, is the same).
 * A ring reset while a setup or an apply is busy: it may or may not be carried out. Software repeats it
   after the ring reset.
 * A reference reset while an apply is busy: the apply is carried out after the reference domain leaves

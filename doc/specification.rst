@@ -103,8 +103,8 @@ Hub
 ---
 
 The input stage registers the west header, clears the command bit and writes it into queue
-``qpn[1:0]``. Each queue is 64 entries of two register files side by side, followed by an output register
-that offers the head entry to the slice. A QP setup written over the ring crosses into the hub's core
+``qpn[1:0]``. Each queue is 64 entries of two register files side by side, followed by an output stage
+of two registers, the head entry that it offers to the slice and a skid entry behind it. A QP setup written over the ring crosses into the hub's core
 domain through a four-phase handshake and is inserted into its queue as a command entry, taking the
 input stage for one cycle while ``hdr_ready`` is low. A setup therefore meets headers of its QP in a
 defined order, waits at most one queue drain (64 entries at one every second cycle, 128 cycles), and
@@ -314,9 +314,11 @@ apart from the RTL. It drives all four slices, and the partitions are tested whe
    * - ``test=ring``
      - Every register, QP setups against headers, setups into sleeping and saturated slices.
    * - ``test=sleep``
-     - Sleep and wake, a header in each cycle of the handshake and during the sweep.
+     - Sleep and wake, a header in each cycle of the handshake and during the sweep, and sleep entry
+       timed against the 16 idle cycles, with ``SLEEP_STATUS`` read every ring cycle at multiplier 1.
    * - ``test=reset_core``, ``test=reset_ring``, ``test=reset_pll``
      - Each reset alone in mid-traffic, at its minimum length, with an access in the first cycle after,
-       and asserted in each cycle of a transfer.
+       and asserted in each cycle of a transfer. ``reset_core`` also fills the hub's queue for each slice
+       while the slices sweep, and clears a setup's busy flag at each ring cycle before the reset.
    * - ``test=reset_all``
      - All resets together from a random start state.
