@@ -8,13 +8,25 @@ set_global_routing_layer_adjustment $min_layer-$max_layer $routing_adjustment
 global_route -allow_congestion -congestion_report_file $reports/congestion_global.rpt -verbose
 
 # Repair
-# scan_en is left free, as at the clock tree, so that shift paths into SI and SE keep their
-# hold repair.
+# Hold is repaired on the global route's estimate of the wires unless the level sets
+# hold_wires to placement. scan_en is left free, as at the clock tree, so that shift paths
+# into SI and SE keep their hold repair.
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_en]
 estimate_parasitics -global_routing
 repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -hold -skip_pin_swap -setup_margin $setup_margin -hold_margin $hold_margin
+if {![info exists hold_wires] || $hold_wires eq "global_route"} {
+  repair_timing -setup -hold -skip_pin_swap -setup_margin $setup_margin -hold_margin $hold_margin
+} else {
+  # Hold on the placement's estimate, with clock wires on M5 as at the clock tree, then
+  # setup again on the global route's wires.
+  repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  repair_timing -hold -skip_pin_swap -setup_margin $setup_margin -hold_margin $hold_margin
+  estimate_parasitics -global_routing
+  repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+}
 detailed_placement
 check_placement -verbose
 global_route -allow_congestion -congestion_report_file $reports/congestion_global.rpt -verbose

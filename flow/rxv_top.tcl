@@ -159,8 +159,22 @@ set place_density 0.60
 
 # Hold margin
 # Timed flat, the mean register clock arrival that the port budgets count from takes in
-# the partitions' registers too, which at FF lie about 60 ps before the top's own, while
+# the partitions' registers too, which at FF lie up to about 20 ps before the top's own
+# (slices 297 to 314 ps in the flat timing of commit b4e7e60, the top's register groups
+# 316 to 330 ps on the layout of commit 664c935), while
 # the top's own timing counts from its registers alone. An input port with a minimum delay
 # of 0 then reaches a top register earlier in the flat timing: scan_in[0] missed hold by
 # 3.2 ps there with the common 10 ps margin. The top keeps 15 ps.
 set hold_margin 15
+
+# Hold repair at global routing
+# The global route's estimate takes the clock wires at their layers' own capacitance,
+# where the tree's double spacing gives them less, and the top's tree runs long trunks
+# from the root gates to the strips. On the routed layout of commit 664c935 at FF it put
+# the capture registers 29 to 36 ps further behind the slices' clock pins than
+# extraction, where the placement's estimate with clock wires on M5 was 8 to 10 ps off;
+# repair on the global route's wires paid for the difference with 6,507 hold buffers,
+# and the placement's estimate with 500. The partitions keep the global route's
+# estimate: with the placement's, their flow's hold at FF fell to 0.5 ps (hub) and
+# 2.3 ps (slice), less than flat timing takes from them.
+set hold_wires placement
