@@ -219,6 +219,7 @@ module rxv_tb;
   longint ready_return_edge = -1;
 
   // Headers the hub takes for each slice while the slices sweep after a core reset
+  bit      sweep_judged = 1'b0;
   bit      sweep_armed = 1'b0;
   bit      sweep_open = 1'b0;
   longint  sweep_end_edge = -1;
@@ -654,10 +655,17 @@ module rxv_tb;
   // While the slices sweep they take nothing, so the hub holds exactly HUB_HOLD headers for a slice when
   // hdr_ready falls. A setup takes the input stage with hdr_ready low for one edge, and its entry takes a
   // place in its queue, so each such single low edge lowers the count that a longer fall must reach.
+  // The sweeps of the start-up are not judged: from a random or all-ones start the PLL may run at
+  // another multiplier until its reset ends, and the clock good flag then resets the core again.
   function automatic void sweep_watch(bit in_zone, bit west_taken, logic now_ready);
     int s;
     int most = 0;
     int fullest = 0;
+    if (!sweep_judged) begin
+      sweep_armed = 1'b0;
+      sweep_open = 1'b0;
+      return;
+    end
     if (in_zone) begin
       sweep_armed = 1'b1;
       sweep_open = 1'b0;
@@ -920,6 +928,7 @@ module rxv_tb;
       end
     join
     wait_core_ready();
+    sweep_judged = 1'b1;
     note($sformatf("out of reset at %0t ps, core cycle %0d, core period %0.4f ns", $time, edge_count, core_period));
   endtask
 
