@@ -45,10 +45,13 @@ define pnr_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# The constraints that a stage reads: the functional SDC and the files that it sources
+stage_constraints = $(FUNC_SDC_$(1)) $(wildcard constraints/rxv_common.sdc constraints/$(1)_crossings.sdc)
+
 # Stage rules: level, stage, previous stage
 define pnr_stage
 build/$(1)/layout/$(2).hash: $(if $(3),build/$(1)/layout/$(3).odb,$(pnr_inputs_$(1))) FORCE
-	$$(call pnr_hash,flow/setup.tcl flow/$(1).tcl flow/$(2).tcl $(FUNC_SDC_$(1)) $(if $(3),build/$(1)/layout/$(3).odb,$(pnr_inputs_$(1))),$(NETLIST_$(1)) $(FUNC_SDC_$(1)))
+	$$(call pnr_hash,flow/setup.tcl flow/$(1).tcl flow/$(2).tcl $$(call stage_constraints,$(1)) $(if $(3),build/$(1)/layout/$(3).odb,$(pnr_inputs_$(1))),$(NETLIST_$(1)) $(FUNC_SDC_$(1)))
 
 build/$(1)/layout/$(2).odb: build/$(1)/layout/$(2).hash
 	@mkdir -p build/$(1)/layout/logs
@@ -93,7 +96,7 @@ VIEW_THREADS ?= $(PNR_THREADS)
 VIEW_RUN = $(PNR) -no_splash -threads $(VIEW_THREADS) -exit
 view_settings = $(PLATFORM_DIR) $(shell $(PNR) -version 2>/dev/null)
 view_inputs_rxv_top := $(PARTITION_VIEWS) $(PLL_VIEWS)
-view_constraints = $(FUNC_SDC_$(1)) $(wildcard constraints/rxv_common.sdc constraints/$(1)_crossings.sdc)
+view_constraints = $(stage_constraints)
 
 define pnr_views
 build/$(1)/abstract/$(1).hash: build/$(1)/layout/final.odb $(view_inputs_$(1)) FORCE
