@@ -77,6 +77,28 @@ foreach clock [all_clocks] {
     lappend clock_ports [get_full_name $source]
   }
 }
+# A buffer that buffer_ports puts on a clock port is part of the clock path, where the
+# specification allows no SLVT cell: it takes the LVT cell of the clock buffers instead,
+# and later repairs leave it alone.
+foreach port $clock_ports {
+  set bterm [[block] findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {![regexp {^BUF} [$master getName]]} {
+      continue
+    }
+    if {[regexp {_SL$} [$master getName]]} {
+      set lvt [[ord::get_db] findMaster [regsub {_SL$} [$master getName] _L]]
+      $inst swapMaster $lvt
+      puts "clock port buffer: [$inst getName] on $port from [$master getName] to [$lvt getName]"
+    }
+    $inst setDoNotTouch 1
+  }
+}
 foreach port [get_ports -quiet *] {
   set bterm [[block] findBTerm [get_full_name $port]]
   set net [$bterm getNet]
