@@ -1,11 +1,10 @@
-Design review
-=============
+Risks and cases
+===============
 
-The plan was reviewed before any design work by reviewers who had no part in it and were given only the
-requirements and the plan. Each worked concrete cases through it and reported only faults it could show.
-A second review of the plan later added five cases (C1 to C5). The table keeps every finding with its
-failing case, its severity, the fix taken into the specification and the test or run that covers it.
-Bench runs are named by their plusargs (``test=...``).
+The table holds the plan's risks (R1 to R10) and five further cases (C1 to C5). Each row gives the case
+in which a design without the answer would fail, its severity, the design's answer as the specification
+now states it, and the bench run or layout result that exercises it. Bench runs are named by their
+plusargs (``test=...``).
 
 .. list-table::
    :header-rows: 1
@@ -14,8 +13,8 @@ Bench runs are named by their plusargs (``test=...``).
    * - Id
      - Failing case
      - Severity
-     - Fix
-     - Covered by
+     - Design's answer
+     - Exercised by
    * - R1
      - All slices sleep after reset. A QP setup over the ring needs the slice's gated clock, and nothing
        opens it, so either the ring hangs or the first header for the QP reaches the slice before its
@@ -51,7 +50,7 @@ Bench runs are named by their plusargs (``test=...``).
      - Four QPs of one slice in rotation fill every even read slot, so a setup waiting for a free slot
        never runs.
      - medium-high
-     - As R1: a setup waits at most one queue drain (128 cycles).
+     - The answer to R1, under which a setup waits at most one queue drain (128 cycles).
      - ``test=ring`` (saturated slice with a pending setup)
    * - R6
      - Two 256x128 macros do not stack in a 118 um slice, and pins on one edge only face the next
@@ -81,13 +80,15 @@ Bench runs are named by their plusargs (``test=...``).
      - Power and the idle ratio are judged at the typical corner, with the SS ratio reported beside it.
        Merge branches and the hub's queue side are gated when all slices sleep. Flops and clock buffers
        use no SLVT cells.
-     - Idle and workload power on the final netlists (not run yet)
+     - ``make idle-power`` on the layouts of commit b4e7e60 (``runs/2026-12-24-closure.rst``), not yet
+       run on the 1.6:1 floorplan
    * - R10
      - The partners' budgets count from ``core_clk``, which no port carried.
      - medium
      - ``core_clk_out`` forwards the core clock on the south side. The integration notes give its latency
        against the mean register clock arrival.
-     - Generated clock in both modes' constraints, latency in the integration notes (after the clock tree)
+     - Generated clock in both modes' constraints, latency in the integration notes (``make
+       clock-out-latency`` on the layouts of commit b4e7e60)
    * - C1
      - With ``dma_ready`` low, a last placement and its completion wait in the top while every slice
        sleeps and the queues are empty. Gating the merge then stops the east outputs, so the placement is
