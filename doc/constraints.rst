@@ -6,7 +6,8 @@ reference at 6.667 ns beside it. Each level has one SDC file for each mode in ``
 ``rxv_top_func.sdc``, ``rxv_top_shift.sdc``, ``rxv_hub_func.sdc``, ``rxv_hub_shift.sdc``,
 ``rxv_slice_func.sdc`` and ``rxv_slice_shift.sdc``. They source ``rxv_common.sdc`` (uncertainty,
 derates, port drive and load) and the level's crossing file. Times are in ps and loads in fF. Every file
-names ports and leaf pins only, so it reads the same on the synthesized netlist and on the flat layout.
+names ports, leaf cells and leaf pins only, so it reads the same on the synthesized netlist and on the
+flat layout.
 
 Clocks and margins
 ------------------
@@ -36,7 +37,8 @@ Clocks and margins
      - as ``core_clk``
 
 Every clock has 30 ps of setup and 8 ps of hold uncertainty. Cells and nets are derated by 5% early and
-late. The SRAMs and register files have a typical view only, so they are derated by 10%. Every input,
+late. The SRAMs and register files have a typical view only, and the PLL's three views carry the data
+sheet's single set of figures, so these macros are derated by 10%. Every input,
 clock ports included, is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 4 fF.
 
 In the functional mode ``test_mode`` and ``scan_en`` are held at 0. The reference clock is stopped at the
@@ -132,9 +134,12 @@ the same run).
    * - Hub ``hdr_ready``
      - 520 out
      - 4020 out
-   * - Scan ports, ``scan_en`` and raw resets
-     - not timed (held or asynchronous)
+   * - Scan inputs and outputs
+     - 470 in, 672 out
      - 4020 in and out
+   * - ``scan_en`` and raw resets
+     - not timed (held, or bounded at 400 ps to the reset synchronizers)
+     - 4020 in
    * - Other core ports, inputs
      - 470
      - 4020
