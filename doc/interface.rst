@@ -121,7 +121,7 @@ held while valid is high and ready is low.
    * - ``scan_en``
      - 1
      - in
-     - ref_clk (shift)
+     - core_clk (shift)
      - south
      - Scan shift enable
    * - ``scan_in``, ``scan_out``
@@ -433,8 +433,9 @@ Requests that meet
      - Outcome
    * - A QP setup and a header on the same QP
      - They run in the order in which they enter the hub's queue. The hub inserts a setup into queue
-       ``qpn[1:0]`` in the cycle after it arrives from the ring, and ``hdr_ready`` is low at that edge,
-       so a header accepted at an earlier edge runs first and one accepted later runs after it.
+       ``qpn[1:0]`` in the cycle after it arrives from the ring, or at the first later edge at which that
+       queue has room, and ``hdr_ready`` is low at that edge. A header accepted at an earlier edge
+       therefore runs first and one accepted later runs after it.
    * - Two headers on one QP within 8 cycles
      - The second waits in the slice front until the first has been written back.
    * - A fifth message end above the cumulative point
@@ -460,6 +461,9 @@ Requests that meet
    * - A header and a slice's sleep handshake
      - The header's ``queue_busy`` reopens the slice's clock and clears ``sleep_req`` before the header
        reaches the slice. A slice never sleeps with work inside or queued for it.
+   * - A header or a setup and the hub's queue clock gate
+     - The queue side is clocked at every edge at which the input stage holds an entry or a setup is
+       pending, whatever ``queue_sleep`` says, so no entry is written into a stopped queue.
    * - The last result and the top's merge clock gate
      - The merge branches are gated only when every capture, merge, ordering and output register in the
        top is empty, so results under back-pressure always leave.
@@ -500,7 +504,9 @@ A node that receives a request with ``hop`` = 0 carries it out and sends on a re
 ``write``, ``hop`` and ``address`` and with ``data`` the register's value (for a write, the data as
 written). Any other request leaves the node with ``hop`` one lower. Responses and idle frames pass
 unchanged. A request that no node claims leaves ``ring_out`` as a request. A read of an unmapped address
-returns zero and a write to one is ignored. The host may send a frame on every ring cycle. The ring holds
+returns zero and a write to one is ignored. The host may send a frame on every ring cycle. A node takes at
+most one frame per ring cycle, so two requests never meet at a node. A write takes effect at the edge at
+which its node takes it, so a read in any later frame sees its effect. The ring holds
 eight registers between the pins (the top's input register, the six nodes and the top's output
 register), so a frame sampled at ``ring_in`` at edge *t* is driven on ``ring_out`` after edge *t* + 7,
 for one cycle, whichever node answers it (``RING_LATENCY`` = 8 in ``rxv_pkg``).
