@@ -4,8 +4,7 @@ Tinos-RXV specification
 Tinos-RXV is the receive validator of one 400GbE port of an RDMA SmartNIC. It takes one RoCE header per
 core cycle at 1.05 GHz, keeps a selective-repeat receive window for each of 2048 queue pairs (QPs), and
 answers every header with a placement command, an ACK or SACK request and, when messages finish, a
-completion. The ports, formats and rules are in the interface page. This page explains how the block is
-built, why it is sized as it is, and how it is clocked, laid out and verified.
+completion. The ports, formats and rules are in the interface page.
 
 Structure
 ---------
@@ -120,7 +119,7 @@ after it. The top counts the marked placements of each slice taken at the ``dma`
 passes the final merge only when its slice has a marked placement that no completion has used yet. The
 host therefore never sees a completion before its data is placed. A first design compared a 6-bit
 placement tag carried with the completion, which wrapped when completions were held back while more
-than 31 placements passed, and hung the completion port.
+than 31 placements passed, and hung the completion port in a directed test (commit 366614e).
 
 Latency
 -------
