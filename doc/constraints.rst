@@ -46,8 +46,8 @@ PLL output, since its only path there is the bypass arc. In the shift mode ``tes
 ``scan_en`` is an ordinary input. The tester is taken to drive ``ref_clk`` and ``ring_clk`` in phase, so
 shift paths between the two domains are timed as synchronous ones.
 
-Port budgets count from the mean clock arrival at the level's registers, through the sign-off helper's
-``at_mean_arrival``. A budget is the time that the outside of a level takes, written as the input or
+Port budgets count from the mean clock arrival at the level's registers, through the sign-off command's
+``at_mean_arrival`` procedure (``/opt/signoff/sdc.tcl``). A budget is the time that the outside of a level takes, written as the input or
 output delay. Where the three netlists are timed flat, the mean takes in the partitions' registers too.
 ``core_clk_out`` is a generated clock on its port and lags that mean. ``make clock-out-latency``
 measures the lag at SS, TT and FF, and the integration notes give the figures.
