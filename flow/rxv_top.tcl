@@ -129,8 +129,16 @@ set grid_straps {
 # The via stacks from M2 to M7 keep their V6 cuts 78 nm apart, since the rules want
 # 45 nm between cuts of 32 nm (V6.S.1-2-3), and the default stood them 66 nm apart.
 set grid_connects {{M1 M2} {M2 M7 0.078} {M7 M8} {M8 M9 0.114}}
-set grid_blocks {partitions {rxv_hub rxv_slice} {0 0 0 0} {{M6 M7 0.078} {M7 M8}}}
-set grid_macro_straps(partitions) {{M7 0.544 0.544 5.4 2.7}}
+# The hub draws 42.7 mW over 11,654 um2 against a slice's 45.5 mW over 18,188 um2, and
+# on the 342.58 um hub of commit 0ed1303 its ground dropped 1.56% with M7 every 5.4 um
+# over it. Over the hub, M7 runs every 2.7 um, which halves the way along the hub's M6
+# pins to the next M7 strap. Few top wires cross the spine.
+set grid_blocks {
+  slices rxv_slice {0 0 0 0} {{M6 M7 0.078} {M7 M8}}
+  hub rxv_hub {0 0 0 0} {{M6 M7 0.078} {M7 M8}}
+}
+set grid_macro_straps(slices) {{M7 0.544 0.544 5.4 2.7}}
+set grid_macro_straps(hub) {{M7 0.544 0.544 2.7 1.35}}
 
 # The PLL's supply is a net of its own, fed from a bump of its own above the PLL. Its
 # ground has an M9 strap of its own there too, in line with the core's ground strap that
