@@ -9,10 +9,15 @@ HANDOFF := build/handoff
 # when one fails, and the target fails at the end.
 signoff: signoff-levels own-checks
 
+# Levels named in SIGNOFF_RECORD renew their recorded figures in runs/signoff.csv, after a
+# change that moves them; the file is then committed.
+SIGNOFF_RECORD ?=
+
 signoff-levels: gds $(PARTITION_VIEWS)
 	@status=0; \
 	for level in rxv_hub rxv_slice rxv_top; do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_RUN_CORES) --out build/signoff/$$level \
+	  case " $(SIGNOFF_RECORD) " in *" $$level "*) record=--record ;; *) record= ;; esac; \
+	  $(SIGNOFF) run signoff/$$level.toml $$record -j $(SIGNOFF_RUN_CORES) --out build/signoff/$$level \
 	    > build/signoff/$$level.log 2>&1; \
 	  tail -n 1 build/signoff/$$level.log; \
 	  grep -q "^SIGNOFF PASS" build/signoff/$$level.log || status=1; \
