@@ -8,19 +8,19 @@ rxv_hub,bench_qp_gap_cycles,8
 rxv_hub,bench_throughput_pct,100
 rxv_hub,bench_workload_end_ns,103382
 rxv_hub,bench_workload_start_ns,99574
-rxv_hub,cell_area_um2,981.38
-rxv_hub,core_area_um2,8845.54
-rxv_hub,die_area_um2,8845.54
+rxv_hub,cell_area_um2,978.989
+rxv_hub,core_area_um2,11654.4
+rxv_hub,die_area_um2,11654.4
 rxv_hub,excepted_endpoints,528
 rxv_hub,exceptions,13
-rxv_hub,hold_slack_ns,0.003466
+rxv_hub,hold_slack_ns,0.007337
 rxv_hub,max_delays_ns,11.352
 rxv_hub,period_ns,0.952
-rxv_hub,power_mw,42.7442
-rxv_hub,setup_slack_ns,0.029869
+rxv_hub,power_mw,42.7409
+rxv_hub,setup_slack_ns,0.027251
 rxv_hub,synth_cells,4884
 rxv_hub,timed_endpoints,8799
-rxv_hub,wire_length_um,91209.3
+rxv_hub,wire_length_um,93899.3
 rxv_slice,bench_idle_end_ns,5642
 rxv_slice,bench_idle_start_ns,1835
 rxv_slice,bench_latency_asleep_cycles,18
