@@ -53,7 +53,7 @@ IR check takes each memory's power from its Liberty view and the workload (about
 
 | Folder | Contents |
 |---|---|
-| `doc/` | Specification, interface, constraints, integration notes, review table |
+| `doc/` | Specification, interface, constraints, integration notes, risk table |
 | `rtl/` | SystemVerilog of every level, one module per file |
 | `views/` | PLL views (LEF, Liberty SS/TT/FF, model) and macro simulation models |
 | `tb/` | Self-checking top-level testbench |
@@ -75,7 +75,7 @@ sign-off and must be installed on the machine.
                      # the flow through detailed routing, early sign-off, placed and routed slack and
                      # router violations against signoff/pending, scan shift, reset and equivalence checks
     make gds         # every level to GDS (gds-rxv_hub, gds-rxv_slice, gds-rxv_top)
-    make signoff     # every level to GDS, the whole sign-off at hub, slice and top, then the own checks
+    make signoff     # every level to GDS, the whole sign-off at hub, slice and top, then the project's own checks
     make handoff     # the views for chip integration in build/handoff (see Hand-off below)
     make model       # the Murphi models (outside CI)
 
@@ -125,10 +125,9 @@ Some limits of the views should be known before they are used:
   `rxv_top_func.sdc`.
 - The model writer leaves out path exceptions given with `-through` or `-to`, which can make a model
   tighter than the constraints.
-- The constraints source the sign-off command's helper `/opt/signoff/sdc.tcl`, which the hand-off does
-  not contain.
+- The constraints source `/opt/signoff/sdc.tcl`, a file of the sign-off command, which the hand-off
+  does not contain.
 
 The view and extraction sessions run on `VIEW_THREADS` threads (by default `PNR_THREADS`), which can
-be lowered on a busy machine. The partitions' views written on 4 threads equalled those of 8 byte for
-byte. `PNR_THREADS` is part of every layout stage's hash, so a hand-off run with another value would
-redo the whole flow.
+be lowered on a busy machine. `PNR_THREADS` is part of every layout stage's hash, so a hand-off run
+with another value would redo the whole flow.
