@@ -14,6 +14,7 @@ signoff: signoff-levels own-checks
 SIGNOFF_RECORD ?=
 
 signoff-levels: gds $(PARTITION_VIEWS)
+	@mkdir -p build/signoff
 	@status=0; \
 	for level in rxv_hub rxv_slice rxv_top; do \
 	  case " $(SIGNOFF_RECORD) " in *" $$level "*) record=--record ;; *) record= ;; esac; \
