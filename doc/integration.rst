@@ -8,16 +8,17 @@ places ``rxv_top`` as one block. These notes give what the owner of that top nee
 clock, time and test it. The ports and their behaviour are specified in the interface page.
 
 Every figure below names the run that made it. Unless another run is named, figures come from the
-layouts of commit b4e7e60 and the whole sign-off runs on them (``runs/2026-12-24-closure.rst``,
-``runs/signoff/*-b4e7e60.txt``). The floorplan is being reworked to a die of about 477 x 298 um, so
-the outline, pin and placement figures will change with the next layouts.
+routed layouts of commit aa78d38. The timing, IR drop, power, scan and SPEF figures, which have not
+yet been measured on those layouts, are the ones of commit b4e7e60 and the whole sign-off runs on them
+(``runs/2026-12-24-closure.rst``, ``runs/signoff/*-b4e7e60.txt``), and each says so.
 
 Hand-off views
 --------------
 
-``make handoff`` copies the views of each level into ``build/handoff/<level>/``. Every view is built by
-``make`` from this repository. The layout flow and the scripts named below are listed with their
-tools in ``tools/README.rst``.
+``make handoff`` copies the views of each level into ``build/handoff/<level>/`` and the PLL's views into
+``build/handoff/core_pll/``. Every view is built by ``make`` from the routed database of its level in
+this checkout, and none is taken from a sign-off run. The layout flow and the scripts named below are
+listed with their tools in ``tools/README.rst``.
 
 .. list-table:: Views of each level
    :header-rows: 1
@@ -33,39 +34,57 @@ tools in ``tools/README.rst``.
      - ``<level>.v``
      - Written by the layout flow's final stage, without fill and tap cells
    * - SPEF
-     - ``<level>.spef``
-     - Extracted from the routed layout with the kit's RC rules. The kit has one set of rules for every
-       corner, so one file serves SS, TT and FF.
+     - ``<level>_SS.spef``, ``<level>_TT.spef``, ``<level>_FF.spef``
+     - Extracted from the routed layout with the kit's RC rules, one session a corner with that
+       corner's libraries
    * - SDC
-     - ``<level>_func.sdc``, ``<level>_shift.sdc``
-     - The committed constraints of the functional and the scan shift mode (``constraints/``)
+     - ``<level>_func.sdc``, ``<level>_shift.sdc``, with ``rxv_common.sdc`` and
+       ``<level>_crossings.sdc``
+     - The committed constraints of the functional and the scan shift mode (``constraints/``), beside
+       the two files that they source
    * - Abstract LEF
-     - ``<level>.lef`` (partitions)
+     - ``<level>.lef``
      - Written from the routed database. Real shapes are kept within 2 um of the edge and the rest is
        closed. ``flow/abstract_pins.py`` then merges into each pin the blockage shapes of its own metal
-       that touch it.
+       that touch it. The top's abstract takes the partitions and the PLL as macros.
    * - Liberty
-     - ``<level>_SS.lib``, ``<level>_TT.lib``, ``<level>_FF.lib`` (partitions)
-     - Timing models written from the routed database, one corner a session, with the flow's SPEF and
-       the functional SDC read without its ``set_driving_cell`` lines, so that no arc holds the
-       driver of a clock port
+     - ``<level>_SS.lib``, ``<level>_TT.lib``, ``<level>_FF.lib``
+     - Timing models of the functional mode written from the routed database, one corner a session,
+       with the flow's SPEF and the functional SDC read without its ``set_driving_cell`` lines, so
+       that no arc holds the driver of a clock port
+   * - PLL
+     - ``core_pll/core_pll.lef``, ``core_pll_ss.lib``, ``core_pll_tt.lib``, ``core_pll_ff.lib``,
+       ``core_pll.v``
+     - Copied from ``views/core_pll/``
+   * - Manifest
+     - ``manifest.txt``
+     - Every file above with the commit of the checkout and its sha256. The commit is marked
+       ``-dirty`` when ``git status`` lists any path, so a hand-off for release is made from a clean
+       checkout.
 
-The PLL's own views stand in ``views/core_pll/``: ``core_pll.lef``, ``core_pll_ss.lib``,
-``core_pll_tt.lib``, ``core_pll_ff.lib`` and the simulation model ``core_pll.v``. They are written from
-the analog data sheet, which gives one set of figures, so the three Liberty files carry the same
-values at their own operating points.
+The partitions' abstracts and models are the ones that the top's own layout reads. The top's are
+written to ``build/rxv_top/abstract/``, which its flow does not read. The top's core clock starts at
+the PLL output inside the block, so the top's models have no arcs at the core-clock ports (``hdr_*``,
+``dma_*``, ``ack_*``, ``cpl_*``), and their budgets are given only in ``rxv_top_func.sdc``. The model
+writer also leaves out path exceptions given with ``-through`` or ``-to``, which can make a model
+tighter than the constraints.
 
-The whole sign-off runs of commit b4e7e60 extracted each level at SS, TT and FF separately, and the
-three files of each level are identical.
+The PLL's views are written from the analog data sheet, which gives one set of figures, so the three
+Liberty files carry the same values at their own operating points.
 
-Several parts of the hand-off are still missing from ``make handoff``. They are listed under open
-items at the end.
+The platform has one set of extraction rules for every corner, so the three SPEF files of a level
+differ only in how a few nets are split into nodes, and their totals are equal. On the layouts of
+commit b4e7e60 ``make handoff`` found 1 of 7,933 nets split differently at the hub, 9 of 23,030 at the
+slice and none of 40,103 at the top.
 
 Outline, pins and layers
 ------------------------
 
-The die and the core are one rectangle of 454.57 x 313.20 um (142,372 um2), at 62.0% utilization in
-the top's sign-off run. There is no I/O ring and no power ring. The long side runs east and west.
+The die and the core are one rectangle of 477.25 x 298.08 um (142,259 um2, 1.6:1). There is no I/O
+ring and no power ring. The long side runs east and west. The slices stand in two columns with an
+11.98 um channel between them, and the hub with the PLL forms the spine row between the slice rows,
+with channels of 11.87 um to the north and 11.93 um to the south. An east column of 79.69 um and
+strips along the north (24.61 um) and south (24.49 um) edges hold the top's own logic.
 
 .. list-table:: Blocks inside the die (lower left corner, um)
    :header-rows: 1
@@ -77,24 +96,26 @@ the top's sign-off run. There is no I/O ring and no power ring. The long side ru
      - Size
    * - ``u_slice0``, ``u_slice1``
      - ``rxv_slice``
-     - (4.992, 189.600), (219.264, 189.600)
+     - (4.992, 177.888), (207.264, 177.888)
      - R0
      - 190.30 x 95.58
    * - ``u_slice2``, ``u_slice3``
      - ``rxv_slice``
-     - (4.992, 27.948), (219.264, 27.948)
+     - (4.992, 24.492), (207.264, 24.492)
      - MX
      - 190.30 x 95.58
    * - ``u_hub``
      - ``rxv_hub``
-     - (77.280, 139.584)
+     - (4.992, 132.000)
      - R0
-     - 260.01 x 34.02
+     - 342.58 x 34.02
    * - ``u_pll``
      - ``core_pll``
-     - (364.560, 141.600)
-     - R0
+     - (352.608, 134.016)
+     - MY
      - 40.00 x 30.00
+
+The placements are those of the top's ``final.odb`` of commit aa78d38, and every block there is fixed.
 
 Signal pins stand on the die edge. Horizontal edges take their pins on M5 and vertical edges on M4.
 
@@ -108,41 +129,55 @@ Signal pins stand on the die edge. Horizontal edges take their pins on M5 and ve
    * - west
      - M4
      - ``hdr_valid``, ``hdr_data[127:0]``, ``hdr_ready``
-     - y 141.6 to 171.6
+     - y 134.1 to 164.0
    * - east
      - M4
      - ``dma_valid``, ``dma_data[127:0]``, ``dma_ready``, ``ack_valid``, ``ack_data[127:0]``,
        ``ack_ready``, ``cpl_valid``, ``cpl_data[63:0]``, ``cpl_ready``
-     - y 10.1 to 181.2
+     - y 10.1 to 176.5
    * - north
      - M5
      - ``ring_in[47:0]``, ``ring_out[47:0]``, ``ring_clk``, ``ring_rst_n``
-     - x 192.6 to 237.2
+     - x 185.7 to 229.2
    * - south
      - M5
      - ``ref_clk``, ``pll_rst_n``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[73:0]``,
        ``scan_out[73:0]``, ``core_clk_out``
-     - x 20.1 to 434.3 (``core_clk_out`` at x 265.3)
+     - x 20.1 to 455.9 (``core_clk_out`` at x 256.7)
 
-The pin plan in ``flow/rxv_top.tcl`` keeps the west pins within 40 um of the die's middle height, the
-east pins 10 um from the corners, the south pins 20 um from the corners and the ring pins within 30 um
-of the channel between the slice columns. The spans above follow from it on this die.
+The spans are those of the pin shapes in the top's ``final.odb`` of commit aa78d38. The pin plan in
+``flow/rxv_top.tcl`` keeps the west pins within 15 um of the spine's middle (half the die's height,
+149.04 um), the east pins at least 10 um from the corners, the south pins at least 20 um from the
+corners and the ring pins within 30 um of the middle of the channel between the slice columns
+(x = 201.28 um), which leads to the hub's ring port.
 
-The block routes its signals on M1 to M7, and M7 is its only layer over the partitions. M8 and M9 carry
-its power grid and nothing else. M8 has 2.0 um straps every 6 um over the whole die, and M9 has 1.6 um
-straps every 40 um for each supply. No layer is left free over the outline, so the owner's wires must
-go around the block.
+The block routes its signals on M2 to M7, and M7 is its only layer over the partitions. M8 and M9 carry
+its power grid and nothing else. The grid set by ``flow/rxv_top.tcl`` is as follows:
+
+* M7 has 0.544 um straps running north and south, every 10.8 um for each supply over the top's own
+  logic, every 5.4 um over the slices and every 2.7 um over the hub.
+* M8 has 2.0 um straps running east and west every 6 um for each supply over the whole die, except
+  over the PLL, which has straps of its own (see PLL).
+* M9 has 1.6 um straps running north and south every 40 um for each supply (see Supplies).
+
+The layout of commit aa78d38 shows the M7 pitches as given. No layer is left free over the outline, so
+the owner's wires must go around the block.
 
 PLL
 ---
 
-The PLL is placed at the east end of the hub row, with its signal pins on its west edge facing the
-hub. A halo of 5 um around it holds no cells and no rows. No top signal crosses it below M8. Its LEF
-closes M1 to M7 except the M4 notches at its pins, and the top's floorplan adds routing blockages on
-M1 to M3 and M5 to M7 over it. The root clock gates of the four slices and of the merge branches stand
-just outside the halo, level with ``clk_out``.
+The PLL is placed at the east end of the hub row, at (352.608, 134.016) um and mirrored (MY), so that
+its signal pins stand on its east edge (x = 392.6 um) and face the east column. A halo of 5.04 um
+around it (5 um rounded up to the M5 grid, so that it meets the hub's east edge) holds no cells and no
+rows. No top signal crosses it below M8. Its LEF closes M1 to M7 except the M4 notches at its pins,
+and the top's floorplan adds routing blockages on M1 to M3 and M5 to M7 over it.
 
-.. list-table:: PLL pins (all on M4 at the west edge, except the supplies)
+The root clock gates of the four slices and of the merge branches stand in a column just outside the
+halo on the side of the PLL's clock pin, level with ``clk_out`` (``flow/taps.tcl``). In the layout of
+commit aa78d38 they occupy x = 398.196 to 399.168 um and y = 152.28 to 153.63 um, beside ``clk_out`` at
+y = 152.84 um.
+
+.. list-table:: PLL pins (all on M4 at the east edge of the placed PLL, except the supplies)
    :header-rows: 1
 
    * - Pin
@@ -175,18 +210,23 @@ The PLL multiplies the 150 MHz reference by 7 after ``pll_rst_n``. The multiplie
 the register ring (``PLL_APPLY``), and the core is held in reset while the PLL relocks. The interface
 page gives the sequence.
 
-The PLL has its own 0.7 V supply ``VDDPLL`` from a dedicated bump. Its M9 strap runs at x = 383.76 um
-over the PLL, and its ground strap at x = 390 um, in line with the block's other ``VSS`` straps. The
-block's ``VDD`` strap at x = 370 um stops at the PLL. The PLL draws 3 mA (2.1 mW), which its Liberty
-books as static power.
+The PLL has its own 0.7 V supply ``VDDPLL`` from a dedicated bump above it. In the layout of commit
+aa78d38 its 1.6 um M9 strap runs at x = 383.76 um from y = 135.22 to 160.82 um over the PLL, and the
+``VSS`` strap at x = 390 um crosses the PLL in line with the block's other ``VSS`` straps. As
+``flow/rxv_top.tcl`` explains, the PLL's ground drops too far when it is fed only through the M7 and
+M8 straps, so the ground has an M9 strap over the PLL too. It keeps the block's ``VSS`` pitch at
+x = 390 um, 37.39 um into the PLL, and the ``VDDPLL`` strap lies 6.24 um west of it. The block's
+``VDD`` strap at x = 370 um stops 1 um short of the PLL on either side. Over the PLL the top's M8
+straps give way to the PLL's own, 1.6 um wide every 8 um for each of ``VDDPLL`` and ``VSS``. The PLL draws 3 mA (2.1 mW), which its Liberty books as static power.
 
 Supplies and IR drop
 --------------------
 
 The block has three supply nets, ``VDD`` and ``VSS`` (0.7 V nominal) for the logic and memories and
-the PLL's ``VDDPLL``. They are taken from bumps on M9 on a 40 um pitch. The M9 straps run north and
-south over the full height of the die, ``VDD`` at x = 10 + 40k um and ``VSS`` at x = 30 + 40k um, apart
-from the ``VDD`` strap at x = 370 um, which stops at the PLL.
+the PLL's ``VDDPLL``. They are taken from bumps on M9 on a 40 um pitch. In the layout of commit
+aa78d38 the M9 straps run north and south over the full height of the die, ``VDD`` at x = 10 + 40k um
+(10 to 450 um) and ``VSS`` at x = 30 + 40k um (30 to 470 um), apart from the ``VDD`` strap at
+x = 370 um, which stops at the PLL.
 
 Static IR drop has a budget of 2% on every supply, split as 1.5% at the top and 0.5% inside a
 partition. The figures are estimates, because the SRAM and register file views are typical only and
@@ -385,9 +425,12 @@ budgets, at all four slice placements (``make partition-budgets``).
    * - ``ring_out``
      - 2970 ps
      - 7970 ps
-   * - Scan ports, ``scan_en`` and raw resets
-     - no budget (held or asynchronous)
+   * - ``scan_in``, ``scan_out``
+     - 470 ps in and 672 ps out, to the clock of each chain
      - 4020 ps in and out
+   * - ``scan_en`` and raw resets
+     - no budget (``scan_en`` held at 0, the resets bounded at 400 ps inside the partition)
+     - 4020 ps in
 
 .. list-table:: Tightest partition pins, func SS
    :header-rows: 1
@@ -480,7 +523,7 @@ edge after it rises (the fourth when the pin moves inside the synchronizer's set
      - Effect
    * - ``rst_n``
      - core
-     - 8 ``core_clk`` cycles
+     - 8 ``core_clk`` cycles and at least two ``ring_clk`` cycles
      - Clears the core. ``hdr_ready`` rises at the fourth core edge after release, and each slice then
        sweeps its QP state for 256 cycles while headers wait in the hub's queues.
    * - ``ring_rst_n``
@@ -548,13 +591,12 @@ In the functional mode ``test_mode`` and ``scan_en`` must be held at 0.
 Open items
 ----------
 
-* The outline, pin, PLL and grid figures are those of the 454.57 x 313.20 um die. The layouts are being
-  rebuilt on a die of about 477 x 298 um, and every figure above is then measured again.
-* ``make handoff`` does not yet build the top's abstract LEF or its Liberty views, copy the PLL's views,
-  or write a manifest. Each level has one SPEF file, which serves every corner.
-* The handed-over SDC files source ``rxv_common.sdc``, the level's crossings file and the sign-off
-  command's ``sdc.tcl``, none of which is handed over yet. They must be delivered beside the SDC, or the
-  port budgets given as plain delays, before the owner can read them.
+* The IR drop, power, clock-out, partition budget, flat timing and scan figures above are those of the
+  layouts of commit b4e7e60 on the 454.57 x 313.20 um die. They have not yet been measured on the
+  layouts of commit aa78d38.
+* The handed-over SDC files source ``/opt/signoff/sdc.tcl``, a file of the sign-off command, which the
+  hand-off does not contain. It must be delivered beside the SDC, or the port budgets given as plain
+  delays, before the owner can read them.
 * ``core_clk_out`` lags the mean register clock arrival by 51.0 to 97.9 ps, which the partners' timing
   must take up as described under Clocks. It was measured with a 4 fF load only.
 * The power and IR figures rest on typical-only SRAM and register file views, and the PLL's views on
