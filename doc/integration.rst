@@ -16,8 +16,8 @@ Hand-off views
 --------------
 
 ``make handoff`` copies the views of each level into ``build/handoff/<level>/`` and the PLL's views into
-``build/handoff/core_pll/``. Every view is built by ``make`` from the routed database of its level in
-this checkout, and none is taken from a sign-off run. The layout flow and the scripts named below are
+``build/handoff/core_pll/``. Every view is built by ``make`` from this checkout, the layout views from
+the routed database of their level, and none is taken from a sign-off run. The layout flow and the scripts named below are
 listed with their tools in ``tools/README.rst``.
 
 .. list-table:: Views of each level
@@ -217,7 +217,8 @@ aa78d38 its 1.6 um M9 strap runs at x = 383.76 um from y = 135.22 to 160.82 um o
 M8 straps, so the ground has an M9 strap over the PLL too. It keeps the block's ``VSS`` pitch at
 x = 390 um, 37.39 um into the PLL, and the ``VDDPLL`` strap lies 6.24 um west of it. The block's
 ``VDD`` strap at x = 370 um stops 1 um short of the PLL on either side. Over the PLL the top's M8
-straps give way to the PLL's own, 1.6 um wide every 8 um for each of ``VDDPLL`` and ``VSS``. The PLL draws 3 mA (2.1 mW), which its Liberty books as static power.
+straps give way to the PLL's own, 1.6 um wide every 8 um for each of ``VDDPLL`` and ``VSS``. The PLL
+draws 3 mA (2.1 mW), which its Liberty books as static power.
 
 Supplies and IR drop
 --------------------
