@@ -17,7 +17,8 @@ Hand-off views
 
 ``make handoff`` copies the views of each level into ``build/handoff/<level>/`` and the PLL's views into
 ``build/handoff/core_pll/``. Every view is built by ``make`` from this checkout, the layout views from
-the routed database of their level, and none is taken from a sign-off run. The layout flow and the scripts named below are
+the routed database of their level, and none is taken from a sign-off run. The layout flow and the
+scripts named below are
 listed with their tools in ``tools/README.rst``.
 
 .. list-table:: Views of each level
