@@ -112,6 +112,10 @@ read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_en]
+if {[info exists input_hold_allowance]} {
+  set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$input_hold_allowance}] \
+    [get_ports $input_hold_ports]
+}
 estimate_parasitics -placement
 repair_timing -setup -hold -skip_pin_swap -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement

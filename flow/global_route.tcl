@@ -13,6 +13,10 @@ global_route -allow_congestion -congestion_report_file $reports/congestion_globa
 # into SI and SE keep their hold repair.
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_en]
+if {[info exists input_hold_allowance]} {
+  set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$input_hold_allowance}] \
+    [get_ports $input_hold_ports]
+}
 estimate_parasitics -global_routing
 repair_design -slew_margin 5 -cap_margin 5
 if {![info exists hold_wires] || $hold_wires eq "global_route"} {

@@ -173,6 +173,14 @@ set place_density 0.60
 # the top's own timing counts from its registers alone. An input port with a minimum delay
 # of 0 then reaches a top register earlier in the flat timing: scan_in[0] missed hold by
 # 3.2 ps there with the common 10 ps margin. The top keeps 15 ps.
+#
+# The header inputs reach the hub's input registers straight from the west pins, since the
+# hub now starts at the slices' west edge. Timed flat, with the mean that counts the
+# partitions' registers, hdr_data[78] missed hold by 4.3 ps at SS and hdr_data[94] by 1.3
+# ps at FF (flat timing of commit aa78d38 with the flow's parasitics). Hold repair takes
+# the core-clock data inputs 20 ps earlier than their constraint, which covers that offset.
+set input_hold_allowance 20
+set input_hold_ports {hdr_valid hdr_data* dma_ready ack_ready cpl_ready}
 set hold_margin 15
 
 # Hold repair at global routing
