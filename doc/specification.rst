@@ -238,14 +238,15 @@ channels counted.
 
 Partitions route M1 to M6 with their supply pins on M6. The top routes signals on M1 to M7 and carries the
 grid to M9, where the bumps are, on a 40 um pitch. M8 carries no signal at the top and spreads the bumps'
-current every 6 um. The PLL's supply and ground each have an M9 strap over the PLL, and each is a bump
-line. No top signal crosses the PLL below M8, and its halo holds no cells.
+current every 6 um. M7 runs every 10.8 um over the top's own logic, every 5.4 um over the slices and
+every 2.7 um over the hub, whose power density is the highest. The PLL's supply and ground each have an
+M9 strap over the PLL, and each is a bump line. No top signal crosses the PLL below M8, and its halo holds no cells.
 
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit a3d3c1a. Later RTL changes need a reason from a report, a review or a failing
-test. The slice stands at 62% of its synthesized area and reaches 64.9% once routed (taps, port and hold
+The RTL is frozen at commit a3d3c1a. Later RTL changes need a reason from a report or a failing test.
+The slice stands at 62% of its synthesized area and reaches 65.0% once routed (taps, port and hold
 buffers, and the clock tree). The outlines below are those of the 1.6:1 floorplan, whose die meets the
 RTL freeze goal of at most 142,400 um2. The hub's width follows from the spine row (see above).
 
@@ -263,7 +264,7 @@ RTL freeze goal of at most 142,400 um2. The hub's width follows from the spine r
    * - ``rxv_slice`` (four copies)
      - 190.30 x 95.58 um
      - 18,188 um2
-     - 64.9%
+     - 65.0% (sign-off run of the layout of commit b4e7e60)
    * - ``rxv_hub``
      - 342.58 x 34.02 um
      - 11,654 um2
