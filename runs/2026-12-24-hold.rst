@@ -105,6 +105,20 @@ on a clock path where the specification allows no SLVT) and keeps it through lat
      - +9.2
      - 11 tracks
      - 0
+   * - a7551fa (M7 every 2.7 um over the hub)
+     - 2,041
+     - +44.2
+     - +7.8
+     - 5 tracks
+     - 0
+   * - e0af0d0 (release, inputs 20 ps early for hold repair)
+     - 2,263
+     - +53.8
+     - +9.5
+     - 4 tracks
+     - 0
 
 After the fix, slice 1's clock pin is at 146.5 ps and ``g_capture[1]``'s registers at 330.7 ps at FF
-(extracted, commit 0ed1303). The sign-off figures of these layouts are in the release record.
+(extracted, commit 0ed1303). The later rows add the hub's denser M7 for IR drop and the early inputs
+for flat hold (``runs/2026-12-24-release.rst``), each of which moved the placement and with it the
+count. The sign-off figures of the release layout are in the release record.
