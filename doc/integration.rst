@@ -8,9 +8,9 @@ places ``rxv_top`` as one block. These notes give what the owner of that top nee
 clock, time and test it. The ports and their behaviour are specified in the interface page.
 
 Every figure below names the run that made it. Unless another run is named, figures come from the
-routed layouts of commit aa78d38. The timing, IR drop, power, scan and SPEF figures, which have not
-yet been measured on those layouts, are the ones of commit b4e7e60 and the whole sign-off runs on them
-(``runs/2026-12-24-closure.rst``, ``runs/signoff/*-b4e7e60.txt``), and each says so.
+routed layouts of release 1.0 (commit e0af0d0, whose outline, blocks and pins equal those of commit
+aa78d38) and from the whole sign-off runs and own checks of that release (``runs/2026-12-24-release.rst``,
+``runs/signoff/*-release.txt``).
 
 Hand-off views
 --------------
@@ -245,30 +245,30 @@ their power is taken from those views and the workload.
    * - ``rxv_hub``
      - worst
      - 0.5%
-     - 0.33% (2.32 mV)
-     - whole sign-off run, commit b4e7e60
+     - 0.24%
+     - release sign-off run
    * - ``rxv_slice``
      - worst
      - 0.5%
-     - 0.19% (1.35 mV)
-     - whole sign-off run, commit b4e7e60
+     - 0.19%
+     - release sign-off run
    * - ``rxv_top``
      - ``VSS``
      - 1.5%
-     - 1.42% (9.92 mV), at the hub
-     - whole sign-off run, commit b4e7e60
+     - 1.27%, at the hub
+     - release sign-off run
    * - ``rxv_top``
      - ``VDD``
      - 1.5%
-     - 1.30%, at the hub
-     - whole sign-off run, commit b4e7e60
+     - 0.96%
+     - release sign-off run
    * - ``rxv_top``
      - ``VDDPLL``
      - 1.5%
-     - 0.51%
-     - whole sign-off run, commit b4e7e60
+     - 0.54%
+     - release sign-off run
 
-The sign-off power check of the same top run gives 235.8 mW for the block, also an estimate.
+The sign-off power check of the release's top run gives 235.8 mW for the block, also an estimate.
 
 Clocks
 ------
@@ -295,23 +295,23 @@ ideal edge, so the 60 ps source latency is part of every figure.
      - Registers, earliest to latest
      - ``core_clk_out`` lags the mean by
    * - SS
-     - 574.1 ps
-     - 476.2 ps
-     - 456.2 to 527.2 ps
-     - 97.9 ps
+     - 615.1 ps
+     - 505.4 ps
+     - 481.7 to 554.1 ps
+     - 109.6 ps
    * - TT
-     - 438.7 ps
-     - 370.0 ps
-     - 352.2 to 410.8 ps
-     - 68.7 ps
+     - 468.1 ps
+     - 391.2 ps
+     - 371.4 to 428.3 ps
+     - 76.8 ps
    * - FF
-     - 360.5 ps
-     - 309.6 ps
-     - 292.6 to 344.6 ps
-     - 51.0 ps
+     - 382.4 ps
+     - 325.8 ps
+     - 307.3 to 357.4 ps
+     - 56.7 ps
 
-These figures come from ``make clock-out-latency`` on the layouts of commit b4e7e60 with the parasitics
-of their whole sign-off runs. They were taken with the 4 fF load that the SDC puts on every output.
+These figures come from ``make clock-out-latency`` on the release layouts with the parasitics of their
+whole sign-off runs. They were taken with the 4 fF load that the SDC puts on every output.
 The port is driven by one ``BUFx3`` buffer, so a heavier load outside will delay it further.
 
 The parser, the DMA engine and the scheduler are clocked from ``core_clk_out``. Their registers see the
@@ -320,11 +320,11 @@ budgets do not include that difference. The owner must therefore time each inter
 
 * Inputs of the block (``hdr_valid``, ``hdr_data``, ``dma_ready``, ``ack_ready``, ``cpl_ready``) are
   launched late by the offset, so it comes out of their budget. At SS with no tree outside, the
-  parser has 380 - 97.9 = 282.1 ps for its clock to output and wire to the west pins.
+  parser has 380 - 109.6 = 270.4 ps for its clock to output and wire to the west pins.
 * Outputs of the block are captured late by the offset, so setup gains it and hold loses it. The
   outputs are only known not to change before the mean register arrival plus 8 ps (a minimum output
   delay of 0). The paths from the block's outputs to the partners' registers therefore need a minimum
-  delay of at least the offset at each corner, for example 51.0 ps at FF plus the insertion delay of
+  delay of at least the offset at each corner, for example 56.7 ps at FF plus the insertion delay of
   the partners' tree.
 
 The partners' own tree should be short and balanced, since every picosecond of it adds to the
@@ -443,33 +443,37 @@ budgets, at all four slice placements (``make partition-budgets``).
      - Taken by the top
      - Margin
    * - ``u_slice0``
-     - ``res_dma_ready`` (in)
+     - ``res_cpl_ready`` (in)
      - 470.0 ps
-     - 455.1 ps
-     - 14.9 ps
+     - 458.3 ps
+     - 11.7 ps
    * - ``u_slice1``
-     - ``res_ack_ready`` (in)
+     - ``res_cpl_ready`` (in)
      - 470.0 ps
-     - 423.8 ps
-     - 46.2 ps
+     - 485.1 ps
+     - -15.1 ps
    * - ``u_slice2``
      - ``sleep_ack`` (out)
      - 672.0 ps
-     - 652.3 ps
-     - 19.7 ps
+     - 631.3 ps
+     - 40.7 ps
    * - ``u_slice3``
      - ``res_cpl_ready`` (in)
      - 470.0 ps
-     - 426.1 ps
-     - 43.9 ps
+     - 422.4 ps
+     - 47.6 ps
    * - ``u_hub``
-     - ``hdr_ready`` (out)
-     - 520.0 ps
-     - 497.8 ps
-     - 22.2 ps
+     - ``hdr_data[67]`` (in)
+     - 580.0 ps
+     - 508.6 ps
+     - 71.4 ps
 
-The margins are from ``make partition-budgets`` on the layouts of commit b4e7e60 with the sign-off
-parasitics. Every pin met its budget.
+The margins are from ``make partition-budgets`` on the release layouts with the sign-off parasitics.
+One pin misses its budget. The path into ``u_slice1/res_cpl_ready`` starts at the top's core reset
+register and runs through eight buffers of the reset net to the AND gate that forms the capture's
+ready. Against the slice's timing model the top meets it with 91.9 ps to spare, and both levels' own
+sign-off runs pass, but the slice was closed to its 470 ps budget, so the contract between the levels
+does not hold at this pin by 15.1 ps. Every other pin meets its budget.
 
 Flat timing
 -----------
@@ -487,26 +491,27 @@ shift mode at SS and FF, and is repeated with ``make flat-timing``.
      - Hold WNS
      - Failing endpoints
    * - func, SS
-     - +38.9 ps
-     - +27.3 ps
+     - +19.6 ps
+     - +31.2 ps
      - 0
    * - func, FF
-     - +214.4 ps
-     - +7.6 ps
+     - +184.2 ps
+     - +4.9 ps
      - 0
    * - shift, SS
-     - +4962.8 ps
-     - +27.3 ps
+     - +4348.3 ps
+     - +18.1 ps
      - 0
    * - shift, FF
-     - +5950.0 ps
-     - +7.6 ps
+     - +5584.8 ps
+     - +1.4 ps
      - 0
 
-These are from ``make flat-timing`` on the layouts of commit b4e7e60 with the sign-off parasitics. The
-worst setup path ends at ``scan_out[2]``, and the worst hold path runs from the top's merge into the
-sleep controller's scan input. The whole sign-off runs of the same layouts give setup and hold slack of
-+31.3 and +7.4 ps in the hub, +49.6 and +10.0 ps in the slice and +70.8 and +7.6 ps at the top.
+These are from ``make flat-timing`` on the release layouts with the sign-off parasitics. The worst
+setup path ends at ``ack_data[84]``, the worst functional hold path runs from ``scan_in[0]`` into a
+capture register's scan input, and the worst shift hold path is ``scan_en`` at a merge register. The
+whole sign-off runs of the same layouts give setup and hold slack of +27.3 and +7.3 ps in the hub,
++49.6 and +10.0 ps in the slice and +46.8 and +9.8 ps at the top.
 
 Resets
 ------
@@ -586,20 +591,20 @@ The tester drives ``ref_clk`` and ``ring_clk`` at 100 MHz and in phase, and ``sc
 the shift. Each ``scan_out`` shows the inverted state of its chain's last flop. The chains hold 26,869
 flops, the longest 392 (scan shift of the stitched netlists, commit 493a94a,
 ``runs/2026-12-23-gate-sim.rst``), and ``make scan-sim`` shifted every chain with its reported length on
-the routed netlists of commit b4e7e60.
+the routed netlists of the release.
 
 In the functional mode ``test_mode`` and ``scan_en`` must be held at 0.
 
 Open items
 ----------
 
-* The IR drop, power, clock-out, partition budget, flat timing and scan figures above are those of the
-  layouts of commit b4e7e60 on the 454.57 x 313.20 um die. They have not yet been measured on the
-  layouts of commit aa78d38.
+* ``u_slice1/res_cpl_ready`` misses its partition budget by 15.1 ps (see Partition budgets). A register
+  of its own for the reset term of each capture's ready, beside the slice's pin, would take the reset
+  net out of the path. It has not been tried.
 * The handed-over SDC files source ``/opt/signoff/sdc.tcl``, a file of the sign-off command, which the
   hand-off does not contain. It must be delivered beside the SDC, or the port budgets given as plain
   delays, before the owner can read them.
-* ``core_clk_out`` lags the mean register clock arrival by 51.0 to 97.9 ps, which the partners' timing
+* ``core_clk_out`` lags the mean register clock arrival by 56.7 to 109.6 ps, which the partners' timing
   must take up as described under Clocks. It was measured with a 4 fF load only.
 * The power and IR figures rest on typical-only SRAM and register file views, and the PLL's views on
   data sheet figures.

@@ -19,3 +19,12 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 8,2026-12-24,before 5b24bda,rxv_hub,sign-off,30.4,0,-0.02,0,0,11654,first 342.58 um hub: SIGNOFF FAIL on hold (-0.02 ps at FF on hdr_data[68]) and IR (0.80% VDD); M5 every 5.4 um and hold margin 15 ps follow
 8,2026-12-24,before 664c935,rxv_top,global route,24.6,,11.1,4,,142259,trial on the first 342.58 um hub: 1.601:1 die; channels 11.87 to 11.98 um; 7441 hold buffers
 8,2026-12-24,664c935,rxv_top,route,71.8,0,3.4,6,0,142259,flow to GDS; flow's own report (SS setup, FF hold); 0 router violations; floorplan check passes; 7434 hold buffers; no whole sign-off yet
+9,2026-12-24,768cf20,rxv_top,route,82.1,0,5.8,5,0,142259,hold repair at global routing on the placement's estimate; 1258 hold buffers (7434 before); flow's own report
+9,2026-12-24,0ed1303,rxv_top,route,69.4,0,9.2,11,0,142259,core_clk_out port buffer LVT; 1233 hold buffers; flow's own report
+9,2026-12-24,0ed1303,rxv_top,sign-off (partial),,,,,,142259,figure checks with --record stopped after ir failed: VSS 1.5621% at the hub (limit 1.5); slack passed
+9,2026-12-24,a7551fa,rxv_top,route,44.2,0,7.8,5,0,142259,M7 every 2.7 um over the hub; ir check VSS 1.27% VDD 0.96% VDDPLL 0.54%; 2041 hold buffers
+9,2026-12-24,aa78d38,rxv_top,flat timing,5.3,0,-4.3,,,,flow parasitics; hold misses at hdr_data[78] (SS) and hdr_data[94] (FF) into the hub's input registers
+10,2026-12-24,e0af0d0,rxv_top,route,53.8,0,9.5,4,0,142259,core-clock inputs 20 ps early for hold repair; 2263 hold buffers; flow's own report
+10,2026-12-24,ae465f6,rxv_hub,sign-off,27.3,0,7.3,,0,11654,release 1.0: SIGNOFF PASS; IR 0.24%; mutants 28/30 19/20
+10,2026-12-24,ae465f6,rxv_slice,sign-off,49.6,0,10.0,,0,18188,release 1.0: SIGNOFF PASS; IR 0.19%; mutants 27/30 19/20
+10,2026-12-24,e0af0d0,rxv_top,sign-off,46.8,0,9.8,4,0,142259,release 1.0: SIGNOFF PASS with --record; IR 1.27% VSS; flat timing +19.6/+4.9 ps; budget miss u_slice1/res_cpl_ready -15.1 ps; idle 3.58% TT
