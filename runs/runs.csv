@@ -7,8 +7,8 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 3,2026-12-23,9d1e7da,rxv_top,placement,0,0,13.8,693,,122490,core 442.58 x 276.75 um; worst slack +88.1 ps; ideal clocks; overflow from the trial global route
 4,2026-12-23,a3d3c1a,rxv_hub,sign-off,26.2,0,6.9,0,0,8846,whole sign-off: all but IR (2.79%) and a stale pending row; 7310 cells; 32.6% utilization
 4,2026-12-23,a3d3c1a,rxv_slice,sign-off,53.9,0,9.0,0,0,18188,whole sign-off: all but IR (0.69%) and the then unlisted reserved bits and crossings; 21631 cells; 64.9% utilization
-5,2026-12-23,983b43e,rxv_hub,routed,36.1,0,9.6,0,0,8846,flow extraction (setup SS, hold FF); own register file straps; IR 0.35% (power and IR checks)
-5,2026-12-23,983b43e,rxv_slice,routed,29.6,0,5.9,0,0,18188,flow extraction (setup SS, hold FF)
+5,2026-12-23,983b43e,rxv_hub,routed,36.1,0,9.6,0,0,8846,flow extraction (setup SS and hold FF); own register file straps; IR 0.35% (power and IR checks)
+5,2026-12-23,983b43e,rxv_slice,routed,29.6,0,5.9,0,0,18188,flow extraction (setup SS and hold FF)
 5,2026-12-23,983b43e,rxv_top,sign-off,-126.7,-126.7,,126,0,142372,shift setup on the raw reset bound; IR VSS 4.27% at the PLL; flow extraction setup +53.1 ps hold +10.5 ps; die 454.57 x 313.20 um
 6,2026-12-23,b4cd76d,rxv_hub,sign-off,29.9,0,3.5,0,0,8846,SIGNOFF PASS; IR 0.33%; header inputs 580 ps outside the hub; 7296 cells; 32.6% utilization
 6,2026-12-23,b4cd76d,rxv_slice,sign-off,49.6,0,10.0,0,0,18188,SIGNOFF PASS; IR 0.19% with own M5 straps over the SRAMs; 22088 cells; 65.0% utilization
@@ -18,7 +18,7 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 7,2026-12-24,b4e7e60,rxv_top,sign-off,70.8,0,7.6,0,0,142372,SIGNOFF PASS; IR 1.42% VSS at the hub (M8 2.0 um); abstract pins with their own metal; no V1-V5 over partitions; sleep request registers at the slices' pins; budgets met by 14.9 ps; flat timing +38.9/+7.6 ps; 37723 cells; 62.0% utilization
 8,2026-12-24,before 5b24bda,rxv_hub,sign-off,30.4,0,-0.02,0,0,11654,first 342.58 um hub: SIGNOFF FAIL on hold (-0.02 ps at FF on hdr_data[68]) and IR (0.80% VDD); M5 every 5.4 um and hold margin 15 ps follow
 8,2026-12-24,before 664c935,rxv_top,global route,24.6,,11.1,4,,142259,trial on the first 342.58 um hub: 1.601:1 die; channels 11.87 to 11.98 um; 7441 hold buffers
-8,2026-12-24,664c935,rxv_top,route,71.8,0,3.4,6,0,142259,flow to GDS; flow's own report (SS setup, FF hold); 0 router violations; floorplan check passes; 7434 hold buffers; no whole sign-off yet
+8,2026-12-24,664c935,rxv_top,route,71.8,0,3.4,6,0,142259,flow to GDS; flow's own report (SS setup and FF hold); 0 router violations; floorplan check passes; 7434 hold buffers; no whole sign-off yet
 9,2026-12-24,768cf20,rxv_top,route,82.1,0,5.8,5,0,142259,hold repair at global routing on the placement's estimate; 1258 hold buffers (7434 before); flow's own report
 9,2026-12-24,0ed1303,rxv_top,route,69.4,0,9.2,11,0,142259,core_clk_out port buffer LVT; 1233 hold buffers; flow's own report
 9,2026-12-24,0ed1303,rxv_top,sign-off (partial),,,,,,142259,figure checks with --record stopped after ir failed: VSS 1.5621% at the hub (limit 1.5); slack passed
