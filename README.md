@@ -20,6 +20,7 @@ folder started empty at commit aa78d38, and every level ran the whole sign-off t
 PASS at the hub, the slice and the top (`runs/2026-12-24-release.rst`, excerpts in
 `runs/signoff/*-release.txt`). The clone was brought forward during the run by two fixes, so the hub's
 and the slice's runs were made on commit ae465f6, whose layouts are byte-identical to those of e0af0d0.
+A single `make signoff` from an empty build folder on one commit is still to be run.
 The die is 1.6:1 with every channel between partitions within 12 um, and the floorplan check in `make
 test` holds both. Of the project's own checks, scan shift, reset, flat timing, SLVT share,
 idle power and equivalence pass on the release layouts. One does not: the partition budget check finds
