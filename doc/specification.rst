@@ -171,7 +171,10 @@ Resets
 Each domain has its own reset (``rst_n``, ``ring_rst_n`` and ``pll_rst_n``). Inside every partition a
 reset passes a two-flop synchronizer and one more register, so its assertion and its release are both
 timed. Functional flops reset synchronously, and every valid and ready is the AND of a register and the
-registered reset. The core is also held in reset while the reference domain's clock good flag is low,
+registered reset. Where such a valid or ready drives a partition pin, the AND takes a twin of the
+registered reset, a register beside the port with the same input, so that the reset tree stays off the
+short paths between partitions: one for each queue and for the input stage in the hub, one for each
+result capture at the top. The core is also held in reset while the reference domain's clock good flag is low,
 which covers lock loss and a PLL apply. The minimum lengths and the port behaviour are in the interface
 page.
 

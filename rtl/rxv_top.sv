@@ -393,12 +393,20 @@ module rxv_top
   // Capture beside each slice
   for (genvar k = 0; k < SLICES; k++) begin : g_capture
     logic [2:0] stream_busy;
+    logic [2:0] ready_reset_n;
+
+    // Twins of the registered core reset for the three ready pins of this slice, one beside each
+    // capture. They keep the reset tree off the short paths to the partition pins.
+    always_ff @(posedge core_clk) begin
+      ready_reset_n <= {3{core_reset_sync_n}};
+    end
 
     rxv_top_capture #(
       .WIDTH (128)
     ) u_dma_capture (
       .clk       (merge_clk),
       .rst_n     (core_reset_n),
+      .ready_rst_n (ready_reset_n[0]),
       .in_valid  (res_dma_valid[k]),
       .in_data   (res_dma_data[k]),
       .in_ready  (res_dma_ready[k]),
@@ -413,6 +421,7 @@ module rxv_top
     ) u_ack_capture (
       .clk       (merge_clk),
       .rst_n     (core_reset_n),
+      .ready_rst_n (ready_reset_n[1]),
       .in_valid  (res_ack_valid[k]),
       .in_data   (res_ack_data[k]),
       .in_ready  (res_ack_ready[k]),
@@ -427,6 +436,7 @@ module rxv_top
     ) u_cpl_capture (
       .clk       (merge_clk),
       .rst_n     (core_reset_n),
+      .ready_rst_n (ready_reset_n[2]),
       .in_valid  (res_cpl_valid[k]),
       .in_data   (res_cpl_data[k]),
       .in_ready  (res_cpl_ready[k]),

@@ -5,6 +5,7 @@ module rxv_top_capture #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             ready_rst_n,
   input  logic             in_valid,
   input  logic [WIDTH-1:0] in_data,
   output logic             in_ready,
@@ -20,7 +21,7 @@ module rxv_top_capture #(
   logic             main_free;
 
   // Handshake
-  assign in_ready = ~skid_valid & rst_n;
+  assign in_ready = ~skid_valid & ready_rst_n;
   assign in_accept = in_valid & in_ready;
   assign main_free = ~out_valid | out_ready;
   assign busy = out_valid | skid_valid;
