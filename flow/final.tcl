@@ -1,7 +1,7 @@
 # Fill, extraction and the final views
 
 source [file join [file dirname [info script]] setup.tcl]
-load_stage detailed_route 1
+load_stage eco 1
 set reports $layout_dir/reports
 
 # Fill
