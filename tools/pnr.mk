@@ -65,7 +65,7 @@ endef
 
 PNR_STAGE_PAIRS := pins:floorplan taps:pins grid:taps scan:grid global_place:scan \
   stitch:global_place repair_design:stitch placed:repair_design cts:placed \
-  global_route:cts detailed_route:global_route final:detailed_route
+  global_route:cts detailed_route:global_route eco:detailed_route final:eco
 $(foreach level,$(PNR_LEVELS),\
   $(eval $(call pnr_stage,$(level),floorplan,)) \
   $(foreach pair,$(PNR_STAGE_PAIRS),\
