@@ -111,14 +111,21 @@ on a clock path where the specification allows no SLVT) and keeps it through lat
      - +7.8
      - 5 tracks
      - 0
-   * - e0af0d0 (release, inputs 20 ps early for hold repair)
+   * - e0af0d0 (first release run, inputs 20 ps early for hold repair)
      - 2,263
      - +53.8
      - +9.5
      - 4 tracks
      - 0
+   * - 5fb3f80 (release 1.0, twin reset registers, hold ECO after routing)
+     - 2,398 (2,392 + 6 from the ECO)
+     - +56.7
+     - +4.4
+     - 5 tracks
+     - 0
 
 After the fix, slice 1's clock pin is at 146.5 ps and ``g_capture[1]``'s registers at 330.7 ps at FF
 (extracted, commit 0ed1303). The later rows add the hub's denser M7 for IR drop and the early inputs
-for flat hold (``runs/2026-12-24-release.rst``), each of which moved the placement and with it the
-count. The sign-off figures of the release layout are in the release record.
+for flat hold (``runs/2026-12-24-release.rst``), and the last the twin reset registers and the hold
+ECO (``runs/2026-12-25-release.rst``); each moved the placement and with it the count. The sign-off
+figures of the release layout are in the release record.

@@ -28,3 +28,8 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 10,2026-12-24,ae465f6,rxv_hub,sign-off,27.3,0,7.3,,0,11654,release 1.0: SIGNOFF PASS; IR 0.24%; mutants 28/30 19/20
 10,2026-12-24,ae465f6,rxv_slice,sign-off,49.6,0,10.0,,0,18188,release 1.0: SIGNOFF PASS; IR 0.19%; mutants 27/30 19/20
 10,2026-12-24,e0af0d0,rxv_top,sign-off,46.8,0,9.8,4,0,142259,release 1.0: SIGNOFF PASS with --record; IR 1.27% VSS; flat timing +19.6/+4.9 ps; budget miss u_slice1/res_cpl_ready -15.1 ps; idle 3.58% TT
+11,2026-12-24,7498044,rxv_top,route,56.7,0,-1.0,5,0,142259,twin reset registers at the captures; flow's extraction misses hold at FF by 1.0 ps (scan data)
+11,2026-12-24,5fb3f80,rxv_top,route,56.7,0,4.4,5,0,142259,hold ECO on the routed database: 6 buffers; 2398 hold buffers in all; flow's own report
+11,2026-12-25,5fb3f80,rxv_hub,sign-off,27.3,0,7.3,,0,11654,release 1.0 clean run: SIGNOFF PASS; IR 0.24%; mutants 28/30 19/20
+11,2026-12-25,5fb3f80,rxv_slice,sign-off,49.6,0,10.0,,0,18188,release 1.0 clean run: SIGNOFF PASS; IR 0.19%; mutants 27/30 19/20
+11,2026-12-25,5fb3f80,rxv_top,sign-off,40.2,0,4.1,5,0,142259,release 1.0 clean run: SIGNOFF PASS with --record; IR 1.27% VSS; flat timing +54.2/+4.1 ps; budgets met (closest 39.5 ps); idle 3.97% TT
