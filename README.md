@@ -8,49 +8,45 @@ holds 40 memories (32 SRAMs in the slices and 8 register files in the hub).
 
 ![rxv_top routed](runs/images/rxv_top_routed_small.png)
 
-The picture is the routed top of release 1.0 (commit e0af0d0): the four slices 2 x 2 (the southern
+The picture is the routed top of release 1.0 (commit 5fb3f80): the four slices 2 x 2 (the southern
 pair mirrored), the hub spine between them from the slices' west edge to the PLL's halo, the PLL at the east end of the
 spine, the top's capture and merge logic in the north and south strips and the spine channels, and the
 output stage in the east column. The top's wires cross the partitions on M7 only.
 
 ## State
 
-Release 1.0 is commit e0af0d0 (tag `v1.0`). Its layouts were built by make from a clone whose build
-folder started empty at commit aa78d38, and every level ran the whole sign-off there with SIGNOFF
-PASS at the hub, the slice and the top (`runs/2026-12-24-release.rst`, excerpts in
-`runs/signoff/*-release.txt`). The clone was brought forward during the run by two fixes, so the hub's
-and the slice's runs were made on commit ae465f6, whose layouts are byte-identical to those of e0af0d0.
-A single `make signoff` from an empty build folder on one commit is still to be run.
-The die is 1.6:1 with every channel between partitions within 12 um, and the floorplan check in `make
-test` holds both. Of the project's own checks, scan shift, reset, flat timing, SLVT share,
-idle power and equivalence pass on the release layouts. One does not: the partition budget check finds
-`u_slice1/res_cpl_ready` 15.1 ps over its 470 ps budget. The path starts at the top's core reset register
-and runs through eight buffers of the reset net to the AND gate of the capture's ready, and the top's own
-timing of it, against the slice's model, has 91.9 ps to spare. `signoff/pending` is empty, since no
-sign-off check fails. The RTL is frozen (see the specification's floorplan section for the outlines).
+Release 1.0 is commit 5fb3f80 (tag `v1.0`). A clone of it whose build folder started empty ran `make
+signoff`: every level from RTL to GDS, the whole sign-off with SIGNOFF PASS at the hub, the slice and
+the top, and then the project's own checks, which all pass (scan shift, reset, flat timing, partition
+budgets, SLVT share, idle power, equivalence). `make handoff` and `make clock-out-latency` ran in the
+same clone (`runs/2026-12-25-release.rst`, excerpts in `runs/signoff/2026-12-25-*-release.txt`).
+`signoff/pending` is empty, since no sign-off check fails. The die is 1.6:1 with every channel between
+partitions within 12 um, and the floorplan check in `make test` holds both. The RTL is frozen (see the
+specification's floorplan section for the outlines).
 
-The top's hold buffers fell from 7,434 to 2,263 once hold repair at global routing judged the clock
-tree on the placement's estimate of its wires (`runs/2026-12-24-hold.rst`). No sign-off check judges
-their count. The global route of the release top still has 4 tracks of overflow on 4 GCell edges, which
-the router resolves (no router violation).
+One item of the closure plan is not met and no sign-off check judges it: the global route of the top
+ends with 5 tracks of overflow on 5 GCell edges, two of them on the GCells of the PLL's `ref_clk` and
+`clk_out` pins, where the PLL's blockage leaves 2 tracks of M4. The router resolves them with no
+violation. The top carries 2,398 hold buffers (`runs/2026-12-24-hold.rst`); no sign-off check judges
+their count either.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Die aspect ratio | 1.6:1 within 1%, long side east-west | 1.601:1 (477.25 x 298.08 um) | floorplan check of `make place-rxv_top`, release |
+| Die aspect ratio | 1.6:1 within 1%, long side east-west | 1.601:1 (477.25 x 298.08 um) | floorplan check of `make place-rxv_top`, local CI run of 5fb3f80 |
 | Channels between partitions | at most 12 um | 11.98 um widest (column channel), spine 11.87 and 11.93 um | same floorplan check |
 | Die area | at most 142,400 um2 | 142,259 um2 | same floorplan check |
 | Throughput | at least 99 headers per 100 cycles | 100 | bench `test=workload`, release sign-off runs |
 | Latency, hub input to east output | at most 22 cycles | 19 (18 with sleeping slices) | bench `test=latency`, release sign-off runs |
 | Same-QP gap | at most 8 cycles | 8 | bench `test=same_qp`, release sign-off runs |
-| Setup and hold, both modes, SS/TT/FF, extracted, 5% OCV | met | hub +27.3/+7.3 ps, slice +49.6/+10.0 ps, top +46.8/+9.8 ps | release sign-off runs |
-| Flat timing of the hierarchy | met | setup +19.6 ps (SS), hold +4.9 ps (FF) functional, +1.4 ps shift at FF | `make flat-timing`, release, sign-off parasitics |
-| Partition budgets at the four slice placements | met | not met: `u_slice1/res_cpl_ready` 485.1 against 470 ps; every other pin inside its budget | `make partition-budgets`, release |
-| SLVT share of cells | at most 32% | 4.6% slice, 18.3% hub, 8.4% top, 6.4% overall | `make slvt-share`, release |
-| Idle over full-load standard-cell power | at most 15% at TT | 3.6% at TT, 7.8% at SS (estimate: typical-only SRAM views) | `make idle-power`, release, sign-off parasitics |
+| Setup and hold, both modes, SS/TT/FF, extracted, 5% OCV | met | hub +27.3/+7.3 ps, slice +49.6/+10.0 ps, top +40.2/+4.1 ps | release sign-off runs |
+| Flat timing of the hierarchy | met | setup +54.2 ps (SS), hold +4.1 ps (FF) functional, +4.1 ps shift at FF | `make flat-timing`, release, sign-off parasitics |
+| Partition budgets at the four slice placements | met | every pin inside its budget; closest `u_slice2/sleep_ack`, 632.5 of 672 ps | `make partition-budgets`, release |
+| SLVT share of cells | at most 32% | 4.6% slice, 18.3% hub, 8.2% top, 6.3% overall | `make slvt-share`, release |
+| Idle over full-load standard-cell power | at most 15% at TT | 4.0% at TT, 8.2% at SS (estimate: typical-only SRAM views) | `make idle-power`, release, sign-off parasitics |
 | Static IR drop | 0.5% in a partition, 1.5% at the top | hub 0.24%, slice 0.19%, top 1.27% on VSS, 0.96% on VDD and 0.54% on VDDPLL (estimates) | release sign-off runs |
 | Coverage of lines and branches | at least 90% | 100% at every level | sign-off coverage check, release |
 | Mutants caught | 26 of 30 and 14 of 20 | top 27/20, hub 28/19, slice 27/19; every survivor with its reason in `tb/survivors` | sign-off mutant check, release |
-| Size | about 55,000 cells per slice, 30,000 in hub and top | 17,321 slice, 4,884 hub, 19,291 top (synthesis, sign-off size check); 22,088, 7,236 and 36,566 routed without fill, tap and decap cells (`make slvt-share`) | release |
+| Size | about 55,000 cells per slice, 30,000 in hub and top | 17,321 slice, 4,884 hub, 19,316 top (synthesis, sign-off size check); 22,088, 7,236 and 36,569 routed without fill, tap and decap cells (`make slvt-share`) | release |
 
 Size is an estimate in the specification, and the window already stands at its largest accepted value
 (256). Power and IR figures rest on typical-only SRAM views and are estimates. The sign-off command's
