@@ -8,9 +8,9 @@ places ``rxv_top`` as one block. These notes give what the owner of that top nee
 clock, time and test it. The ports and their behaviour are specified in the interface page.
 
 Every figure below names the run that made it. Unless another run is named, figures come from the
-routed layouts of release 1.0 (commit e0af0d0, whose outline, blocks and pins equal those of commit
-aa78d38) and from the whole sign-off runs and own checks of that release (``runs/2026-12-24-release.rst``,
-``runs/signoff/*-release.txt``).
+routed layouts of release 1.0 (commit 5fb3f80) and from the whole sign-off runs and own checks of that
+release, made from a clone whose build folder started empty (``runs/2026-12-25-release.rst``,
+``runs/signoff/2026-12-25-*-release.txt``).
 
 Hand-off views
 --------------
@@ -268,7 +268,7 @@ their power is taken from those views and the workload.
      - 0.54%
      - release sign-off run
 
-The sign-off power check of the release's top run gives 235.8 mW for the block, also an estimate.
+The sign-off power check of the release's top run gives 236.0 mW for the block, also an estimate.
 
 Clocks
 ------
@@ -281,8 +281,8 @@ and to each other.
 
 Every port budget of the block counts from the mean clock arrival at the block's registers, not from
 ``core_clk_out``. We measured both on the routed top with the hub's and the slices' netlists read
-flat, so that the mean takes in all 26,231 registers on the rising edge of ``core_clk`` (the top's
-6,214, the hub's 1,169 and 4,712 in each slice). Macros and clock gates are left out of the mean. Each
+flat, so that the mean takes in all 26,243 registers on the rising edge of ``core_clk`` (the top's
+6,226, the hub's 1,169 and 4,712 in each slice). Macros and clock gates are left out of the mean. Each
 time is taken midway between its early and late arrival with the 5% derates, and counts from the
 ideal edge, so the 60 ps source latency is part of every figure.
 
@@ -295,20 +295,20 @@ ideal edge, so the 60 ps source latency is part of every figure.
      - Registers, earliest to latest
      - ``core_clk_out`` lags the mean by
    * - SS
-     - 615.1 ps
-     - 505.4 ps
-     - 481.7 to 554.1 ps
-     - 109.6 ps
+     - 528.3 ps
+     - 470.9 ps
+     - 446.4 to 534.0 ps
+     - 57.3 ps
    * - TT
-     - 468.1 ps
-     - 391.2 ps
-     - 371.4 to 428.3 ps
-     - 76.8 ps
+     - 408.6 ps
+     - 368.9 ps
+     - 345.9 to 418.5 ps
+     - 39.7 ps
    * - FF
-     - 382.4 ps
-     - 325.8 ps
-     - 307.3 to 357.4 ps
-     - 56.7 ps
+     - 340.0 ps
+     - 310.8 ps
+     - 288.2 to 352.7 ps
+     - 29.2 ps
 
 These figures come from ``make clock-out-latency`` on the release layouts with the parasitics of their
 whole sign-off runs. They were taken with the 4 fF load that the SDC puts on every output.
@@ -320,11 +320,11 @@ budgets do not include that difference. The owner must therefore time each inter
 
 * Inputs of the block (``hdr_valid``, ``hdr_data``, ``dma_ready``, ``ack_ready``, ``cpl_ready``) are
   launched late by the offset, so it comes out of their budget. At SS with no tree outside, the
-  parser has 380 - 109.6 = 270.4 ps for its clock to output and wire to the west pins.
+  parser has 380 - 57.3 = 322.7 ps for its clock to output and wire to the west pins.
 * Outputs of the block are captured late by the offset, so setup gains it and hold loses it. The
   outputs are only known not to change before the mean register arrival plus 8 ps (a minimum output
   delay of 0). The paths from the block's outputs to the partners' registers therefore need a minimum
-  delay of at least the offset at each corner, for example 56.7 ps at FF plus the insertion delay of
+  delay of at least the offset at each corner, for example 29.2 ps at FF plus the insertion delay of
   the partners' tree.
 
 The partners' own tree should be short and balanced, since every picosecond of it adds to the
@@ -443,37 +443,36 @@ budgets, at all four slice placements (``make partition-budgets``).
      - Taken by the top
      - Margin
    * - ``u_slice0``
-     - ``res_cpl_ready`` (in)
-     - 470.0 ps
-     - 458.3 ps
-     - 11.7 ps
+     - ``sleep_ack`` (out)
+     - 672.0 ps
+     - 624.2 ps
+     - 47.8 ps
    * - ``u_slice1``
-     - ``res_cpl_ready`` (in)
+     - ``res_dma_ready`` (in)
      - 470.0 ps
-     - 485.1 ps
-     - -15.1 ps
+     - 334.7 ps
+     - 135.3 ps
    * - ``u_slice2``
      - ``sleep_ack`` (out)
      - 672.0 ps
-     - 631.3 ps
-     - 40.7 ps
+     - 632.5 ps
+     - 39.5 ps
    * - ``u_slice3``
-     - ``res_cpl_ready`` (in)
+     - ``res_dma_ready`` (in)
      - 470.0 ps
-     - 422.4 ps
-     - 47.6 ps
+     - 352.4 ps
+     - 117.6 ps
    * - ``u_hub``
-     - ``hdr_data[67]`` (in)
+     - ``hdr_data[93]`` (in)
      - 580.0 ps
-     - 508.6 ps
-     - 71.4 ps
+     - 514.6 ps
+     - 65.4 ps
 
 The margins are from ``make partition-budgets`` on the release layouts with the sign-off parasitics.
-One pin misses its budget. The path into ``u_slice1/res_cpl_ready`` starts at the top's core reset
-register and runs through eight buffers of the reset net to the AND gate that forms the capture's
-ready. Against the slice's timing model the top meets it with 91.9 ps to spare, and both levels' own
-sign-off runs pass, but the slice was closed to its 470 ps budget, so the contract between the levels
-does not hold at this pin by 15.1 ps. Every other pin meets its budget.
+Every pin meets its budget. The slices' ready inputs, which the top forms from each capture's skid
+register and a twin of the registered core reset beside the capture, take 312.9 to 391.5 ps of their
+470 ps. In the first release run of commit e0af0d0 the ready of ``u_slice1`` took 485.1 ps, since its
+reset term came from the core reset register through eight buffers of the reset net.
 
 Flat timing
 -----------
@@ -491,27 +490,28 @@ shift mode at SS and FF, and is repeated with ``make flat-timing``.
      - Hold WNS
      - Failing endpoints
    * - func, SS
-     - +19.6 ps
-     - +31.2 ps
+     - +54.2 ps
+     - +20.6 ps
      - 0
    * - func, FF
-     - +184.2 ps
-     - +4.9 ps
+     - +209.3 ps
+     - +4.1 ps
      - 0
    * - shift, SS
-     - +4348.3 ps
-     - +18.1 ps
+     - +4572.2 ps
+     - +20.6 ps
      - 0
    * - shift, FF
-     - +5584.8 ps
-     - +1.4 ps
+     - +5753.2 ps
+     - +4.1 ps
      - 0
 
 These are from ``make flat-timing`` on the release layouts with the sign-off parasitics. The worst
-setup path ends at ``ack_data[84]``, the worst functional hold path runs from ``scan_in[0]`` into a
-capture register's scan input, and the worst shift hold path is ``scan_en`` at a merge register. The
-whole sign-off runs of the same layouts give setup and hold slack of +27.3 and +7.3 ps in the hub,
-+49.6 and +10.0 ps in the slice and +46.8 and +9.8 ps at the top.
+setup path runs from ``dma_ready`` to ``u_cpl_order.marked_taken``, and the worst hold path in both
+modes is the scan path from ``u_ack_output.out_data[65]`` into the scan input of
+``u_ack_output.held_valid`` at FF. The whole sign-off runs of the same layouts give setup and hold
+slack of +27.3 and +7.3 ps in the hub, +49.6 and +10.0 ps in the slice and +40.2 and +4.1 ps at the
+top.
 
 Resets
 ------
@@ -588,23 +588,19 @@ brings out 74 chains on ``scan_in[73:0]`` and ``scan_out[73:0]``, none longer th
 For shifting, ``test_mode`` is held at 1. It selects the PLL bypass, so ``core_clk`` is ``ref_clk``
 delayed by the PLL's 60 ps arc, opens every clock gate and takes every reset past its synchronizer.
 The tester drives ``ref_clk`` and ``ring_clk`` at 100 MHz and in phase, and ``scan_en`` high during
-the shift. Each ``scan_out`` shows the inverted state of its chain's last flop. The chains hold 26,869
-flops, the longest 392 (scan shift of the stitched netlists, commit 493a94a,
-``runs/2026-12-23-gate-sim.rst``), and ``make scan-sim`` shifted every chain with its reported length on
-the routed netlists of the release.
+the shift. Each ``scan_out`` shows the inverted state of its chain's last flop. The chains hold 26,881
+flops, the longest 392, and ``make scan-sim`` shifted every chain with its reported length on the routed
+netlists of the release.
 
 In the functional mode ``test_mode`` and ``scan_en`` must be held at 0.
 
 Open items
 ----------
 
-* ``u_slice1/res_cpl_ready`` misses its partition budget by 15.1 ps (see Partition budgets). A register
-  of its own for the reset term of each capture's ready, beside the slice's pin, would take the reset
-  net out of the path. It has not been tried.
 * The handed-over SDC files source ``/opt/signoff/sdc.tcl``, a file of the sign-off command, which the
   hand-off does not contain. It must be delivered beside the SDC, or the port budgets given as plain
   delays, before the owner can read them.
-* ``core_clk_out`` lags the mean register clock arrival by 56.7 to 109.6 ps, which the partners' timing
+* ``core_clk_out`` lags the mean register clock arrival by 29.2 to 57.3 ps, which the partners' timing
   must take up as described under Clocks. It was measured with a 4 fF load only.
 * The power and IR figures rest on typical-only SRAM and register file views, and the PLL's views on
   data sheet figures.

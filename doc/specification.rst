@@ -263,7 +263,7 @@ RTL freeze goal of at most 142,400 um2. The hub's width follows from the spine r
    * - Die and core of ``rxv_top``
      - 477.25 x 298.08 um (1.601:1)
      - 142,259 um2
-     - 64.0%, cells with taps, partitions and the PLL (release 1.0, commit e0af0d0)
+     - 64.0%, cells with taps, partitions and the PLL (release 1.0, commit 5fb3f80)
    * - ``rxv_slice`` (four copies)
      - 190.30 x 95.58 um
      - 18,188 um2
