@@ -8,6 +8,43 @@ FLAT_RUN = timeout $(FLAT_TIMEOUT) $(FLAT_PNR) -no_splash -threads $(FLAT_THREAD
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON ?= python3
 
+# Port budgets of the hand-off SDC, resolved with the sign-off timing's own timer and
+# options: the reference pin is the register nearest the mean clock arrival, and at the top
+# hundreds lie within 0.01 ps of it, where laypnr's delays differ from OpenROAD's by up to
+# 0.14 ps. One thread a session, as the sign-off timing.
+BUDGET_TIMER ?= openroad
+BUDGET_RUN = timeout $(FLAT_TIMEOUT) $(BUDGET_TIMER) -no_splash -no_init -threads 1 -exit
+
+# The hand-off check: flat timing from the hand-off alone, with laypnr as make flat-timing.
+# --no-guess ends a session at any message of something dropped or guessed, among them an
+# SDC line whose objects are not found or that does nothing, and --run-record writes what
+# the session read and why it ended. --allow passes only what the flat timing of the
+# committed SDCs gives too: in the flat netlist the partitions' reset pins are hierarchical,
+# so the top's reset bound ends nowhere there (scripts/flat_timing.tcl bounds the resets
+# inside the partitions instead); the raw resets have no input delay in the functional
+# mode; the forwarded clock's port and, in the functional mode, the ring reset
+# synchronizers are not timed; and in the shift mode the timer finds no way from ref_clk
+# through the PLL's bypass arc to core_clk, as the sign-off timing does too.
+HANDOFF_ALLOW_func := STA-3440:no path can end at 'u_hub/ring_rst_n' or at 9 more of the list,STA-9760:3 input(s) have no delay,STA-9764:check_setup: 8 unconstrained endpoint(s)
+HANDOFF_ALLOW_shift := STA-1062:generated clock core_clk has a pin with no way from its master ref_clk,STA-9764:check_setup: 1 unconstrained endpoint(s)
+# Mode, run record
+HANDOFF_RUN = timeout $(FLAT_TIMEOUT) $(FLAT_PNR) -no_splash -threads $(FLAT_THREADS) --no-guess \
+  --allow "$(HANDOFF_ALLOW_$(1))" --run-record $(2) -exit
+
+# Each level's hand-off SDC read alone, with its own netlist and SPEF and, for the top, the
+# partitions' timing views, under --no-guess as well. Passed: the raw resets without input
+# delay and the synchronizers that they reach untimed in the functional mode, and at the
+# top the partitions' pins without timing arcs (reserved and constant bits), the forwarded
+# clock's port, and the bypass arc as above.
+HANDOFF_READ_ALLOW_rxv_hub_func := STA-9760:2 input(s) have no delay,STA-9764:check_setup: 2 unconstrained endpoint(s)
+HANDOFF_READ_ALLOW_rxv_slice_func := $(HANDOFF_READ_ALLOW_rxv_hub_func)
+HANDOFF_READ_ALLOW_rxv_top := STA-9716:pin slice0_data[127] of rxv_hub has no timing group,STA-9716:pin res_ack_data[127] of rxv_slice has no timing group
+HANDOFF_READ_ALLOW_rxv_top_func := $(HANDOFF_READ_ALLOW_rxv_top),STA-9760:3 input(s) have no delay,STA-9764:check_setup: 8 unconstrained endpoint(s)
+HANDOFF_READ_ALLOW_rxv_top_shift := $(HANDOFF_READ_ALLOW_rxv_top),$(HANDOFF_ALLOW_shift)
+# Level, mode, run record
+HANDOFF_READ_RUN = timeout $(FLAT_TIMEOUT) $(FLAT_PNR) -no_splash -threads 1 --no-guess \
+  $(if $(HANDOFF_READ_ALLOW_$(1)_$(2)),--allow "$(HANDOFF_READ_ALLOW_$(1)_$(2))") --run-record $(3) -exit
+
 FLAT_DIR := build/flat_timing
 FLAT_LEVELS := rxv_slice rxv_hub rxv_top
 FLAT_MODES := func shift
