@@ -33,13 +33,14 @@ own-checks: gds
 	exit $$status
 
 # Hand-off
-# Every file is copied under its own name, and the SDC files that a mode sources go along
-# so that each level's folder reads alone.
+# Every file is copied under its own name, and the SDC files that the resolved SDCs source
+# go along so that each level's folder reads alone. A copy is renewed whenever it differs
+# from its source, also where the source is older, as when the hand-off takes another file.
 handoff_files :=
 define handoff_copy
-$(HANDOFF)/$(1): $(2)
+$(HANDOFF)/$(1): $(2) FORCE
 	@mkdir -p $$(@D)
-	cp $(3) $$@
+	@cmp -s $(3) $$@ || { echo "cp $(3) $$@"; cp $(3) $$@; }
 
 handoff_files += $(HANDOFF)/$(1)
 
@@ -50,9 +51,73 @@ $(call handoff_copy,$(1)/$(1).gds,build/$(1)/layout/final.gds,$$<)
 $(call handoff_copy,$(1)/$(1).lef,build/$(1)/abstract/$(1).lef,$$<)
 $(call handoff_copy,$(1)/$(1).v,build/$(1)/layout/final.odb,build/$(1)/layout/final.v)
 $(foreach c,SS TT FF,$(call handoff_copy,$(1)/$(1)_$(c).lib,build/$(1)/abstract/$(1)_$(c).lib,$$<))
-$(foreach c,SS TT FF,$(call handoff_copy,$(1)/$(1)_$(c).spef,build/$(1)/parasitics/$(c).spef,$$<))
-$(foreach f,$(1)_func $(1)_shift rxv_common $(1)_crossings,$(call handoff_copy,$(1)/$(f).sdc,constraints/$(f).sdc,$$<))
+$(foreach c,SS TT FF,$(call handoff_copy,$(1)/$(1)_$(c).spef,$(call handoff_spef,$(1),$(c)),$$<))
+$(foreach f,rxv_common $(1)_crossings,$(call handoff_copy,$(1)/$(f).sdc,constraints/$(f).sdc,$$<))
+$(foreach m,$(HANDOFF_MODES),$(foreach c,SS TT FF,$(call handoff_sdc,$(1),$(m),$(c))))
 endef
+
+# Parasitics: the sign-off run's extraction, which the sign-off timing, its budgets and
+# make flat-timing read. The layout flow's own (build/LEVEL/parasitics) is another
+# extractor's, with some 5 % more capacitance.
+handoff_spef = build/signoff/$(1)/parasitics/$(2).spef
+
+# Constraints
+# The committed SDC of each mode takes its port budgets from the sign-off command's helper,
+# which the hand-off cannot hold. The hand-off has one SDC for each mode and corner instead,
+# with every budget resolved to the reference pin that the helper chooses on the routed
+# layout at that corner, in a session that reads what the sign-off timing reads: the routed
+# netlist, the corner's libraries and SPEF, and the partitions' views for the top. The
+# choice must be the sign-off run's own (its effective.sdc). The committed SDC of a mode
+# is left out, since it does not read alone; rxv_common.sdc and the crossings come along,
+# as the resolved SDC sources them from its folder.
+HANDOFF_MODES := func shift
+BUDGET_DIR := build/handoff_budgets
+budget_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach f,L R SL SRAM,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(f)_1x_220121a.lef) \
+  $(if $(filter rxv_top,$(1)),views/core_pll/core_pll.lef build/rxv_hub/abstract/rxv_hub.lef build/rxv_slice/abstract/rxv_slice.lef) \
+  $(foreach m,fakeram_256x128 fakeram_256x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(m).lef)
+budget_libs = views/core_pll/core_pll_$(call lower,$(2)).lib \
+  $(if $(filter rxv_top,$(1)),build/rxv_hub/abstract/rxv_hub_$(2).lib build/rxv_slice/abstract/rxv_slice_$(2).lib)
+lower = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
+# In OpenROAD the kit's clock gates pass no rising edge where they are held open, as in the
+# shift mode, since the condition of the falling-only arc disables the default arc. The
+# sign-off timing reads a copy of the sequential libraries without that condition, and so do
+# the budget sessions; with the kit's own, the shift mode's pins differ from the sign-off run's.
+budget_seq = $(foreach f,R L SL,$(BUDGET_DIR)/liberty/asap7sc7p5t_SEQ_$(f)VT_$(1)_nldm_220123.lib)
+$(BUDGET_DIR)/liberty/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	@$(PYTHON) -c 'import re, sys; text, count = re.subn(r"(combinational_fall;\s*)when : \"\(ENA\) \+ \(!ENA \* SE\)\";", r"\1", open(sys.argv[1]).read()); \
+	  sys.exit(f"{sys.argv[1]}: no clock gate arc to mend") if not count else open(sys.argv[2], "w").write(text)' $< $@.new
+	@mv $@.new $@
+
+budget_inputs = $(call budget_seq,$(3)) build/$(1)/layout/final.v $(call handoff_spef,$(1),$(3)) constraints/$(1)_$(2).sdc \
+  constraints/rxv_common.sdc constraints/$(1)_crossings.sdc $(call budget_libs,$(1),$(3)) \
+  $(filter-out $(PLATFORM_DIR)/%,$(call budget_lefs,$(1)))
+
+define handoff_sdc
+$(BUDGET_DIR)/$(1)_$(2)_$(3).txt: $(call budget_inputs,$(1),$(2),$(3)) scripts/handoff_budgets.tcl
+	@mkdir -p $$(@D)
+	@rm -f $$@
+	@LEVEL=$(1) CORNER=$(3) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=1 NETLIST=build/$(1)/layout/final.v \
+	  SPEF=$(call handoff_spef,$(1),$(3)) SDC=constraints/$(1)_$(2).sdc RECORD=$$@ SEQ_DIR=$(BUDGET_DIR)/liberty \
+	  LIBERTY="$(call budget_libs,$(1),$(3))" LEF="$(call budget_lefs,$(1))" \
+	  $(BUDGET_RUN) scripts/handoff_budgets.tcl > $(BUDGET_DIR)/$(1)_$(2)_$(3).log 2>&1 \
+	  || { tail -n 5 $(BUDGET_DIR)/$(1)_$(2)_$(3).log; echo "handoff: the budget session of $(1) $(2) $(3) failed"; exit 1; }
+
+$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: $(BUDGET_DIR)/$(1)_$(2)_$(3).txt scripts/handoff_sdc.py FORCE
+	@commit=$$$$(git rev-parse HEAD) || exit 1; \
+	if [ -n "$$$$(git status --porcelain)" ]; then commit="$$$$commit-dirty"; fi; \
+	$(PYTHON) scripts/handoff_sdc.py --level $(1) --mode $(2) --corner $(3) --commit $$$$commit \
+	  --sdc constraints/$(1)_$(2).sdc --record $$< --effective build/signoff/$(1)/timing/$(2)/$(3)/effective.sdc \
+	  --layout "build/$(1)/layout/final.odb sha256 $$$$(sha256sum build/$(1)/layout/final.odb | cut -d ' ' -f 1)" \
+	  --layout "$(1).v (build/$(1)/layout/final.v) sha256 $$$$(sha256sum build/$(1)/layout/final.v | cut -d ' ' -f 1)" \
+	  --layout "$(1)_$(3).spef ($(call handoff_spef,$(1),$(3))) sha256 $$$$(sha256sum $(call handoff_spef,$(1),$(3)) | cut -d ' ' -f 1)" \
+	  --out $$@
+
+handoff_files += $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc
+
+endef
+
 $(foreach level,rxv_hub rxv_slice rxv_top,$(eval $(call handoff_level,$(level))))
 
 $(foreach f,core_pll.lef core_pll_ss.lib core_pll_tt.lib core_pll_ff.lib core_pll.v,\
@@ -81,3 +146,4 @@ $(HANDOFF)/manifest.txt: $(handoff_files) FORCE
 	done; \
 	rm -f .present
 	@echo "handoff: $$(grep -c -v '^#' $@) files in $(HANDOFF), listed in $@"
+
