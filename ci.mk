@@ -6,8 +6,10 @@ LEVELS := rxv_hub rxv_slice rxv_top
 
 .PHONY: test test-model bench-signoff early-signoff placed-slack routed-check
 
+# check-handoff-cases needs only the routed netlists and the layout flow's SPEF; the hand-off
+# itself and make handoff-check need the whole sign-off runs, which CI does not make.
 test: test-model check-floorplan-cases bench-signoff place early-signoff \
-  route routed-check check-sim-cases scan-sim reset-sim equivalence equivalence-cases
+  route routed-check check-sim-cases scan-sim reset-sim equivalence equivalence-cases check-handoff-cases
 
 # Reference model and trace checker
 test-model:

@@ -147,3 +147,84 @@ $(HANDOFF)/manifest.txt: $(handoff_files) FORCE
 	rm -f .present
 	@echo "handoff: $$(grep -c -v '^#' $@) files in $(HANDOFF), listed in $@"
 
+# Hand-off check
+# The flat timing of the top from build/handoff alone, in one fresh session for each mode
+# and corner of make flat-timing: the partitions' and the top's netlists and SPEF, the kit's
+# and the memories' libraries, the PLL's view, the top's hand-off SDC of the mode and corner,
+# and each partition's crossings inside it, as scripts/flat_timing.tcl applies them. The
+# session ends at any SDC line not applied, and an SDC may source files of its own folder
+# only. The figures must be those of make flat-timing on the same files within 0.5 ps.
+# Nothing is built here: a file that the hand-off lacks fails the check.
+HANDOFF_CHECK := build/handoff_check
+HANDOFF_TOLERANCE := 0.5
+# Where the inputs come from: handoff, or layout for the bad case below
+handoff_netlist = $(HANDOFF)/$(1)/$(1).v
+handoff_parasitics = $(HANDOFF)/$(1)/$(1)_$(2).spef
+handoff_pll = $(HANDOFF)/core_pll/core_pll_$(call lower,$(1)).lib
+handoff_crossings = $(HANDOFF)/$(1)/$(1)_crossings.sdc
+
+# Mode, corner, SDC, output folder, where the inputs come from
+handoff_check_inputs = $(3) $(call $(5)_pll,$(2)) $(foreach l,rxv_slice rxv_hub,$(call $(5)_crossings,$(l))) \
+  $(foreach l,$(FLAT_LEVELS),$(call $(5)_netlist,$(l)) $(call $(5)_parasitics,$(l),$(2)))
+handoff_session = for input in $(call handoff_check_inputs,$(1),$(2),$(3),$(4),$(5)); do \
+    test -f $$input || echo $$input >> $(4)/missing; done; \
+  if test -f $(4)/missing; then echo 2 > $(4)/status; else \
+  MODE=$(1) CORNER=$(2) SDC=$(3) OUT_DIR=$(4) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(FLAT_THREADS) \
+  INPUTS=handoff CLOCKS=propagated SDC_ALONE=1 \
+  PARASITICS=$(subst $(space),$(comma),$(foreach l,$(FLAT_LEVELS),$(l):handoff)) \
+  PLL_LIB=$(call $(5)_pll,$(2)) $(foreach l,rxv_slice rxv_hub,CROSSINGS_$(l)=$(call $(5)_crossings,$(l))) \
+  $(foreach l,$(FLAT_LEVELS),NETLIST_$(l)=$(call $(5)_netlist,$(l)) SPEF_$(l)=$(call $(5)_parasitics,$(l),$(2))) \
+  $(call HANDOFF_RUN,$(1),$(4)/run.json) -log $(4)/session.log scripts/flat_timing.tcl > $(4)/session.out 2>&1; \
+  echo $$? > $(4)/status; fi
+
+define handoff_check_run
+$(HANDOFF_CHECK)/$(1)_$(2)/status: scripts/flat_timing.tcl FORCE
+	@rm -rf $$(@D) && mkdir -p $$(@D)
+	@echo "handoff check: $(1) $(2)"
+	@$$(call handoff_session,$(1),$(2),$(HANDOFF)/rxv_top/rxv_top_$(1)_$(2).sdc,$$(@D),handoff)
+endef
+$(foreach m,$(FLAT_MODES),$(foreach c,$(FLAT_CORNERS),$(eval $(call handoff_check_run,$(m),$(c)))))
+
+# One session at a time, to keep to FLAT_THREADS
+$(HANDOFF_CHECK)/func_FF/status: | $(HANDOFF_CHECK)/func_SS/status
+$(HANDOFF_CHECK)/shift_SS/status: | $(HANDOFF_CHECK)/func_FF/status
+$(HANDOFF_CHECK)/shift_FF/status: | $(HANDOFF_CHECK)/shift_SS/status
+
+# Each level's SDC of each mode and corner, read alone in a session of its own
+HANDOFF_READS :=
+define handoff_read_run
+$(HANDOFF_CHECK)/read/$(1)_$(2)_$(3)/status: scripts/handoff_read.tcl FORCE
+	@rm -rf $$(@D) && mkdir -p $$(@D)
+	@LEVEL=$(1) MODE=$(2) CORNER=$(3) HANDOFF=$(HANDOFF) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=1 OUT_DIR=$$(@D) \
+	  $(call HANDOFF_READ_RUN,$(1),$(2),$$(@D)/run.json) -log $$(@D)/session.log scripts/handoff_read.tcl \
+	  > $$(@D)/session.out 2>&1; echo $$$$? > $$@
+
+HANDOFF_READS += $(1)_$(2)_$(3)
+endef
+$(foreach l,rxv_hub rxv_slice rxv_top,$(foreach m,$(HANDOFF_MODES),$(foreach c,SS TT FF,\
+  $(eval $(call handoff_read_run,$(l),$(m),$(c))))))
+
+.PHONY: handoff-check check-handoff-cases
+handoff-check: $(foreach r,$(HANDOFF_READS),$(HANDOFF_CHECK)/read/$(r)/status) $(foreach r,$(FLAT_RUNS),$(HANDOFF_CHECK)/$(r)/status)
+	@$(PYTHON) scripts/handoff_check.py --handoff $(HANDOFF) --libraries $(PLATFORM_DIR)/lib/NLDM \
+	  --tolerance $(HANDOFF_TOLERANCE) $(foreach r,$(HANDOFF_READS),--read $(r) $(HANDOFF_CHECK)/read/$(r)) \
+	  $(foreach r,$(FLAT_RUNS),--run $(r) $(HANDOFF_CHECK)/$(r) $(FLAT_DIR)/routed/$(r)) \
+	  > $(HANDOFF_CHECK)/handoff_check.txt; status=$$?; cat $(HANDOFF_CHECK)/handoff_check.txt; exit $$status
+
+# Bad input: a top SDC that sources a file which its folder lacks must end the session and
+# fail the check. The session fails at the SDC, so it runs on the routed netlists, the layout
+# flow's SPEF and the committed views, which a build without sign-off runs has too.
+HANDOFF_CASES := $(HANDOFF_CHECK)/cases
+layout_netlist = build/$(1)/layout/final.v
+layout_parasitics = build/$(1)/layout/final.spef
+layout_pll = views/core_pll/core_pll_$(call lower,$(1)).lib
+layout_crossings = constraints/$(1)_crossings.sdc
+check-handoff-cases:
+	@rm -rf $(HANDOFF_CASES) && mkdir -p $(HANDOFF_CASES)/missing_source
+	@$(call handoff_session,func,SS,tests/cases/handoff_missing_source.sdc,$(HANDOFF_CASES)/missing_source,layout)
+	@if $(PYTHON) scripts/handoff_check.py --handoff $(HANDOFF) --libraries $(PLATFORM_DIR)/lib/NLDM --no-manifest \
+	  --run func_SS $(HANDOFF_CASES)/missing_source - > $(HANDOFF_CASES)/missing_source.txt; then \
+	  echo "handoff_missing_source: passed a bad input"; exit 1; fi
+	@grep -q "^FAIL  func_SS: the session ended at .*tests/cases/sdc.tcl" $(HANDOFF_CASES)/missing_source.txt \
+	  || { cat $(HANDOFF_CASES)/missing_source.txt; echo "handoff_missing_source: failed, but not on the missing file"; exit 1; }
+	@echo "handoff case: an SDC that sources a missing file failed the check"

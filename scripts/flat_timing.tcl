@@ -23,7 +23,12 @@ foreach flavor {R L SL} {
 foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_64x64} {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
-read_liberty views/core_pll/core_pll_[string tolower $corner].lib
+# The PLL's view from the views folder, or from PLL_LIB (the hand-off's copy)
+if {[info exists ::env(PLL_LIB)]} {
+  read_liberty $::env(PLL_LIB)
+} else {
+  read_liberty views/core_pll/core_pll_[string tolower $corner].lib
+}
 
 # Netlists
 foreach level {rxv_slice rxv_hub rxv_top} {
@@ -49,19 +54,47 @@ foreach {inst level} $partitions {
 read_spef $::env(SPEF_rxv_top)
 
 # Constraints
+# With SDC_ALONE set, as for the hand-off, an SDC may source files of its own folder only.
+proc sdc_sources_from {folder} {
+  trace remove execution source enter sdc_source_check
+  if {$folder ne ""} {
+    set ::sdc_folder [file normalize $folder]
+    trace add execution source enter sdc_source_check
+  }
+}
+proc sdc_source_check {command op} {
+  set file [file normalize [lindex $command end]]
+  if {[file dirname $file] ne $::sdc_folder} {
+    error "$file is sourced from outside the SDC's folder $::sdc_folder"
+  }
+}
+set alone [expr {[info exists ::env(SDC_ALONE)] && $::env(SDC_ALONE)}]
+
 # The SDC takes its port budgets from the clock tree once one is built.
 set propagated [expr {$::env(CLOCKS) eq "propagated"}]
 set ::clock_tree_built $propagated
+if {$alone} {
+  sdc_sources_from [file dirname $::env(SDC)]
+}
 read_sdc $::env(SDC)
 
 # The top's SDC knows the partitions by their pins alone, so each partition's own
 # crossings are applied inside it. Without them the hub's setup crossing from ring_clk
 # is timed as a core_clk path.
+# CROSSINGS_<level> names the hand-off's copy.
 foreach {inst level} $partitions {
+  set crossings constraints/${level}_crossings.sdc
+  if {[info exists ::env(CROSSINGS_$level)]} {
+    set crossings $::env(CROSSINGS_$level)
+  }
+  if {$alone} {
+    sdc_sources_from [file dirname $crossings]
+  }
   current_instance $inst
-  source constraints/${level}_crossings.sdc
+  source $crossings
   current_instance
 }
+sdc_sources_from ""
 if {$propagated} {
   set_propagated_clock [all_clocks]
 }
