@@ -17,9 +17,9 @@ Hand-off views
 
 ``make handoff`` copies the views of each level into ``build/handoff/<level>/`` and the PLL's views into
 ``build/handoff/core_pll/``. Every view is built by ``make`` from this checkout, the layout views from
-the routed database of their level, and none is taken from a sign-off run. The layout flow and the
-scripts named below are
-listed with their tools in ``tools/README.rst``.
+the routed database of their level. Only the parasitics are the whole sign-off run's own extraction,
+which the sign-off timing and ``make flat-timing`` read, so ``make handoff`` needs the sign-off runs.
+The layout flow and the scripts named below are listed with their tools in ``tools/README.rst``.
 
 .. list-table:: Views of each level
    :header-rows: 1
@@ -36,13 +36,19 @@ listed with their tools in ``tools/README.rst``.
      - Written by the layout flow's final stage, without fill and tap cells
    * - SPEF
      - ``<level>_SS.spef``, ``<level>_TT.spef``, ``<level>_FF.spef``
-     - Extracted from the routed layout with the kit's RC rules, one session a corner with that
-       corner's libraries
+     - The whole sign-off run's extraction of the routed layout (``build/signoff/<level>/parasitics/``).
+       The layout flow's own extraction, handed over before, has some 5 % more capacitance and
+       gives the flat timing 2.7 ps more hold WNS at func, SS.
    * - SDC
-     - ``<level>_func.sdc``, ``<level>_shift.sdc``, with ``rxv_common.sdc`` and
-       ``<level>_crossings.sdc``
-     - The committed constraints of the functional and the scan shift mode (``constraints/``), beside
-       the two files that they source
+     - ``<level>_<mode>_<corner>.sdc`` for the modes ``func`` and ``shift`` and the corners SS, TT
+       and FF, with ``rxv_common.sdc`` and ``<level>_crossings.sdc``
+     - The committed constraints of the mode (``constraints/<level>_<mode>.sdc``), with the port
+       budgets resolved: where they source the sign-off command's ``/opt/signoff/sdc.tcl`` and ask
+       ``at_mean_arrival`` for each clock, the file names the reference pin that it returned on the
+       routed layout with that corner's SPEF and libraries (and the partitions' views for the top),
+       which must be the pin of the sign-off run. The pin differs by corner, so there is one file a
+       corner. The header names the commit and the layout. Each file reads alone: it sources only the
+       two files beside it. The committed files themselves are not handed over.
    * - Abstract LEF
      - ``<level>.lef``
      - Written from the routed database. Real shapes are kept within 2 um of the edge and the rest is
@@ -66,17 +72,32 @@ listed with their tools in ``tools/README.rst``.
 The partitions' abstracts and models are the ones that the top's own layout reads. The top's are
 written to ``build/rxv_top/abstract/``, which its flow does not read. The top's core clock starts at
 the PLL output inside the block, so the top's models have no arcs at the core-clock ports (``hdr_*``,
-``dma_*``, ``ack_*``, ``cpl_*``), and their budgets are given only in ``rxv_top_func.sdc``. The model
+``dma_*``, ``ack_*``, ``cpl_*``), and their budgets are given only in ``rxv_top_func_<corner>.sdc``. The model
 writer also leaves out path exceptions given with ``-through`` or ``-to``, which can make a model
 tighter than the constraints.
 
 The PLL's views are written from the analog data sheet, which gives one set of figures, so the three
 Liberty files carry the same values at their own operating points.
 
-The platform has one set of extraction rules for every corner, so the three SPEF files of a level
-differ only in how a few nets are split into nodes, and their totals are equal. On the layouts of
-commit b4e7e60 ``make handoff`` found 1 of 7,933 nets split differently at the hub, 9 of 23,030 at the
-slice and none of 40,103 at the top.
+The platform has one set of extraction rules for every corner, and the sign-off run extracts once, so
+the three SPEF files of a level are the same file.
+
+To time the top from the hand-off alone, read the kit's and the memories' Liberty files of a corner
+with ``core_pll/core_pll_<corner>.lib``, the three netlists, link ``rxv_top``, read each partition's
+SPEF of the corner under its instances (``read_spef -path u_hub``, ``u_slice0`` to ``u_slice3``) and
+the top's, and read ``rxv_top/rxv_top_<mode>_<corner>.sdc``. With the partitions as timing views,
+read their ``<level>_<corner>.lib`` in place of their netlists and SPEF. ``make handoff-check`` does
+both from ``build/handoff/`` alone, under laypnr's ``--no-guess``, so that an SDC line that is not
+applied ends the session: every level's SDC of each mode and corner with its own views, and the
+flat timing of the top in both modes at SS and FF, with each partition's crossings applied inside it
+as ``make flat-timing`` does. It fails on a missing file, on a line not applied, or on a figure more
+than 0.5 ps from ``make flat-timing`` on the same files. The flat timing of ``make flat-timing`` lets
+``at_mean_arrival`` choose among the partitions' registers too, and takes reference pins 14.0 ps (SS)
+and 14.5 ps (FF) earlier than the top's sign-off, so on the release layouts the hand-off gives the
+port paths that much less setup slack at inputs and more at outputs. On the release layouts the
+check fails on the setup WNS alone: 40.2 against 54.2 ps (func, SS), 211.3 against 209.3 ps (func,
+FF), 4558.2 against 4572.2 ps (shift, SS) and 5738.7 against 5753.2 ps (shift, FF); every hold figure
+is equal.
 
 Outline, pins and layers
 ------------------------
@@ -597,9 +618,6 @@ In the functional mode ``test_mode`` and ``scan_en`` must be held at 0.
 Open items
 ----------
 
-* The handed-over SDC files source ``/opt/signoff/sdc.tcl``, a file of the sign-off command, which the
-  hand-off does not contain. It must be delivered beside the SDC, or the port budgets given as plain
-  delays, before the owner can read them.
 * ``core_clk_out`` lags the mean register clock arrival by 29.2 to 57.3 ps, which the partners' timing
   must take up as described under Clocks. It was measured with a 4 fF load only.
 * The power and IR figures rest on typical-only SRAM and register file views, and the PLL's views on
