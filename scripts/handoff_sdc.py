@@ -80,7 +80,7 @@ def resolve(text, budgets, sdc):
     for number, line in enumerate(text.splitlines(), 1):
         if SOURCE_HELPER.match(line):
             helper_lines += 1
-            out.append("# (resolved) the sign-off helper's budgets, resolved below for this layout and corner")
+            out.append(f"# Here the committed SDC sources {HELPER}; its at_mean_arrival calls are resolved below.")
             continue
         budget = BUDGET.match(line)
         if budget:
