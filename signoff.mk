@@ -228,3 +228,18 @@ check-handoff-cases:
 	@grep -q "^FAIL  func_SS: the session ended at .*tests/cases/sdc.tcl" $(HANDOFF_CASES)/missing_source.txt \
 	  || { cat $(HANDOFF_CASES)/missing_source.txt; echo "handoff_missing_source: failed, but not on the missing file"; exit 1; }
 	@echo "handoff case: an SDC that sources a missing file failed the check"
+
+# Placements, pins and grid of the routed top, for the integration notes
+LAYOUT_FIGURES := build/layout_figures/rxv_top.txt
+CELL_LEFS := $(foreach f,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(f)_1x_220121a.lef)
+
+.PHONY: layout-figures
+layout-figures: $(LAYOUT_FIGURES)
+	@cat $<
+
+$(LAYOUT_FIGURES): build/rxv_top/layout/final.def scripts/layout_figures.py scripts/check_floorplan.py \
+  views/core_pll/core_pll.lef $(PARTITION_VIEWS)
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/layout_figures.py --def $< $(foreach f,$(CELL_LEFS),--lef $(f)) \
+	  $(foreach p,rxv_hub rxv_slice,--lef build/$(p)/abstract/$(p).lef) \
+	  --pll-lef views/core_pll/core_pll.lef > $@.new && mv $@.new $@
