@@ -15,7 +15,7 @@ output stage in the east column. The top's wires cross the partitions on M7 only
 
 ## State
 
-Release 1.0 is commit 5fb3f80 (tag `v1.0`). A clone of it whose build folder started empty ran `make
+Release 1.0 is commit 5fb3f80. A clone of it whose build folder started empty ran `make
 signoff`: every level from RTL to GDS, the whole sign-off with SIGNOFF PASS at the hub, the slice and
 the top, and then the project's own checks, which all pass (scan shift, reset, flat timing, partition
 budgets, SLVT share, idle power, equivalence). `make handoff` and `make clock-out-latency` ran in the
