@@ -137,7 +137,9 @@ strips along the north (24.61 um) and south (24.49 um) edges hold the top's own 
      - MY
      - 40.00 x 30.00
 
-The placements are those of the top's ``final.odb`` of commit aa78d38, and every block there is fixed.
+Every block is fixed. The placements, spans and grid positions in this section and under PLL and
+Supplies are read from the top's routed DEF by ``make layout-figures`` (``scripts/layout_figures.py``),
+here on the layout of release 1.0 (commit 5fb3f80, clean release run).
 
 Signal pins stand on the die edge. Horizontal edges take their pins on M5 and vertical edges on M4.
 
@@ -156,18 +158,18 @@ Signal pins stand on the die edge. Horizontal edges take their pins on M5 and ve
      - M4
      - ``dma_valid``, ``dma_data[127:0]``, ``dma_ready``, ``ack_valid``, ``ack_data[127:0]``,
        ``ack_ready``, ``cpl_valid``, ``cpl_data[63:0]``, ``cpl_ready``
-     - y 10.1 to 176.5
+     - y 10.1 to 173.9
    * - north
      - M5
      - ``ring_in[47:0]``, ``ring_out[47:0]``, ``ring_clk``, ``ring_rst_n``
-     - x 185.7 to 229.2
+     - x 186.0 to 229.2
    * - south
      - M5
      - ``ref_clk``, ``pll_rst_n``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[73:0]``,
        ``scan_out[73:0]``, ``core_clk_out``
-     - x 20.1 to 455.9 (``core_clk_out`` at x 256.7)
+     - x 20.1 to 455.9 (``core_clk_out`` at x 250.8)
 
-The spans are those of the pin shapes in the top's ``final.odb`` of commit aa78d38. The pin plan in
+The spans are those of the pin shapes. The pin plan in
 ``flow/rxv_top.tcl`` keeps the west pins within 15 um of the spine's middle (half the die's height,
 149.04 um), the east pins at least 10 um from the corners, the south pins at least 20 um from the
 corners and the ring pins within 30 um of the middle of the channel between the slice columns
@@ -182,7 +184,7 @@ its power grid and nothing else. The grid set by ``flow/rxv_top.tcl`` is as foll
   over the PLL, which has straps of its own (see PLL).
 * M9 has 1.6 um straps running north and south every 40 um for each supply (see Supplies).
 
-The layout of commit aa78d38 shows the M7 pitches as given. No layer is left free over the outline, so
+The release layout shows the M7 pitches as given. No layer is left free over the outline, so
 the owner's wires must go around the block.
 
 PLL
@@ -195,8 +197,8 @@ rows. No top signal crosses it below M8. Its LEF closes M1 to M7 except the M4 n
 and the top's floorplan adds routing blockages on M1 to M3 and M5 to M7 over it.
 
 The root clock gates of the four slices and of the merge branches stand in a column just outside the
-halo on the side of the PLL's clock pin, level with ``clk_out`` (``flow/taps.tcl``). In the layout of
-commit aa78d38 they occupy x = 398.196 to 399.168 um and y = 152.28 to 153.63 um, beside ``clk_out`` at
+halo on the side of the PLL's clock pin, level with ``clk_out`` (``flow/taps.tcl``). In the release
+layout they occupy x = 398.196 to 399.168 um and y = 152.28 to 153.63 um, beside ``clk_out`` at
 y = 152.84 um.
 
 .. list-table:: PLL pins (all on M4 at the east edge of the placed PLL, except the supplies)
@@ -232,8 +234,8 @@ The PLL multiplies the 150 MHz reference by 7 after ``pll_rst_n``. The multiplie
 the register ring (``PLL_APPLY``), and the core is held in reset while the PLL relocks. The interface
 page gives the sequence.
 
-The PLL has its own 0.7 V supply ``VDDPLL`` from a dedicated bump above it. In the layout of commit
-aa78d38 its 1.6 um M9 strap runs at x = 383.76 um from y = 135.22 to 160.82 um over the PLL, and the
+The PLL has its own 0.7 V supply ``VDDPLL`` from a dedicated bump above it. In the release layout its
+1.6 um M9 strap runs at x = 383.76 um from y = 135.22 to 160.82 um over the PLL, and the
 ``VSS`` strap at x = 390 um crosses the PLL in line with the block's other ``VSS`` straps. As
 ``flow/rxv_top.tcl`` explains, the PLL's ground drops too far when it is fed only through the M7 and
 M8 straps, so the ground has an M9 strap over the PLL too. It keeps the block's ``VSS`` pitch at
@@ -246,8 +248,8 @@ Supplies and IR drop
 --------------------
 
 The block has three supply nets, ``VDD`` and ``VSS`` (0.7 V nominal) for the logic and memories and
-the PLL's ``VDDPLL``. They are taken from bumps on M9 on a 40 um pitch. In the layout of commit
-aa78d38 the M9 straps run north and south over the full height of the die, ``VDD`` at x = 10 + 40k um
+the PLL's ``VDDPLL``. They are taken from bumps on M9 on a 40 um pitch. In the release layout the M9
+straps run north and south over the full height of the die, ``VDD`` at x = 10 + 40k um
 (10 to 450 um) and ``VSS`` at x = 30 + 40k um (30 to 470 um), apart from the ``VDD`` strap at
 x = 370 um, which stops at the PLL.
 
