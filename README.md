@@ -35,6 +35,7 @@ their count either.
 | Die aspect ratio | 1.6:1 within 1%, long side east-west | 1.601:1 (477.25 x 298.08 um) | floorplan check of `make place-rxv_top`, local CI run of 5fb3f80 |
 | Channels between partitions | at most 12 um | 11.98 um widest (column channel), spine 11.87 and 11.93 um | same floorplan check |
 | Die area | at most 142,400 um2 | 142,259 um2 | same floorplan check |
+| Partition utilization | partitions start at 62% | slice 65.0% routed (62% of its synthesized area at the outline); hub 24.8% routed, since the spine row sets its width (specification, floorplan section) | release sign-off runs (utilisation figure) |
 | Throughput | at least 99 headers per 100 cycles | 100 | bench `test=workload`, release sign-off runs |
 | Latency, hub input to east output | at most 22 cycles | 19 (18 with sleeping slices) | bench `test=latency`, release sign-off runs |
 | Same-QP gap | at most 8 cycles | 8 | bench `test=same_qp`, release sign-off runs |
