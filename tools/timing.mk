@@ -98,11 +98,20 @@ flat_session = for input in $(call flat_inputs,$(1),$(2),$(3)); do \
 flat_built = $(if $(filter placed,$(FLAT_INPUTS)),$(foreach l,$(FLAT_LEVELS),\
   $(if $(wildcard build/$(l)/layout/placed.odb),$(call flat_netlist,$(l)) $(call flat_spef,$(l),$(1)))))
 
+# Routed layouts are timed with the hand-off's SDC of the mode and corner, whose port budgets
+# are resolved to the reference pins of the top's sign-off run. The committed SDC would
+# resolve them again on the flat netlist, where the partitions' registers move the mean
+# arrival by some 14 ps, so the port paths would not be those that the hand-off gives.
+HANDOFF ?= build/handoff
+flat_sdc = $(if $(filter routed,$(FLAT_INPUTS)),$(HANDOFF)/rxv_top/rxv_top_$(1)_$(2).sdc,constraints/rxv_top_$(1).sdc)
+flat_sdc_files = $(if $(filter routed,$(FLAT_INPUTS)),$(call flat_sdc,$(1),$(2)) \
+  $(HANDOFF)/rxv_top/rxv_common.sdc $(HANDOFF)/rxv_top/rxv_top_crossings.sdc)
+
 define flat_run
-$(FLAT_OUT)/$(1)_$(2)/status: $(call flat_built,$(2)) scripts/flat_timing.tcl FORCE
+$(FLAT_OUT)/$(1)_$(2)/status: $(call flat_built,$(2)) $(call flat_sdc_files,$(1),$(2)) scripts/flat_timing.tcl FORCE
 	@rm -rf $$(@D) && mkdir -p $$(@D)
 	@echo "flat timing: $(1) $(2) ($(FLAT_INPUTS))"
-	@$$(call flat_session,$(1),$(2),constraints/rxv_top_$(1).sdc,$$(@D))
+	@$$(call flat_session,$(1),$(2),$(call flat_sdc,$(1),$(2)),$$(@D))
 endef
 $(foreach m,$(FLAT_MODES),$(foreach c,$(FLAT_CORNERS),$(eval $(call flat_run,$(m),$(c)))))
 
