@@ -206,7 +206,7 @@ $(foreach l,rxv_hub rxv_slice rxv_top,$(foreach m,$(HANDOFF_MODES),$(foreach c,S
 
 .PHONY: handoff-check check-handoff-cases
 handoff-check: $(foreach r,$(HANDOFF_READS),$(HANDOFF_CHECK)/read/$(r)/status) $(foreach r,$(FLAT_RUNS),$(HANDOFF_CHECK)/$(r)/status)
-	@$(PYTHON) scripts/handoff_check.py --handoff $(HANDOFF) --libraries $(PLATFORM_DIR)/lib/NLDM \
+	@$(PYTHON) tools/handoff_check.py --handoff $(HANDOFF) --libraries $(PLATFORM_DIR)/lib/NLDM \
 	  --tolerance $(HANDOFF_TOLERANCE) $(foreach r,$(HANDOFF_READS),--read $(r) $(HANDOFF_CHECK)/read/$(r)) \
 	  $(foreach r,$(FLAT_RUNS),--run $(r) $(HANDOFF_CHECK)/$(r) $(FLAT_DIR)/routed/$(r)) \
 	  > $(HANDOFF_CHECK)/handoff_check.txt; status=$$?; cat $(HANDOFF_CHECK)/handoff_check.txt; exit $$status
@@ -222,7 +222,7 @@ layout_crossings = constraints/$(1)_crossings.sdc
 check-handoff-cases:
 	@rm -rf $(HANDOFF_CASES) && mkdir -p $(HANDOFF_CASES)/missing_source
 	@$(call handoff_session,func,SS,tests/cases/handoff_missing_source.sdc,$(HANDOFF_CASES)/missing_source,layout)
-	@if $(PYTHON) scripts/handoff_check.py --handoff $(HANDOFF) --libraries $(PLATFORM_DIR)/lib/NLDM --no-manifest \
+	@if $(PYTHON) tools/handoff_check.py --handoff $(HANDOFF) --libraries $(PLATFORM_DIR)/lib/NLDM --no-manifest \
 	  --run func_SS $(HANDOFF_CASES)/missing_source - > $(HANDOFF_CASES)/missing_source.txt; then \
 	  echo "handoff_missing_source: passed a bad input"; exit 1; fi
 	@grep -q "^FAIL  func_SS: the session ended at .*tests/cases/sdc.tcl" $(HANDOFF_CASES)/missing_source.txt \

@@ -87,17 +87,17 @@ with ``core_pll/core_pll_<corner>.lib``, the three netlists, link ``rxv_top``, r
 SPEF of the corner under its instances (``read_spef -path u_hub``, ``u_slice0`` to ``u_slice3``) and
 the top's, and read ``rxv_top/rxv_top_<mode>_<corner>.sdc``. With the partitions as timing views,
 read their ``<level>_<corner>.lib`` in place of their netlists and SPEF. ``make handoff-check`` does
-both from ``build/handoff/`` alone, under laypnr's ``--no-guess``, so that an SDC line that is not
-applied ends the session: every level's SDC of each mode and corner with its own views, and the
-flat timing of the top in both modes at SS and FF, with each partition's crossings applied inside it
-as ``make flat-timing`` does. It fails on a missing file, on a line not applied, or on a figure more
-than 0.5 ps from ``make flat-timing`` on the same files. The flat timing of ``make flat-timing`` lets
-``at_mean_arrival`` choose among the partitions' registers too, and takes reference pins 14.0 ps (SS)
-and 14.5 ps (FF) earlier than the top's sign-off, so on the release layouts the hand-off gives the
-port paths that much less setup slack at inputs and more at outputs. On the release layouts the
-check fails on the setup WNS alone: 40.2 against 54.2 ps (func, SS), 211.3 against 209.3 ps (func,
-FF), 4558.2 against 4572.2 ps (shift, SS) and 5738.7 against 5753.2 ps (shift, FF); every hold figure
-is equal.
+both from ``build/handoff/`` alone, with the timer in its strict mode (``tools/README.rst``), so
+that an SDC line that is not applied ends the session: every level's SDC of each mode and corner
+with its own views, and the flat timing of the top in both modes at SS and FF, with each partition's
+crossings applied inside it as ``make flat-timing`` does. It fails on a missing file, on a line not
+applied, or on a figure more than 0.5 ps from ``make flat-timing`` on the same files.
+
+``make flat-timing`` times the routed layouts with these resolved SDC files too. The committed SDC,
+read on the flat netlist, would let ``at_mean_arrival`` choose among the partitions' registers as
+well, and on the release 1.0 layouts it took reference pins 14.0 ps (SS) and 14.5 ps (FF) earlier
+than the top's sign-off. The port paths then had that much more setup slack at the inputs and less
+at the outputs than the hand-off gives.
 
 Outline, pins and layers
 ------------------------

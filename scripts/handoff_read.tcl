@@ -1,7 +1,7 @@
 # One level's hand-off SDC of one mode and corner, read alone: the level's netlist, SPEF and
 # libraries from the hand-off folder (the partitions' timing views for the top), the kit's
-# libraries, and the SDC, which may source files of its own folder only. Under laypnr
-# --no-guess, a line that is not applied ends the session.
+# libraries, and the SDC, which may source files of its own folder only. The timer runs in
+# its strict mode, so a line that is not applied ends the session.
 
 set level $::env(LEVEL)
 set corner $::env(CORNER)
