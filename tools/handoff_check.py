@@ -10,7 +10,7 @@ import json
 import sys
 from pathlib import Path
 
-sys.path.insert(0, str(Path(__file__).resolve().parent))
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "scripts"))
 from flat_timing import SummaryError, read_summary  # noqa: E402
 
 LEVELS = ("rxv_slice", "rxv_hub", "rxv_top")
