@@ -1361,6 +1361,43 @@ module rxv_tb;
     end
   endtask
 
+  // SLEEP_STATUS read in every ring cycle. With closed set, every read must show the four slice gates
+  // and the merge gate closed. Otherwise each of the five must be seen open in some read before the
+  // ring cycles run out, and the watch ends there.
+  task automatic gate_watch(logic [4:0] closed, int ring_cycles, string what);
+    int          ids [$];
+    int          id;
+    int          judged = 0;
+    logic [4:0]  seen_open = '0;
+    logic [4:0]  status;
+    for (int cycle = 0; cycle < ring_cycles; cycle++) begin
+      if (closed == 5'h00 && seen_open == 5'h1f)
+        break;
+      ids.push_back(ring.post(ring.request(1'b0, HOP_TOP, REG_SLEEP_STATUS, 32'd0)));
+      ring.wait_steps(1);
+      while (ids.size() > 0 && ring.done[ids[0]]) begin
+        id = ids.pop_front();
+        status = ring.reply[id][4:0];
+        if (ring.lost[id])
+          fail($sformatf("SLEEP_STATUS read lost in the %s watch", what));
+        else if (closed == 5'h1f && status !== 5'h1f)
+          fail($sformatf("a gate open in the %s watch: SLEEP_STATUS %h sampled at %0.3f ns", what, status,
+                         ring.sample_time[id]));
+        else
+          seen_open |= ~status;
+        judged++;
+        ring.forget(id);
+      end
+    end
+    foreach (ids[i]) begin
+      ring.wait_done(ids[i]);
+      ring.forget(ids[i]);
+    end
+    if (closed == 5'h00 && seen_open !== 5'h1f)
+      fail($sformatf("gates %b never seen open in the %s watch", ~seen_open, what));
+    note($sformatf("%s watch: %0d SLEEP_STATUS reads judged", what, judged));
+  endtask
+
   task automatic run_idle();
     int          qps [$];
     bit          asleep;
@@ -1385,11 +1422,15 @@ module rxv_tb;
     print_figure("idle_end_ns", $realtime);
     ring.read_expect(HOP_TOP, REG_SLEEP_STATUS, 32'h1f, 32'h1f, "SLEEP_STATUS after the idle stretch");
 
+    // The power window above carries no ring traffic, so the gates are watched over a second stretch.
+    gate_watch(5'h1f, 1000, "idle");
+
     // Wake every slice
     clear_latency();
     foreach (qps[i])
       if (i < 4)
         send(make_header(qps[i], in_order_psn(qps[i]), 1'b1, 1'b1, 1'b0));
+    gate_watch(5'h00, 200, "wake");
     drain("wake after idle");
     note($sformatf("wake after the idle stretch: worst latency %0d cycles", latency_worst));
   endtask
