@@ -1363,7 +1363,8 @@ module rxv_tb;
 
   // SLEEP_STATUS read in every ring cycle. With closed set, every read must show the four slice gates
   // and the merge gate closed. Otherwise each of the five must be seen open in some read before the
-  // ring cycles run out, and the watch ends there.
+  // ring cycles run out, and the watch ends there. The status crosses to the ring clock through two
+  // flops, so an opening shorter than a ring cycle is seen only when a ring edge falls inside it.
   task automatic gate_watch(logic [4:0] closed, int ring_cycles, string what);
     int          ids [$];
     int          id;
