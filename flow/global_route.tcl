@@ -4,6 +4,14 @@ source [file join [file dirname [info script]] setup.tcl]
 load_stage cts 1
 set reports $layout_dir/reports
 
+# Nets that the level takes off the tree's non-default rule, by a pin of theirs
+foreach pin [expr {[info exists default_rule_pins] ? $default_rule_pins : {}}] {
+  set net [[[block] findInst [file dirname $pin]] findITerm [file tail $pin]]
+  set net [$net getNet]
+  $net setNonDefaultRule NULL
+  puts "default rule: [$net getName] ($pin)"
+}
+
 set_global_routing_layer_adjustment $min_layer-$max_layer $routing_adjustment
 global_route -allow_congestion -congestion_report_file $reports/congestion_global.rpt -verbose
 

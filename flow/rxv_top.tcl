@@ -84,6 +84,16 @@ set root_gate_pin clk_out
 # (V4.S.1-2-3). Every partition pin lies on an edge, on M4 or M5, and is reached from
 # outside on its own layer, so no cut from V1 to V5 is placed over a partition.
 set routing_keepouts {u_pll {M1 M2 M3 M5 M6 M7}}
+
+# The tree gives its nets a non-default rule, double spacing (on M4 24 nm wide with 48 nm
+# spacing), which the global route charges as 3 M4 tracks. In the GCell of each PLL clock
+# pin, which lies 0.45 um inside the PLL, only the pin's M4 notch is open, and the route
+# counts 2 tracks there: the wire from the last ref_clk buffer and the one from clk_out to
+# the root buffer each ended 1 track over (5 tracks of overflow on 5 edges at commit
+# 5fb3f80, these two at the PLL). The notch, 168 nm high, already keeps any wire in it 72 nm
+# from the PLL's metal. These two nets, which only cross the 5 um halo, take the default
+# rule.
+set default_rule_pins {u_pll/ref_clk u_pll/clk_out}
 set cut_keepouts {{u_slice0 u_slice1 u_slice2 u_slice3 u_hub} {V1 V2 V3 V4 V5}}
 
 # Rows keep 2 um from every block and the PLL's halo from the PLL.
