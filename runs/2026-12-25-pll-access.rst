@@ -174,7 +174,7 @@ wires of (e) and repaired hold there (49 + 1 + 16 + 278 buffers), against the fl
 placement's wires for hold.
 
 ``signoff run signoff/rxv_top.toml --only timing,routing -j 8 --out build/signoff/rxv_top.h2`` on the
-layout of 2264ff9 (the first clock is now ``core_clk``)::
+layout of 2264ff9::
 
     PASS  electrical   13 of 13 items passed, 199 s
     PASS  parasitics   3 of 3 items passed, 200 s
@@ -185,9 +185,18 @@ layout of 2264ff9 (the first clock is now ``core_clk``)::
     PASS  clocks       22 of 22 items passed, 544 s
     PASS  sdc          21 of 21 items passed, 546 s
 
-The routing check was still running when this record was written (its whole-die pass at the 21 um
-tile found no marker; the 17 um tiles' markers lay on tile edges, which the check re-runs and leaves
-out).
+    PASS  routing      5 of 5 items passed, 3692 s
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    figures: wire_length_um=5.4923e+05 period_ns=6.667 setup_slack_ns=0.05317 hold_slack_ns=0.002886 ...
+    SIGNOFF PARTIAL rxv_top (not signed off): 9 passed; not run: lock, design, bench, ...
+
+Sign-off's setup slack is +53.2 ps and its hold slack +2.9 ps (release: +40.2 and +4.1 ps).
+
+The recorded period is still 6.667 ns. The sign-off command takes ``period_ns`` from the design's
+first clock in ``designs/rxv_top.json`` (``main_period`` in its ``checks/timing.py``: the clocks
+created on the first listed port), not from the SDC's order, and that list starts with ``ref_clk``.
+``core_clk`` has no port at the top, and the list must name input ports of the top for the bench, so
+the clock order of 142c479 changes neither the layout nor the recorded figure.
 
 What went unchecked
 -------------------
