@@ -3,24 +3,26 @@ PLL pin access at the top's global route
 
 The top of release 1.0 (commit 5fb3f80) ends its global route with 5 tracks of overflow on 5 GCell
 edges, and the closure plan asks for none. This record judges the PLL's pin access on the congestion
-map, runs the candidates that the map supports up to global route, and takes one to GDS. The same
-change set makes ``core_clk`` the first clock of ``constraints/rxv_top_func.sdc``.
+map, runs the candidates that the map supports up to global route, and takes one to GDS. It also
+tried ``core_clk`` as the first clock of ``constraints/rxv_top_func.sdc``, which was not kept.
 
-Commits: 142c479 (clock order), 2264ff9 (the chosen candidate, run to GDS), and this record. Each run
+The runs were made on two working commits, 142c479 (the clock order) and 2264ff9 (the chosen
+candidate on top of it), which are not in the history. The candidate landed alone as 38bde9a. Each run
 is the top's flow from the stage that its change moves (``make build/rxv_top/layout/global_route.odb``,
 then ``make gds-rxv_top`` for the chosen one), on 8 threads, in the working build folder.
 
-Clock order (142c479)
----------------------
+Clock order (142c479, not kept)
+-------------------------------
 
-``core_clk`` and its source latency now come before ``ref_clk`` and ``ring_clk``; the ``set_sense`` on
+``core_clk`` and its source latency came before ``ref_clk`` and ``ring_clk``; the ``set_sense`` on
 ``u_pll/clk_out`` and ``core_clk_out`` still follow the clocks they name, and ``rxv_top_shift.sdc`` is
-unchanged. The top's flow ran again from synthesis (the netlist came out the same) and from the
+left as it was. The top's flow ran again from synthesis (the netlist came out the same) and from the
 floorplan to the final stage. Its global route DEF is byte-identical to the release one (sha256
 1500a780...), the detailed route has the same violation count at every iteration and the same wire
 length and vias, and the four final timing reports are byte-identical (setup +56.7 ps SS, hold
 +4.4 ps FF). The DEFs from the detailed route on differ in their hashes; their contents were not
-compared. The clock order did not change the flow's figures.
+compared. The clock order did not change the flow's figures, so the runs of 2264ff9 below stand for
+38bde9a too.
 
 Cause
 -----
@@ -140,7 +142,7 @@ release, 5 with (a), 7 with (e)); a second global route of (e)'s own database ga
 Chosen
 ------
 
-(e), commit 2264ff9. It changes the flow only and keeps the PLL's view as written from the data sheet:
+(e), run as 2264ff9 and landed as 38bde9a. It changes the flow only and keeps the PLL's view as written from the data sheet:
 (a) gives the lower total (5) but claims M4 free inside the PLL beyond what the view states, which
 only the PLL's layout can confirm. The overflow target stays open at 7 tracks on 7 edges, none at the
 PLL, limited by the via stacks of the top's M7 straps; the best figure of the runs is (a)'s 5 tracks on
@@ -192,11 +194,13 @@ layout of 2264ff9::
 
 Sign-off's setup slack is +53.2 ps and its hold slack +2.9 ps (release: +40.2 and +4.1 ps).
 
-The recorded period is still 6.667 ns. The sign-off command takes ``period_ns`` from the design's
-first clock in ``designs/rxv_top.json`` (``main_period`` in its ``checks/timing.py``: the clocks
-created on the first listed port), not from the SDC's order, and that list starts with ``ref_clk``.
-``core_clk`` has no port at the top, and the list must name input ports of the top for the bench, so
-the clock order of 142c479 changes neither the layout nor the recorded figure.
+The recorded period is still 6.667 ns with ``core_clk`` first in the SDC. The sign-off command
+records the first clock's period, and the first clock is the first of the design file's clocks
+(``designs/rxv_top.json``), not the SDC's. That list names the clock ports that the bench drives, and
+starts with ``ref_clk``. ``core_clk`` has no port at the top, since it starts at the PLL's output, so
+it cannot head the list, and the SDC's order was put back. The top's ``period_ns`` in
+``runs/signoff.csv`` is therefore the reference clock's 6.667 ns. The command's figures give a period
+for each clock port (``period_ref_clk_ns``, ``period_ring_clk_ns``) and none for ``core_clk``.
 
 What went unchecked
 -------------------
