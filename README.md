@@ -82,20 +82,24 @@ sign-off and must be installed on the machine.
     make gds         # every level to GDS (gds-rxv_hub, gds-rxv_slice, gds-rxv_top)
     make signoff     # every level to GDS, the whole sign-off at hub, slice and top, then the project's own checks
     make handoff     # the views for chip integration in build/handoff (see Hand-off below)
+    make handoff-check   # the flat timing of the top from build/handoff alone, against make flat-timing
+    make layout-figures  # placements, pins and grid of the routed top, for the integration notes
     make model       # the Murphi models (outside CI)
 
 The project's own checks, which cover what the sign-off command does not, are `scan-sim` (every chain of
 every level), `reset-sim` (four-state, no control output unknown after reset), `flat-timing` and
 `partition-budgets`, `slvt-share`, `idle-power` and `equivalence`. Each has a target that shows it
 failing on a kept bad input (`check-sim-cases`, `check-timing-cases`, `check-slvt-cases`,
-`check-power-cases`, `equivalence-cases`, and the pytest cases in `tests/`).
+`check-power-cases`, `equivalence-cases`, and the pytest cases in `tests/`). `make handoff-check` fails
+on an SDC that sources a missing file (`check-handoff-cases`, in `make test`).
 
 ## Hand-off
 
 `make handoff` collects what the chip's integration needs into `build/handoff/`, with a folder for each
 level (`rxv_top`, `rxv_hub`, `rxv_slice`) and one for the PLL. Every file is built by make from the
-checkout, from the routed database of its level, and none is taken from a sign-off run. Nothing in
-`build/` is committed.
+checkout and the routed database of its level. The parasitics are the whole sign-off run's own
+extraction, so `make handoff` needs the sign-off runs (`make signoff`). Nothing in `build/` is
+committed. `make handoff-check` then times the top flat from `build/handoff/` alone.
 
 | File | Contents |
 |---|---|
@@ -103,8 +107,8 @@ checkout, from the routed database of its level, and none is taken from a sign-o
 | `<level>.lef` | Abstract, with the real shapes within 2 um of the edge and the rest closed |
 | `<level>_SS.lib`, `_TT.lib`, `_FF.lib` | Timing model of the functional mode, one session a corner |
 | `<level>.v` | Routed netlist, without fill and tap cells |
-| `<level>_SS.spef`, `_TT.spef`, `_FF.spef` | Parasitics, extracted in one session a corner with that corner's libraries |
-| `<level>_func.sdc`, `<level>_shift.sdc` | Constraints of both modes, beside `rxv_common.sdc` and `<level>_crossings.sdc`, which they source |
+| `<level>_SS.spef`, `_TT.spef`, `_FF.spef` | Parasitics of the whole sign-off run |
+| `<level>_<mode>_<corner>.sdc` | Constraints of the modes `func` and `shift` at SS, TT and FF, with every port budget resolved to the reference pin that the sign-off run used at that corner, beside `rxv_common.sdc` and `<level>_crossings.sdc`, which they source. The header names the commit and the layout. |
 | `core_pll/` | The PLL's LEF, Liberty (`ss`, `tt`, `ff`) and simulation model, from `views/core_pll/` |
 | `manifest.txt` | Every file above with the commit of the checkout and its sha256 |
 
@@ -121,17 +125,18 @@ this one no longer holds are removed from the folder.
 
 Some limits of the views should be known before they are used:
 
-- The platform has one set of extraction rules for every corner. The three SPEF files of a level
-  therefore differ only in how a few nets are split into nodes, with equal totals: 1 of 7,933 nets at
-  the hub, 9 of 23,030 at the slice and none of 40,103 at the top (`make handoff` on the layouts of
-  commit b4e7e60).
+- The platform has one set of extraction rules for every corner, and the sign-off run extracts once,
+  so the three SPEF files of a level are the same file.
 - The top's core clock starts at the PLL output inside the top, so the top's models have no arcs at
   the core-clock ports (`hdr_*`, `dma_*`, `ack_*`, `cpl_*`). Their budgets are given only in
-  `rxv_top_func.sdc`.
+  `rxv_top_func_<corner>.sdc`.
 - The model writer leaves out path exceptions given with `-through` or `-to`, which can make a model
   tighter than the constraints.
-- The constraints source `/opt/signoff/sdc.tcl`, a file of the sign-off command, which the hand-off
-  does not contain.
+- The committed constraints take their port budgets from the sign-off command's `at_mean_arrival`
+  (`/opt/signoff/sdc.tcl`), which picks, at each corner, the register nearest the mean clock arrival.
+  The hand-off's SDC files name that register instead, so they read alone, and there is one for each
+  corner because the register differs by corner. They hold for the layout in their header only.
+- The timing models are still written with the layout flow's SPEF, not the sign-off run's.
 
 The view and extraction sessions run on `VIEW_THREADS` threads (by default `PNR_THREADS`), which can
 be lowered on a busy machine. `PNR_THREADS` is part of every layout stage's hash, so a hand-off run
