@@ -123,9 +123,18 @@ on a clock path where the specification allows no SLVT) and keeps it through lat
      - +4.4
      - 5 tracks
      - 0
+   * - e644422 (release 1.1, PLL clock pin nets on the default rule)
+     - 2,725 (none from the ECO)
+     - +61.8
+     - +3.8
+     - 7 tracks
+     - 0
 
 After the fix, slice 1's clock pin is at 146.5 ps and ``g_capture[1]``'s registers at 330.7 ps at FF
 (extracted, commit 0ed1303). The later rows add the hub's denser M7 for IR drop and the early inputs
-for flat hold (``runs/2026-12-24-release.rst``), and the last the twin reset registers and the hold
-ECO (``runs/2026-12-25-release.rst``); each moved the placement and with it the count. The sign-off
-figures of the release layout are in the release record.
+for flat hold (``runs/2026-12-24-release.rst``), then the twin reset registers and the hold ECO of
+release 1.0 (``runs/2026-12-25-release.rst``). The last row takes the PLL's clock pin nets off the
+tree's rule (``runs/2026-12-25-pll-access.rst``). There the setup repair of the global route stage,
+which found nothing to do in 1.0, sized 773 cells and added 344 hold buffers. Each change moved the
+placement and with it the count. The sign-off figures of each release layout are in its release
+record.
