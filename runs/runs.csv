@@ -36,3 +36,6 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 12,2026-12-25,142c479,rxv_top,route,56.7,0,4.4,5,0,142259,working commit (not kept): core_clk first in the functional SDC; global route DEF and final timing reports identical to 5fb3f80's
 12,2026-12-25,2264ff9 (as 38bde9a),rxv_top,route,61.8,0,3.8,7,0,142259,PLL clock pin nets on the default rule: no overflow at the PLL; 7 edges at the M7 straps' via stacks; 2725 hold buffers
 12,2026-12-25,2264ff9 (as 38bde9a),rxv_top,sign-off,53.2,0,2.9,7,0,142259,--only timing routing: SIGNOFF PARTIAL with 9 passed; period_ns still 6.667 (taken from designs/rxv_top.json's first clock port)
+13,2026-12-25,e644422,rxv_hub,sign-off,27.3,0,7.3,13,0,11654,release 1.1 clean run: SIGNOFF PASS with --record; IR 0.24%; mutants 28/30 19/20
+13,2026-12-25,e644422,rxv_slice,sign-off,49.6,0,10.0,1,0,18188,release 1.1 clean run: SIGNOFF PASS with --record; IR 0.19%; mutants 27/30 19/20
+13,2026-12-25,e644422,rxv_top,sign-off,53.2,0,2.9,7,0,142259,release 1.1 clean run: SIGNOFF PASS with --record; IR 1.27% VSS; flat timing +53.1/+2.9 ps with the resolved SDC; budgets met (closest 31.4 ps); idle 3.96% TT; handoff-check equal to flat timing

@@ -38,7 +38,7 @@ rxv_slice,exceptions,9
 rxv_slice,hold_slack_ns,0.009966
 rxv_slice,max_delays_ns,11.352
 rxv_slice,period_ns,0.952
-rxv_slice,power_mw,45.5116
+rxv_slice,power_mw,45.5118
 rxv_slice,setup_slack_ns,0.049558
 rxv_slice,synth_cells,17321
 rxv_slice,timed_endpoints,26181
@@ -52,16 +52,16 @@ rxv_top,bench_qp_gap_cycles,8
 rxv_top,bench_throughput_pct,100
 rxv_top,bench_workload_end_ns,103385
 rxv_top,bench_workload_start_ns,99575
-rxv_top,cell_area_um2,5126.55
+rxv_top,cell_area_um2,5194.01
 rxv_top,core_area_um2,142259
 rxv_top,die_area_um2,142259
 rxv_top,excepted_endpoints,100
 rxv_top,exceptions,17
-rxv_top,hold_slack_ns,0.004081
+rxv_top,hold_slack_ns,0.002886
 rxv_top,max_delays_ns,15.502
 rxv_top,period_ns,6.667
-rxv_top,power_mw,235.992
-rxv_top,setup_slack_ns,0.040172
+rxv_top,power_mw,236
+rxv_top,setup_slack_ns,0.05317
 rxv_top,synth_cells,19316
 rxv_top,timed_endpoints,34972
-rxv_top,wire_length_um,548744
+rxv_top,wire_length_um,549228
