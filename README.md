@@ -8,46 +8,74 @@ holds 40 memories (32 SRAMs in the slices and 8 register files in the hub).
 
 ![rxv_top routed](runs/images/rxv_top_routed_small.png)
 
-The picture is the routed top of release 1.0 (commit 5fb3f80): the four slices 2 x 2 (the southern
+The picture is the routed top of release 1.1 (commit e644422): the four slices 2 x 2 (the southern
 pair mirrored), the hub spine between them from the slices' west edge to the PLL's halo, the PLL at the east end of the
 spine, the top's capture and merge logic in the north and south strips and the spine channels, and the
 output stage in the east column. The top's wires cross the partitions on M7 only.
 
 ## State
 
-Release 1.0 is commit 5fb3f80. A clone of it whose build folder started empty ran `make
-signoff`: every level from RTL to GDS, the whole sign-off with SIGNOFF PASS at the hub, the slice and
-the top, and then the project's own checks, which all pass (scan shift, reset, flat timing, partition
-budgets, SLVT share, idle power, equivalence). `make handoff` and `make clock-out-latency` ran in the
-same clone (`runs/2026-12-25-release.rst`, excerpts in `runs/signoff/2026-12-25-*-release.txt`).
-`signoff/pending` is empty, since no sign-off check fails. The die is 1.6:1 with every channel between
-partitions within 12 um, and the floorplan check in `make test` holds both. The RTL is frozen (see the
-specification's floorplan section for the outlines).
+Release 1.1 is commit e644422. A clone of it whose build folder started empty ran `make signoff`:
+every level from RTL to GDS, the whole sign-off with SIGNOFF PASS at the hub, the slice and the top,
+and then the project's own checks, which all pass (scan shift, reset, flat timing, partition budgets,
+SLVT share, idle power, equivalence). `make handoff`, `make handoff-check`, `make clock-out-latency`
+and `make layout-figures` ran in the same clone (`runs/2026-12-25-release-1.1.rst`, excerpts in
+`runs/signoff/2026-12-25-*-release-1.1.txt`). `signoff/pending` is empty, since no sign-off check
+fails. The die is 1.6:1 with every channel between partitions within 12 um, and the floorplan check in
+`make test` holds both. The RTL is frozen (see the specification's floorplan section for the
+outlines).
 
-One item of the closure plan is not met and no sign-off check judges it: the global route of the top
-ends with 5 tracks of overflow on 5 GCell edges, two of them on the GCells of the PLL's `ref_clk` and
-`clk_out` pins, where the PLL's blockage leaves 2 tracks of M4. The router resolves them with no
-violation. The top carries 2,398 hold buffers (`runs/2026-12-24-hold.rst`); no sign-off check judges
-their count either.
+Changes since release 1.0 (commit 5fb3f80):
+
+- The hand-off reads on its own: one SDC for each level, mode and corner, with every port budget
+  resolved to the reference pin that the sign-off run used, sourcing only the files beside it, and the
+  sign-off run's SPEF.
+- `make handoff-check` times the top flat from `build/handoff/` alone and matches `make flat-timing`
+  to 0.0 ps in every figure (func and shift at SS and FF). `make flat-timing` now times the routed
+  layouts with the same resolved SDC files, so its port paths count from the top sign-off's reference
+  pins.
+- The top's wires to the PLL's `ref_clk` and `clk_out` pins take the default routing rule, and the
+  global route no longer overflows at the PLL (`runs/2026-12-25-pll-access.rst`).
+- `test=idle` checks that the four slice gates and the merge gate stay closed through an idle stretch
+  and open again on the wake, and every surviving mutant was read again against the specification.
+- The integration notes read placements, pins and the grid from the release layout with `make
+  layout-figures`.
+
+One item of the closure plan is not met, and no sign-off check judges it. The top's global route
+ends with 7 tracks of overflow on 7 GCell edges, none at the PLL. Each is one track over in layer
+assignment, on or beside a column of via stacks under the top's M7 power straps in the strips, and the
+router resolves every one with no violation. The best figure of the candidates tried was 5 tracks on 5
+edges, also none at the PLL, with the PLL's pin notches widened in its LEF, which only the PLL's layout
+could confirm. The hub's and the slice's global routes end with 13 and 1 tracks of overflow, also
+resolved with no router violation, and were not looked at. The top carries 2,725 hold buffers, 327
+more than release 1.0 (`runs/2026-12-24-hold.rst`), and no sign-off check judges their count.
+
+`test=idle` reads the top's gates through `SLEEP_STATUS` once per ring cycle, so a gate that opens for
+less than a ring cycle can be missed. The hub's queue gate shows at no port or register, and the mutant
+that keeps it open survives (`tb/survivors`, `rxv_top:survivor-7`).
+
+The top's recorded period in `runs/signoff.csv` stays 6.667 ns, the reference clock's. The sign-off
+command records the period of the first clock of the design file, whose clocks are the ports that the
+bench drives, and `core_clk` has no port (`runs/2026-12-25-pll-access.rst`).
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Die aspect ratio | 1.6:1 within 1%, long side east-west | 1.601:1 (477.25 x 298.08 um) | floorplan check of `make place-rxv_top`, local CI run of 5fb3f80 |
+| Die aspect ratio | 1.6:1 within 1%, long side east-west | 1.601:1 (477.25 x 298.08 um) | floorplan check of `make place-rxv_top`, local CI run of e644422 |
 | Channels between partitions | at most 12 um | 11.98 um widest (column channel), spine 11.87 and 11.93 um | same floorplan check |
 | Die area | at most 142,400 um2 | 142,259 um2 | same floorplan check |
-| Partition utilization | partitions start at 62% | slice 65.0% routed (62% of its synthesized area at the outline); hub 24.8% routed, since the spine row sets its width (specification, floorplan section) | release sign-off runs (utilisation figure) |
-| Throughput | at least 99 headers per 100 cycles | 100 | bench `test=workload`, release sign-off runs |
-| Latency, hub input to east output | at most 22 cycles | 19 (18 with sleeping slices) | bench `test=latency`, release sign-off runs |
-| Same-QP gap | at most 8 cycles | 8 | bench `test=same_qp`, release sign-off runs |
-| Setup and hold, both modes, SS/TT/FF, extracted, 5% OCV | met | hub +27.3/+7.3 ps, slice +49.6/+10.0 ps, top +40.2/+4.1 ps | release sign-off runs |
-| Flat timing of the hierarchy | met | setup +54.2 ps (SS), hold +4.1 ps (FF) functional, +4.1 ps shift at FF | `make flat-timing`, release, sign-off parasitics |
-| Partition budgets at the four slice placements | met | every pin inside its budget; closest `u_slice2/sleep_ack`, 632.5 of 672 ps | `make partition-budgets`, release |
-| SLVT share of cells | at most 32% | 4.6% slice, 18.3% hub, 8.2% top, 6.3% overall | `make slvt-share`, release |
-| Idle over full-load standard-cell power | at most 15% at TT | 4.0% at TT, 8.2% at SS (estimate: typical-only SRAM views) | `make idle-power`, release, sign-off parasitics |
-| Static IR drop | 0.5% in a partition, 1.5% at the top | hub 0.24%, slice 0.19%, top 1.27% on VSS, 0.96% on VDD and 0.54% on VDDPLL (estimates) | release sign-off runs |
-| Coverage of lines and branches | at least 90% | 100% at every level | sign-off coverage check, release |
-| Mutants caught | 26 of 30 and 14 of 20 | top 27/20, hub 28/19, slice 27/19; every survivor with its reason in `tb/survivors` | sign-off mutant check, release |
-| Size | about 55,000 cells per slice, 30,000 in hub and top | 17,321 slice, 4,884 hub, 19,316 top (synthesis, sign-off size check); 22,088, 7,236 and 36,569 routed without fill, tap and decap cells (`make slvt-share`) | release |
+| Partition utilization | partitions start at 62% | slice 65.0% routed (62% of its synthesized area at the outline); hub 24.8% routed, since the spine row sets its width (specification, floorplan section) | release 1.1 sign-off runs (utilisation figure) |
+| Throughput | at least 99 headers per 100 cycles | 100 | bench `test=workload`, release 1.1 sign-off runs |
+| Latency, hub input to east output | at most 22 cycles | 19 (18 with sleeping slices) | bench `test=latency`, release 1.1 sign-off runs |
+| Same-QP gap | at most 8 cycles | 8 | bench `test=same_qp`, release 1.1 sign-off runs |
+| Setup and hold, both modes, SS/TT/FF, extracted, 5% OCV | met | hub +27.3/+7.3 ps, slice +49.6/+10.0 ps, top +53.2/+2.9 ps | release 1.1 sign-off runs |
+| Flat timing of the hierarchy | met | setup +53.1 ps (SS), hold +2.9 ps (FF) functional, +2.9 ps shift at FF; the same from the hand-off alone | `make flat-timing` and `make handoff-check`, release 1.1, sign-off parasitics |
+| Partition budgets at the four slice placements | met | every pin inside its budget; closest `u_slice0/sleep_ack`, 640.6 of 672 ps | `make partition-budgets`, release 1.1 |
+| SLVT share of cells | at most 32% | 4.6% slice, 18.3% hub, 7.5% top, 6.1% overall | `make slvt-share`, release 1.1 |
+| Idle over full-load standard-cell power | at most 15% at TT | 4.0% at TT, 8.2% at SS (estimate: typical-only SRAM views) | `make idle-power`, release 1.1, sign-off parasitics |
+| Static IR drop | 0.5% in a partition, 1.5% at the top | hub 0.24%, slice 0.19%, top 1.27% on VSS, 0.96% on VDD and 0.54% on VDDPLL (estimates) | release 1.1 sign-off runs |
+| Coverage of lines and branches | at least 90% | 100% at every level | sign-off coverage check, release 1.1 |
+| Mutants caught | 26 of 30 and 14 of 20 | top 27/20, hub 28/19, slice 27/19; every survivor with its reason in `tb/survivors` | sign-off mutant check, release 1.1 |
+| Size | about 55,000 cells per slice, 30,000 in hub and top | 17,321 slice, 4,884 hub, 19,316 top (synthesis, sign-off size check); 22,088, 7,236 and 36,834 routed without fill, tap and decap cells (`make slvt-share`) | release 1.1 |
 
 Size is an estimate in the specification, and the window already stands at its largest accepted value
 (256). Power and IR figures rest on typical-only SRAM views and are estimates. The sign-off command's
