@@ -8,9 +8,9 @@ places ``rxv_top`` as one block. These notes give what the owner of that top nee
 clock, time and test it. The ports and their behaviour are specified in the interface page.
 
 Every figure below names the run that made it. Unless another run is named, figures come from the
-routed layouts of release 1.0 (commit 5fb3f80) and from the whole sign-off runs and own checks of that
-release, made from a clone whose build folder started empty (``runs/2026-12-25-release.rst``,
-``runs/signoff/2026-12-25-*-release.txt``).
+routed layouts of release 1.1 (commit e644422) and from the whole sign-off runs and own checks of that
+release, made from a clone whose build folder started empty (``runs/2026-12-25-release-1.1.rst``,
+``runs/signoff/2026-12-25-*-release-1.1.txt``).
 
 Hand-off views
 --------------
@@ -139,7 +139,7 @@ strips along the north (24.61 um) and south (24.49 um) edges hold the top's own 
 
 Every block is fixed. The placements, spans and grid positions in this section and under PLL and
 Supplies are read from the top's routed DEF by ``make layout-figures`` (``scripts/layout_figures.py``),
-here on the layout of release 1.0 (commit 5fb3f80, clean release run).
+here on the layout of release 1.1 (commit e644422, clean release run).
 
 Signal pins stand on the die edge. Horizontal edges take their pins on M5 and vertical edges on M4.
 
@@ -318,20 +318,20 @@ ideal edge, so the 60 ps source latency is part of every figure.
      - Registers, earliest to latest
      - ``core_clk_out`` lags the mean by
    * - SS
-     - 528.3 ps
-     - 470.9 ps
-     - 446.4 to 534.0 ps
-     - 57.3 ps
+     - 529.1 ps
+     - 472.2 ps
+     - 447.0 to 533.7 ps
+     - 57.0 ps
    * - TT
-     - 408.6 ps
-     - 368.9 ps
-     - 345.9 to 418.5 ps
-     - 39.7 ps
+     - 409.5 ps
+     - 370.0 ps
+     - 346.3 to 418.2 ps
+     - 39.5 ps
    * - FF
-     - 340.0 ps
-     - 310.8 ps
-     - 288.2 to 352.7 ps
-     - 29.2 ps
+     - 340.7 ps
+     - 311.9 ps
+     - 288.5 to 352.4 ps
+     - 28.8 ps
 
 These figures come from ``make clock-out-latency`` on the release layouts with the parasitics of their
 whole sign-off runs. They were taken with the 4 fF load that the SDC puts on every output.
@@ -343,11 +343,11 @@ budgets do not include that difference. The owner must therefore time each inter
 
 * Inputs of the block (``hdr_valid``, ``hdr_data``, ``dma_ready``, ``ack_ready``, ``cpl_ready``) are
   launched late by the offset, so it comes out of their budget. At SS with no tree outside, the
-  parser has 380 - 57.3 = 322.7 ps for its clock to output and wire to the west pins.
+  parser has 380 - 57.0 = 323.0 ps for its clock to output and wire to the west pins.
 * Outputs of the block are captured late by the offset, so setup gains it and hold loses it. The
   outputs are only known not to change before the mean register arrival plus 8 ps (a minimum output
   delay of 0). The paths from the block's outputs to the partners' registers therefore need a minimum
-  delay of at least the offset at each corner, for example 29.2 ps at FF plus the insertion delay of
+  delay of at least the offset at each corner, for example 28.8 ps at FF plus the insertion delay of
   the partners' tree.
 
 The partners' own tree should be short and balanced, since every picosecond of it adds to the
@@ -357,7 +357,10 @@ Port budgets
 ------------
 
 A budget is the time outside the block, written as the input or output delay. Each counts from the
-mean register clock arrival of its clock, with a minimum of 0. Every input is driven by a
+mean register clock arrival of its clock, with a minimum of 0. In the SDC the mean is stood for by
+one register, the one of the top's own registers whose arrival lies nearest the mean at that corner,
+found as the top's sign-off finds it, with the partitions as timing views. The hand-off's SDC files
+name that register for each corner, so they hold for the release layout only. Every input is driven by a
 ``BUFx4_ASAP7_75t_R`` and every output drives 4 fF. The functional budgets are the specification's,
 and the whole top sign-off judges them as ``[[timing.port]]`` entries of ``signoff/rxv_top.toml``.
 
@@ -468,33 +471,34 @@ budgets, at all four slice placements (``make partition-budgets``).
    * - ``u_slice0``
      - ``sleep_ack`` (out)
      - 672.0 ps
-     - 624.2 ps
-     - 47.8 ps
+     - 640.6 ps
+     - 31.4 ps
    * - ``u_slice1``
      - ``res_dma_ready`` (in)
      - 470.0 ps
-     - 334.7 ps
-     - 135.3 ps
+     - 370.6 ps
+     - 99.4 ps
    * - ``u_slice2``
      - ``sleep_ack`` (out)
      - 672.0 ps
-     - 632.5 ps
-     - 39.5 ps
+     - 637.1 ps
+     - 34.9 ps
    * - ``u_slice3``
      - ``res_dma_ready`` (in)
      - 470.0 ps
-     - 352.4 ps
-     - 117.6 ps
+     - 361.0 ps
+     - 109.0 ps
    * - ``u_hub``
      - ``hdr_data[93]`` (in)
      - 580.0 ps
-     - 514.6 ps
-     - 65.4 ps
+     - 534.9 ps
+     - 45.1 ps
 
 The margins are from ``make partition-budgets`` on the release layouts with the sign-off parasitics.
 Every pin meets its budget. The slices' ready inputs, which the top forms from each capture's skid
-register and a twin of the registered core reset beside the capture, take 312.9 to 391.5 ps of their
-470 ps. In the first release run of commit e0af0d0 the ready of ``u_slice1`` took 485.1 ps, since its
+register and a twin of the registered core reset beside the capture, take at most 386.7 ps of their
+470 ps. The flat timing counts the top's port budgets from the resolved SDC files of the hand-off, so
+the hub's header inputs take the budget from the same reference pin as the top's sign-off. In the first release run of commit e0af0d0 the ready of ``u_slice1`` took 485.1 ps, since its
 reset term came from the core reset register through eight buffers of the reset net.
 
 Flat timing
@@ -513,27 +517,28 @@ shift mode at SS and FF, and is repeated with ``make flat-timing``.
      - Hold WNS
      - Failing endpoints
    * - func, SS
-     - +54.2 ps
-     - +20.6 ps
+     - +53.1 ps
+     - +14.7 ps
      - 0
    * - func, FF
-     - +209.3 ps
-     - +4.1 ps
+     - +212.0 ps
+     - +2.9 ps
      - 0
    * - shift, SS
-     - +4572.2 ps
-     - +20.6 ps
+     - +4554.4 ps
+     - +14.7 ps
      - 0
    * - shift, FF
-     - +5753.2 ps
-     - +4.1 ps
+     - +5733.6 ps
+     - +2.9 ps
      - 0
 
-These are from ``make flat-timing`` on the release layouts with the sign-off parasitics. The worst
-setup path runs from ``dma_ready`` to ``u_cpl_order.marked_taken``, and the worst hold path in both
-modes is the scan path from ``u_ack_output.out_data[65]`` into the scan input of
-``u_ack_output.held_valid`` at FF. The whole sign-off runs of the same layouts give setup and hold
-slack of +27.3 and +7.3 ps in the hub, +49.6 and +10.0 ps in the slice and +40.2 and +4.1 ps at the
+These are from ``make flat-timing`` on the release layouts with the sign-off parasitics and the
+hand-off's resolved SDC files, and ``make handoff-check`` gave the same figures from the hand-off
+alone. The worst setup path runs from ``dma_ready`` to ``u_cpl_order.marked_taken``, and the worst hold
+path in both modes is the scan path from ``g_pair[0].u_dma_merge.out_data[60]`` into the scan input of
+``u_ack_output.out_data[94]`` at FF. The whole sign-off runs of the same layouts give setup and hold
+slack of +27.3 and +7.3 ps in the hub, +49.6 and +10.0 ps in the slice and +53.2 and +2.9 ps at the
 top.
 
 Resets
@@ -620,7 +625,7 @@ In the functional mode ``test_mode`` and ``scan_en`` must be held at 0.
 Open items
 ----------
 
-* ``core_clk_out`` lags the mean register clock arrival by 29.2 to 57.3 ps, which the partners' timing
+* ``core_clk_out`` lags the mean register clock arrival by 28.8 to 57.0 ps, which the partners' timing
   must take up as described under Clocks. It was measured with a 4 fF load only.
 * The power and IR figures rest on typical-only SRAM and register file views, and the PLL's views on
   data sheet figures.
