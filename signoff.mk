@@ -62,9 +62,9 @@ endef
 handoff_spef = build/signoff/$(1)/parasitics/$(2).spef
 
 # Constraints
-# The committed SDC of each mode takes its port budgets from the sign-off command's helper,
+# The committed SDC of each mode takes its port budgets from the sign-off command's procedure file,
 # which the hand-off cannot hold. The hand-off has one SDC for each mode and corner instead,
-# with every budget resolved to the reference pin that the helper chooses on the routed
+# with every budget resolved to the reference pin that at_mean_arrival chooses on the routed
 # layout at that corner, in a session that reads what the sign-off timing reads: the routed
 # netlist, the corner's libraries and SPEF, and the partitions' views for the top. The
 # choice must be the sign-off run's own (its effective.sdc). The committed SDC of a mode

@@ -1,7 +1,7 @@
 # Port budgets of one level, mode and corner as the sign-off timing resolves them, for the
 # hand-off SDC: the level's routed netlist, the corner's SPEF and libraries, the partitions'
 # timing views for the top, the clock tree built, and the committed SDC, which sources the
-# sign-off command's helper. Each at_mean_arrival call and its words are written to RECORD.
+# sign-off command's procedure file. Each at_mean_arrival call and its words are written to RECORD.
 
 set level $::env(LEVEL)
 set corner $::env(CORNER)
@@ -43,8 +43,8 @@ read_verilog $::env(NETLIST)
 link_design $level
 read_spef $::env(SPEF)
 
-# Record what the helper returns. The SDC defines at_mean_arrival when it sources the
-# helper, so the record is hooked on when that source ends.
+# Record what at_mean_arrival returns. The SDC defines at_mean_arrival when it sources the
+# procedure file, so the record is hooked on when that source ends.
 set ::budget_calls {}
 proc budget_record {command code result op} {
   lappend ::budget_calls [list [lindex $command 1] $result]

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Writes a level's hand-off SDC for one mode and corner: the committed SDC with the sign-off
-helper's source line and each at_mean_arrival call replaced by the words that the budget
+procedure file's source line and each at_mean_arrival call replaced by the words that the budget
 session (scripts/handoff_budgets.tcl) recorded, so that the file reads alone in any timer.
 The recorded reference pins must be those that the sign-off run of the same corner used."""
 
@@ -9,10 +9,10 @@ import re
 import sys
 from pathlib import Path
 
-HELPER = "/opt/signoff/sdc.tcl"
-SOURCE_HELPER = re.compile(r"^\s*source\s+" + re.escape(HELPER) + r"\s*$")
+ARRIVAL_PROCS = "/opt/signoff/sdc.tcl"
+SOURCE_PROCS = re.compile(r"^\s*source\s+" + re.escape(ARRIVAL_PROCS) + r"\s*$")
 BUDGET = re.compile(r"^(\s*)set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$")
-# What no hand-off SDC may keep: the helper, its procs, or a file from elsewhere
+# What no hand-off SDC may keep: the procedure file, its procs, or a file from elsewhere
 FORBIDDEN = re.compile(r"at_mean_arrival|mean_clock_arrival|clock_tree_built|/opt/signoff|::clock_arrival")
 SOURCE = re.compile(r"^\s*source\s+(.*)$")
 LOCAL_SOURCE = re.compile(r"^\[file join \[file dirname \[info script\]\] ([\w.]+)\]$")
@@ -73,14 +73,14 @@ def cross_check(budgets, effective):
 
 
 def resolve(text, budgets, sdc):
-    """The committed text with the helper's lines resolved; every other line is kept."""
+    """The committed text with the procedure file's lines resolved; every other line is kept."""
     out = []
     asked = set()
-    helper_lines = 0
+    source_lines = 0
     for number, line in enumerate(text.splitlines(), 1):
-        if SOURCE_HELPER.match(line):
-            helper_lines += 1
-            out.append(f"# Here the committed SDC sources {HELPER}; its at_mean_arrival calls are resolved below.")
+        if SOURCE_PROCS.match(line):
+            source_lines += 1
+            out.append(f"# Here the committed SDC sources {ARRIVAL_PROCS}; its at_mean_arrival calls are resolved below.")
             continue
         budget = BUDGET.match(line)
         if budget:
@@ -101,8 +101,8 @@ def resolve(text, budgets, sdc):
         if source and not LOCAL_SOURCE.match(source.group(1).strip()):
             raise HandoffError(f"{sdc}:{number}: sources a file outside the level's folder: {line.strip()}")
         out.append(line)
-    if helper_lines != 1:
-        raise HandoffError(f"{sdc}: sources {HELPER} {helper_lines} times, not once")
+    if source_lines != 1:
+        raise HandoffError(f"{sdc}: sources {ARRIVAL_PROCS} {source_lines} times, not once")
     unused = set(budgets) - asked
     if unused:
         raise HandoffError(f"{sdc}: the budget session recorded calls that the text lacks: {', '.join(sorted(unused))}")
