@@ -203,3 +203,45 @@ check-latency-cases:
 	@grep -q "missing input: $(LATENCY_DIR)/cases/absent.spef" $(LATENCY_DIR)/cases/session.out \
 	  || { echo "latency case: failed, but not on the missing SPEF"; exit 1; }
 	@echo "latency case: the session failed on the missing SPEF"
+
+# Hold buffers of the routed top
+# The routed session reads the database with the sign-off extraction at FF; the unbuffered
+# session removes the buffers that the routed one listed and times hold on the estimate of
+# the top's hold repair. Each writes status and, where inputs are absent, missing, so that
+# the class table names the cause.
+HOLD_DIR ?= build/hold_buffers
+HOLD_ODB ?= build/rxv_top/layout/final.odb
+HOLD_SPEF ?= build/signoff/rxv_top/parasitics/FF.spef
+HOLD_SDC ?= constraints/rxv_top_func.sdc
+HOLD_LIBS := rxv_slice=build/rxv_slice/abstract/rxv_slice_FF.lib rxv_hub=build/rxv_hub/abstract/rxv_hub_FF.lib
+
+# Step, output folder, inputs that must exist, variables of the session
+hold_session = mkdir -p $(2); for input in $(3); do test -f $$input || echo $$input >> $(2)/missing; done; \
+  if test -f $(2)/missing; then echo 2 > $(2)/status; else \
+  STEP=$(1) OUT_DIR=$(2) ODB=$(HOLD_ODB) SDC=$(HOLD_SDC) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(FLAT_THREADS) $(4) \
+  $(FLAT_RUN) -log $(2)/session.log scripts/hold_buffers.tcl > $(2)/session.out 2>&1; echo $$? > $(2)/status; fi
+hold_check = $(PYTHON) scripts/hold_buffers.py --routed $(1)/routed --unbuffered $(1)/unbuffered \
+  $(foreach lib,$(HOLD_LIBS),--lib $(lib)) --classes $(1)/classes.tsv > $(1)/hold_buffers.txt
+
+.PHONY: hold-buffers check-hold-cases
+hold-buffers: scripts/hold_buffers.tcl scripts/hold_buffers.py
+	@rm -rf $(HOLD_DIR) && mkdir -p $(HOLD_DIR)
+	@echo "hold buffers: $(HOLD_ODB)"
+	@$(call hold_session,routed,$(HOLD_DIR)/routed,$(HOLD_ODB) $(HOLD_SPEF) $(HOLD_SDC),SPEF=$(HOLD_SPEF))
+	@$(call hold_session,unbuffered,$(HOLD_DIR)/unbuffered,$(HOLD_ODB) $(HOLD_SDC) $(HOLD_DIR)/routed/buffers.tsv,ROUTED_DIR=$(HOLD_DIR)/routed)
+	@$(call hold_check,$(HOLD_DIR)); status=$$?; cat $(HOLD_DIR)/hold_buffers.txt; exit $$status
+
+# Bad inputs: each must end in FAIL with its own fault. The placed database has no hold
+# buffer yet, and the second case names a SPEF that is not there.
+HOLD_CASES := $(HOLD_DIR)_cases
+check-hold-cases:
+	@rm -rf $(HOLD_CASES) && mkdir -p $(HOLD_CASES)
+	@if $(MAKE) --no-print-directory hold-buffers HOLD_DIR=$(HOLD_CASES)/placed HOLD_ODB=build/rxv_top/layout/placed.odb \
+	  > $(HOLD_CASES)/placed.txt 2>&1; then echo "hold case placed: passed a bad input"; exit 1; fi
+	@grep -q "^FAIL  no hold buffer found in build/rxv_top/layout/placed.odb" $(HOLD_CASES)/placed.txt \
+	  || { echo "hold case placed: failed, but not on zero hold buffers"; exit 1; }
+	@if $(MAKE) --no-print-directory hold-buffers HOLD_DIR=$(HOLD_CASES)/no_spef HOLD_SPEF=$(HOLD_CASES)/absent.spef \
+	  > $(HOLD_CASES)/no_spef.txt 2>&1; then echo "hold case no_spef: passed a bad input"; exit 1; fi
+	@grep -q "^FAIL  routed session: missing input $(HOLD_CASES)/absent.spef" $(HOLD_CASES)/no_spef.txt \
+	  || { echo "hold case no_spef: failed, but not on the missing SPEF"; exit 1; }
+	@echo "hold cases: the placed database and the missing SPEF both failed"
