@@ -149,7 +149,7 @@ def path_rules(path):
             or (is_port(start) and SCAN_PORT.match(start)) or (is_port(finish) and SCAN_PORT.match(finish))):
         rules.add("scan")
     if ((is_port(start) and start in RESET_PORTS) or (not is_port(finish) and pin_of(finish) in RESET_PINS)
-            or (not is_port(start) and re.search(r"reset|rst", instance_of(start)))):
+            or (not is_port(start) and re.search(r"(?<![a-z])(reset|rst)", instance_of(start)))):
         rules.add("reset")
     if is_port(start) or is_port(finish):
         rules.add("ports")
