@@ -3,11 +3,14 @@
 SIGNOFF_RUN_CORES ?= 8
 HANDOFF := build/handoff
 
-.PHONY: signoff signoff-levels own-checks handoff
+.PHONY: signoff signoff-levels own-checks own-checks-layout own-checks-timing handoff
 
 # Partitions first, since the top's levels check reads their runs. Every level runs even
-# when one fails, and the target fails at the end.
-signoff: signoff-levels own-checks
+# when one fails, and the target fails at the end. The own checks that read only the
+# layouts can run beside the levels (make -j2). Flat timing and the budgets read the
+# hand-off's SDC, which is resolved from the levels' runs, so under make signoff they wait
+# for those, and a failed level leaves them out.
+signoff: signoff-levels own-checks-layout own-checks-timing
 
 # Levels named in SIGNOFF_RECORD renew their recorded figures in runs/signoff.csv, after a
 # change that moves them; the file is then committed.
@@ -25,12 +28,22 @@ signoff-levels: gds $(PARTITION_VIEWS)
 	done; \
 	exit $$status
 
-own-checks: gds
-	@status=0; \
-	for target in scan-sim reset-sim flat-timing partition-budgets slvt-share idle-power equivalence; do \
+OWN_TIMING_CHECKS := flat-timing partition-budgets
+OWN_LAYOUT_CHECKS := scan-sim reset-sim slvt-share idle-power equivalence
+own_checks = status=0; \
+	for target in $(1); do \
 	  $(MAKE) --no-print-directory $$target || { echo "own check $$target failed"; status=1; }; \
 	done; \
 	exit $$status
+
+own-checks: gds
+	@$(call own_checks,$(OWN_TIMING_CHECKS) $(OWN_LAYOUT_CHECKS))
+
+own-checks-layout: gds
+	@$(call own_checks,$(OWN_LAYOUT_CHECKS))
+
+own-checks-timing: gds $(if $(filter signoff,$(MAKECMDGOALS)),| signoff-levels)
+	@$(call own_checks,$(OWN_TIMING_CHECKS))
 
 # Hand-off
 # Every file is copied under its own name, and the SDC files that the resolved SDCs source
