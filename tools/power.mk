@@ -88,3 +88,47 @@ check-power-cases:
 	@echo "power cases: 1 good pair passed, 3 bad pairs failed"
 
 power-checks: slvt-share idle-power
+
+# Own cells of the routed top
+# One laypnr session a corner, each on the sign-off run's parasitics of that corner. As for
+# the hold buffers, a session writes status and, where inputs are absent, missing, so that
+# the table names the cause.
+TOP_CELLS_DIR ?= build/top_cells
+TOP_CELLS_ODB ?= build/rxv_top/layout/final.odb
+TOP_CELLS_CORNERS := TT SS
+TOP_CELLS_SPEF_TT ?= build/signoff/rxv_top/parasitics/TT.spef
+TOP_CELLS_SPEF_SS ?= build/signoff/rxv_top/parasitics/SS.spef
+TOP_CELLS_RUN = timeout 1200 $(PNR) -no_splash -threads $(POWER_THREADS) -exit
+
+# Corner, output folder, SPEF
+top_cells_session = mkdir -p $(2); for input in $(TOP_CELLS_ODB) $(3); do test -f $$input || echo $$input >> $(2)/missing; done; \
+  if test -f $(2)/missing; then echo 2 > $(2)/status; else \
+  CORNER=$(1) ODB=$(TOP_CELLS_ODB) SPEF=$(3) OUT_DIR=$(2) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(POWER_THREADS) \
+  $(TOP_CELLS_RUN) -log $(2)/session.log scripts/top_cells.tcl > $(2)/session.out 2>&1; echo $$? > $(2)/status; fi
+top_cells_runs = $(foreach corner,$(TOP_CELLS_CORNERS),--run $(corner) $(1)/$(corner))
+
+.PHONY: top-cells check-top-cells-cases
+top-cells: scripts/top_cells.tcl scripts/top_cells.py
+	@rm -rf $(TOP_CELLS_DIR) && mkdir -p $(TOP_CELLS_DIR)
+	@$(foreach corner,$(TOP_CELLS_CORNERS),$(call top_cells_session,$(corner),$(TOP_CELLS_DIR)/$(corner),$(TOP_CELLS_SPEF_$(corner)));)
+	@$(PYTHON) scripts/top_cells.py $(call top_cells_runs,$(TOP_CELLS_DIR)) > $(TOP_CELLS_DIR)/top_cells.txt; \
+	  status=$$?; cat $(TOP_CELLS_DIR)/top_cells.txt; exit $$status
+
+# Bad inputs: each must end in FAIL with its own fault. The first names an SS SPEF that is
+# not there, the second reads a kept SS summary with a line cut short.
+TOP_CELLS_CASES := $(TOP_CELLS_DIR)_cases
+check-top-cells-cases:
+	@rm -rf $(TOP_CELLS_CASES) && mkdir -p $(TOP_CELLS_CASES)
+	@if $(MAKE) --no-print-directory top-cells TOP_CELLS_DIR=$(TOP_CELLS_CASES)/no_spef \
+	  TOP_CELLS_SPEF_SS=$(TOP_CELLS_CASES)/absent.spef > $(TOP_CELLS_CASES)/no_spef.txt 2>&1; then \
+	  echo "top cells case no_spef: passed a bad input"; exit 1; fi
+	@grep -q "^FAIL  SS session: missing input $(TOP_CELLS_CASES)/absent.spef" $(TOP_CELLS_CASES)/no_spef.txt \
+	  || { echo "top cells case no_spef: failed, but not on the missing SPEF"; exit 1; }
+	@if $(PYTHON) scripts/top_cells.py --run TT tests/cases/top_cells_TT --run SS tests/cases/top_cells_unparsed_SS \
+	  > $(TOP_CELLS_CASES)/unparsed.txt; then echo "top cells case unparsed: passed a bad input"; exit 1; fi
+	@grep -q "^FAIL  tests/cases/top_cells_unparsed_SS/summary.txt:.*: unparsed line" $(TOP_CELLS_CASES)/unparsed.txt \
+	  || { echo "top cells case unparsed: failed, but not on the unparsed line"; exit 1; }
+	@$(PYTHON) scripts/top_cells.py --run TT tests/cases/top_cells_TT --run SS tests/cases/top_cells_SS \
+	  > $(TOP_CELLS_CASES)/good.txt || { cat $(TOP_CELLS_CASES)/good.txt; echo "top cells case good: failed a good input"; exit 1; }
+	@cat $(TOP_CELLS_CASES)/no_spef.txt $(TOP_CELLS_CASES)/unparsed.txt
+	@echo "top cells cases: the kept good pair passed, the missing SPEF and the unparsed line both failed"
