@@ -183,6 +183,89 @@ synchronizer (``u_ring.u_lock_sync``) in the ``ring_clk`` domain, and the 19 oth
 between the top's own core-clock registers (``g_capture`` into ``g_capture``, ``g_pair`` into
 ``u_cpl_final``).
 
+Area and leakage of release 1.1
+-------------------------------
+
+``make top-cells`` at commit 588e2df, whose design files are those of e644422, read the same
+``build/rxv_top/layout/final.odb`` in two laypnr sessions, one at TT with the sign-off run's
+``TT.spef`` and one at SS with its ``SS.spef``, in 12 s on 3 threads. The figures cover the top's own
+standard cells only. The partitions and the PLL are left out (the top has no SRAM of its own), and so
+are fill, decap and taps.
+
+.. list-table:: Own cells of the routed top, release 1.1, ``make top-cells``
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Area (um2)
+     - Leakage TT (uW)
+     - Leakage SS (uW)
+   * - All own cells
+     - 36,834
+     - 5,194.01
+     - 70.70
+     - 517.3
+   * - Hold buffers
+     - 2,725
+     - 229.24
+     - 0.485 (0.69%)
+     - 7.90 (1.53%)
+   * - RVT
+     - 30,397
+     - 4,544.56
+     - 5.44
+     - 74.1
+   * - LVT
+     - 3,664
+     - 383.18
+     - 8.03
+     - 81.0
+   * - SLVT
+     - 2,773
+     - 266.27
+     - 57.71
+     - 370.1
+
+Left out were 20,451 fill cells (420.98 um2), 148,602 decap cells (43,481.35 um2), 8,977 taps
+(261.77 um2) and 6 blocks (85,608.40 um2). SS is the kit's 100 C corner and TT its 25 C one, which is
+why SS leaks seven times as much. The hold buffers are 4.4% of the own cells' area but leak only 0.7%
+at TT, because nearly all of them are RVT, while the 2,773 SLVT cells give 82% of the leakage.
+
+The kit gives leakage per state, with conditions on a cell's inputs and its output together, and the
+timer weighs each state by the product of the pins' probabilities as if they were independent. Left at
+the default duty of 0.5, a buffer is then counted at half its leakage (``BUFx3_ASAP7_75t_SL`` at
+10.2 nW, where the library gives 20.3 nW and 20.5 nW for its two states), and a first session gave
+44.95 uW at TT. The sessions therefore hold every input port and every partition and PLL output low
+without switching, so that the timer derives one state for every pin (122,347 propagated, 3
+constant, none unknown) and each cell is counted at exactly one state's leakage. Before the block
+outputs were held too, five inverters behind a hub output had no derived state and a leakage of 0,
+and the session now ends on such a pin. The figures are those of this one state. With every input
+held high instead, a trial session gave 72.28 uW at TT (2% more) and 476.5 uW at SS (8% less).
+
+Two figures were compared with other sources:
+
+* Area. ``report_design_area`` in each session gives 91,064 um2, which is the sum of the own cells,
+  taps and blocks (91,064.18 um2), so that command counts neither fill nor decap. The target fails
+  when the two differ by more than 1 um2.
+* TT leakage. The sign-off run's ``build/signoff/rxv_top/power/instances.tsv`` (TT, workload
+  activity) sums to 68.55 uW over the same 36,834 instances, and to 0.462 uW over the hold buffers,
+  3.0% and 4.8% below this report. The sign-off figure weighs the states by the workload's
+  probabilities with the same independence, so it is low by a little too. Its fill, decap and taps
+  have no leakage. No sign-off figure exists at SS, so the SS leakage was not compared.
+
+``make check-top-cells-cases`` passed. With ``TOP_CELLS_SPEF_SS`` pointed at a file that is not
+there, ``make top-cells`` failed with exit code 1, and the table failed on a kept SS summary whose
+leakage line was cut short:
+
+.. code-block:: text
+
+   FAIL  SS session: missing input build/top_cells_cases/absent.spef
+   FAIL  tests/cases/top_cells_unparsed_SS/summary.txt:14: unparsed line 'leakage_w 5.172750e-04'
+
+Leakage does not depend on the parasitics, so the SPEF is read and checked to exist but changes no
+figure. As for the hold buffers, nothing checks that the SPEF belongs to the database. The state
+check was seen to fire only in the trial without the block outputs held, and is not kept as a case.
+
 Overlaps and open points
 ------------------------
 
