@@ -103,6 +103,95 @@ foreach entry $memory_pins {
 close $report
 detailed_placement
 
+# Partition clock pins
+# The tree meets a partition's clock pin with the latency of the partition's latest
+# registers (max_clock_tree_path of its view), but a slice's result registers are among
+# its earliest (min_clock_tree_path). Where they clock well ahead of the top registers
+# that capture them, each of those paths needs hold buffers. Clock buffers in front of
+# the pin bring the result registers to their captures' mean arrival at FF, within
+# half a buffer, and never by more than the slice's port budgets allow at SS.
+proc view_clock_tree_path {master type slew} {
+  foreach file [macro_liberty FF] {
+    if {[file tail $file] eq "${master}_FF.lib"} {
+      set channel [open $file]
+      set text [read $channel]
+      close $channel
+      set start [string first "pin(\"clk\")" $text]
+      if {$start < 0} {
+        error "$file: no clk pin"
+      }
+      set pin_text [string range $text $start end]
+      if {![regexp "timing_type : $type;.*?cell_rise\\((\\w+)\\).*?values\\(\"(\[^\"\]+)\"" $pin_text -> template values]} {
+        error "$file: no $type arc"
+      }
+      if {![regexp "lu_table_template\\($template\\).*?index_1\\(\"(\[^\"\]+)\"" $text -> slews]} {
+        error "$file: no index of $template"
+      }
+      set slews [split $slews ,]
+      set values [split $values ,]
+      for {set i 1} {$i < [llength $slews] - 1 && [lindex $slews $i] < $slew} {incr i} {}
+      set low [lindex $slews [expr {$i - 1}]]
+      set high [lindex $slews $i]
+      set share [expr {double($slew - $low) / ($high - $low)}]
+      return [expr {[lindex $values [expr {$i - 1}]] + $share * ([lindex $values $i] - [lindex $values [expr {$i - 1}]])}]
+    }
+  }
+  error "no FF view of $master"
+}
+
+proc mean_arrival {pins property} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin $property]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+if {[info exists clock_pin_alignment]} {
+  set report [open $layout_dir/reports/clock_pin_delays.txt w]
+  foreach {inst captures limit} $clock_pin_alignment {
+    set pin [get_pins $inst/clk]
+    set iterm [[block] findITerm $inst/clk]
+    set capture_pins [get_pins -quiet $captures]
+    if {[llength $capture_pins] == 0} {
+      error "$inst: no capture register matches $captures"
+    }
+    estimate_parasitics -placement
+    set start_late [get_property $pin arrival_max_rise]
+    set start_early [get_property $pin arrival_min_rise]
+    set capture [mean_arrival $capture_pins arrival_min_rise]
+    set master [[[block] findInst $inst] getMaster]
+    set result_latency [view_clock_tree_path [$master getName] min_clock_tree_path [get_property $pin slew_min_rise]]
+    set count 0
+    while {1} {
+      set gap [expr {$capture - [get_property $pin arrival_min_rise] - $result_latency}]
+      if {$gap < $clock_pin_delay_step / 2} {
+        break
+      }
+      lassign [pin_location $iterm] x y
+      set name ${inst}_clock_delay
+      set buffer [insert_buffer -buffer_cell $clock_pin_delay_buffer -load_pins $pin \
+        -location [list [microns $x] [microns $y]] -buffer_name $name -net_name $name]
+      set buffer [[block] findInst [get_full_name $buffer]]
+      [[$buffer findITerm Y] getNet] setSigType CLOCK
+      estimate_parasitics -placement
+      if {[get_property $pin arrival_max_rise] - $start_late > $limit} {
+        remove_buffers [get_cells [$buffer getName]]
+        estimate_parasitics -placement
+        break
+      }
+      set_dont_touch [get_cells [$buffer getName]]
+      incr count
+    }
+    puts $report [format "%s: %d buffers; result registers %.1f ps behind the pin at FF, captures at %.1f ps; pin late %.1f to %.1f ps, early %.1f to %.1f ps; gap left %.1f ps" \
+      $inst $count $result_latency $capture $start_late [get_property $pin arrival_max_rise] \
+      $start_early [get_property $pin arrival_min_rise] \
+      [expr {$capture - [get_property $pin arrival_min_rise] - $result_latency}]]
+  }
+  close $report
+  detailed_placement
+}
+
 # Repair with the tree
 # The constraints are read again so that port budgets count from the tree's mean
 # arrival. scan_en is left free, with the shift mode's minimum input delay, so that the

@@ -204,3 +204,30 @@ set hold_margin 15
 # estimate: with the placement's, their flow's hold at FF fell to 0.5 ps (hub) and
 # 2.3 ps (slice), less than flat timing takes from them.
 set hold_wires placement
+
+# Slice clock pins
+# The tree meets each slice's clock pin with the latency of the slice's latest registers
+# (187 ps behind the pin at FF), while the result registers that launch into g_capture
+# clock 152 ps behind it, and the tree reaches slices 1 and 3, nearest the root gates,
+# some 25 ps earlier than slices 0 and 2. On the release 1.1 layout 2,143 of the top's
+# 2,725 hold buffers sat on the result paths, 1,746 of them from slices 1 and 3. Each
+# slice pin gets clock buffers until its result registers meet the mean arrival of their
+# captures at FF within half a buffer (12 ps each at FF). The limit is the most that the
+# pin may come later at SS, since a later slice spends that much of its output budgets:
+# sleep_ack of slices 0 and 2 kept 31.4 and 34.9 ps of budget in release 1.1, and every
+# output of slices 1 and 3 at least 136.9 ps. scan_out of slice 1 reached scan_out[42]
+# with 52 ps of setup slack in the functional mode, hence its 60 ps.
+set clock_pin_delay_buffer BUFx4_ASAP7_75t_L
+set clock_pin_delay_step 12
+set clock_pin_alignment {
+  u_slice0 {g_capture[0].*/CLK} 25
+  u_slice1 {g_capture[1].*/CLK} 60
+  u_slice2 {g_capture[2].*/CLK} 25
+  u_slice3 {g_capture[3].*/CLK} 100
+}
+
+# Hold ECO margin
+# Sign-off's extraction read the top's worst hold path (a shift path into an SI pin at FF)
+# 0.9 ps below the flow's own in release 1.1, and flat timing reads the same path. The
+# ECO leaves 6 ps so that the sign-off hold stays above that release's 2.9 ps.
+set eco_hold_margin 6
