@@ -6,9 +6,17 @@ set views_dir $::env(VIEWS_DIR)
 file mkdir $views_dir
 
 # One corner a session, since with several loaded the fast view would take the slow
-# clock-to-output and hide hold misses in the level above.
+# clock-to-output and hide hold misses in the level above. MACRO_LIBERTY, where it is
+# set, replaces the level's macro views, so that a top model written from the sign-off
+# extraction times its partitions by their models of that extraction too.
 set corner [expr {$view eq "lef" ? "SS" : $view}]
-read_libraries $corner
+if {[info exists ::env(MACRO_LIBERTY)]} {
+  foreach file [concat [cell_liberty $corner] $::env(MACRO_LIBERTY)] {
+    read_liberty $file
+  }
+} else {
+  read_libraries $corner
+}
 read_db $layout_dir/final.odb
 
 # The views are timed without the constraints' driving cells, since the model would
@@ -27,6 +35,10 @@ source $platform/setRC.tcl
 if {$view eq "lef"} {
   write_abstract_lef -bloat_factor 0 -edge_detail $::env(ABSTRACT_EDGE) $views_dir/$level.raw.lef
 } else {
-  read_spef $layout_dir/final.spef
+  if {[info exists ::env(SPEF)]} {
+    read_spef $::env(SPEF)
+  } else {
+    read_spef $layout_dir/final.spef
+  }
   write_timing_model -library_name ${level}_$view $views_dir/${level}_$view.lib
 }
