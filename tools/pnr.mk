@@ -118,6 +118,34 @@ build/$(1)/abstract/$(1)_%.lib: build/$(1)/abstract/$(1).hash
 endef
 $(foreach level,$(PNR_LEVELS),$(eval $(call pnr_views,$(level))))
 
+# Timing models from the whole sign-off run's extraction, one corner a session, for the
+# hand-off. They can be built only after that level's sign-off run, and the top's read the
+# partitions' models of the same extraction. The top's layout keeps the views above, so
+# that it need not wait for the partitions' sign-off.
+signoff_spef = build/signoff/$(1)/parasitics/$(2).spef
+signoff_view_macros_rxv_top = views/core_pll/core_pll_$(call view_lower,$(1)).lib \
+  $(foreach p,$(PNR_PARTITIONS),build/$(p)/signoff_views/$(p)_$(1).lib)
+view_lower = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
+
+define signoff_view
+build/$(1)/signoff_views/$(1)_$(2).hash: build/$(1)/layout/final.odb $(call signoff_spef,$(1),$(2)) $(call signoff_view_macros_$(1),$(2)) FORCE
+	$$(call pnr_hash,flow/setup.tcl flow/$(1).tcl flow/abstract.tcl $(call view_constraints,$(1)) build/$(1)/layout/final.odb $(call signoff_spef,$(1),$(2)) $(call signoff_view_macros_$(1),$(2)),$(2),$$(view_settings))
+
+build/$(1)/signoff_views/$(1)_$(2).lib: build/$(1)/signoff_views/$(1)_$(2).hash
+	@mkdir -p build/$(1)/layout/logs
+	@echo "$(1): sign-off timing view $(2)"
+	@$(call pnr_env,$(1),$(VIEW_THREADS)) VIEW=$(2) VIEWS_DIR=build/$(1)/signoff_views SPEF=$(call signoff_spef,$(1),$(2)) \
+	  $(if $(signoff_view_macros_$(1)),MACRO_LIBERTY="$(call signoff_view_macros_$(1),$(2))") \
+	  $(VIEW_RUN) -log build/$(1)/layout/logs/signoff_view_$(2).log flow/abstract.tcl \
+	  > build/$(1)/layout/logs/signoff_view_$(2).out 2>&1 || { tail -n 20 build/$(1)/layout/logs/signoff_view_$(2).out; exit 1; }
+	@test -f $$@
+endef
+$(foreach level,$(PNR_LEVELS),$(foreach corner,$(PNR_CORNERS),$(eval $(call signoff_view,$(level),$(corner)))))
+
+.PHONY: signoff-views $(foreach l,$(PNR_LEVELS),signoff-views-$(l))
+$(foreach l,$(PNR_LEVELS),$(eval signoff-views-$(l): $(foreach c,$(PNR_CORNERS),build/$(l)/signoff_views/$(l)_$(c).lib)))
+signoff-views: $(foreach l,$(PNR_LEVELS),signoff-views-$(l))
+
 # Parasitics of every level at each corner, one session a corner. Each corner is extracted
 # with its own libraries loaded, since the extraction's result depends on the libraries in
 # the session. The platform has one set of rules for every corner.
