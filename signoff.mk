@@ -63,7 +63,7 @@ define handoff_level
 $(call handoff_copy,$(1)/$(1).gds,build/$(1)/layout/final.gds,$$<)
 $(call handoff_copy,$(1)/$(1).lef,build/$(1)/abstract/$(1).lef,$$<)
 $(call handoff_copy,$(1)/$(1).v,build/$(1)/layout/final.odb,build/$(1)/layout/final.v)
-$(foreach c,SS TT FF,$(call handoff_copy,$(1)/$(1)_$(c).lib,build/$(1)/abstract/$(1)_$(c).lib,$$<))
+$(foreach c,SS TT FF,$(call handoff_copy,$(1)/$(1)_$(c).lib,$(call handoff_model,$(1),$(c)),$$<))
 $(foreach c,SS TT FF,$(call handoff_copy,$(1)/$(1)_$(c).spef,$(call handoff_spef,$(1),$(c)),$$<))
 $(foreach f,rxv_common $(1)_crossings,$(call handoff_copy,$(1)/$(f).sdc,constraints/$(f).sdc,$$<))
 $(foreach m,$(HANDOFF_MODES),$(foreach c,SS TT FF,$(call handoff_sdc,$(1),$(m),$(c))))
@@ -74,12 +74,17 @@ endef
 # extractor's, with some 5 % more capacitance.
 handoff_spef = build/signoff/$(1)/parasitics/$(2).spef
 
+# Timing models: written from the same extraction (build/LEVEL/signoff_views), the top's
+# over the partitions' models of it. The flow's views in build/LEVEL/abstract, which the
+# top's layout reads, come from the flow's SPEF and are not handed over.
+handoff_model = build/$(1)/signoff_views/$(1)_$(2).lib
+
 # Constraints
 # The committed SDC of each mode takes its port budgets from the sign-off command's procedure file,
 # which the hand-off cannot hold. The hand-off has one SDC for each mode and corner instead,
 # with every budget resolved to the reference pin that at_mean_arrival chooses on the routed
 # layout at that corner, in a session that reads what the sign-off timing reads: the routed
-# netlist, the corner's libraries and SPEF, and the partitions' views for the top. The
+# netlist, the corner's libraries and SPEF, and the partitions' models for the top. The
 # choice must be the sign-off run's own (its effective.sdc). The committed SDC of a mode
 # is left out, since it does not read alone; rxv_common.sdc and the crossings come along,
 # as the resolved SDC sources them from its folder.
@@ -90,7 +95,7 @@ budget_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(if $(filter rxv_top,$(1)),views/core_pll/core_pll.lef build/rxv_hub/abstract/rxv_hub.lef build/rxv_slice/abstract/rxv_slice.lef) \
   $(foreach m,fakeram_256x128 fakeram_256x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(m).lef)
 budget_libs = views/core_pll/core_pll_$(call lower,$(2)).lib \
-  $(if $(filter rxv_top,$(1)),build/rxv_hub/abstract/rxv_hub_$(2).lib build/rxv_slice/abstract/rxv_slice_$(2).lib)
+  $(if $(filter rxv_top,$(1)),$(call handoff_model,rxv_hub,$(2)) $(call handoff_model,rxv_slice,$(2)))
 lower = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
 # In OpenROAD the kit's clock gates pass no rising edge where they are held open, as in the
 # shift mode, since the condition of the falling-only arc disables the default arc. The
