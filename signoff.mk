@@ -165,6 +165,21 @@ $(HANDOFF)/manifest.txt: $(handoff_files) FORCE
 	rm -f .present
 	@echo "handoff: $$(grep -c -v '^#' $@) files in $(HANDOFF), listed in $@"
 
+# Partition models of the two extractions compared on the arcs that the top times: clock
+# tree paths, clock to output and input setup and hold, at SS and FF
+MODEL_DIFF := build/model_diff/model_diff.txt
+model_pairs = $(foreach p,$(PNR_PARTITIONS),$(foreach c,SS FF,$(p):$(c)))
+model_pair = $(subst :, ,$(1))
+
+.PHONY: model-diff
+model-diff: $(foreach pair,$(model_pairs),build/$(word 1,$(call model_pair,$(pair)))/abstract/$(subst :,_,$(pair)).lib \
+  $(call handoff_model,$(word 1,$(call model_pair,$(pair))),$(word 2,$(call model_pair,$(pair))))) scripts/model_diff.py
+	@mkdir -p $(dir $(MODEL_DIFF))
+	@status=0; { $(foreach pair,$(model_pairs),$(PYTHON) scripts/model_diff.py --name "$(call model_pair,$(pair))" \
+	  --before build/$(word 1,$(call model_pair,$(pair)))/abstract/$(subst :,_,$(pair)).lib \
+	  --after $(call handoff_model,$(word 1,$(call model_pair,$(pair))),$(word 2,$(call model_pair,$(pair)))) || status=1; echo;) \
+	  } > $(MODEL_DIFF); cat $(MODEL_DIFF); exit $$status
+
 # Hand-off check
 # The flat timing of the top from build/handoff alone, in one fresh session for each mode
 # and corner of make flat-timing: the partitions' and the top's netlists and SPEF, the kit's
