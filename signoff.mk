@@ -165,10 +165,10 @@ $(HANDOFF)/manifest.txt: $(handoff_files) FORCE
 	rm -f .present
 	@echo "handoff: $$(grep -c -v '^#' $@) files in $(HANDOFF), listed in $@"
 
-# Partition models of the two extractions compared on the arcs that the top times: clock
+# Models of the two extractions compared on the arcs that the level above times: clock
 # tree paths, clock to output and input setup and hold, at SS and FF
 MODEL_DIFF := build/model_diff/model_diff.txt
-model_pairs = $(foreach p,$(PNR_PARTITIONS),$(foreach c,SS FF,$(p):$(c)))
+model_pairs = $(foreach p,$(PNR_LEVELS),$(foreach c,SS FF,$(p):$(c)))
 model_pair = $(subst :, ,$(1))
 
 .PHONY: model-diff
