@@ -28,10 +28,12 @@ bench-signoff:
 	for level in $(LEVELS); do grep -v "^ *note" build/signoff/$$level.bench.log | tail -n 8; done; \
 	exit $$status
 
-# Constraints and taps on each placed layout
+# Constraints and taps on each placed layout. CI makes no whole sign-off runs, so the top
+# times its partitions by the layout flow's models here.
 early-signoff: place
 	@for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml --early build/$$level/layout/placed.def -j $(SIGNOFF_CORES) \
+	    $$([ $$level = rxv_top ] && echo -D partition_models=abstract) \
 	    --out build/signoff/$$level.early || exit 1; \
 	done
 

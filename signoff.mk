@@ -5,11 +5,13 @@ HANDOFF := build/handoff
 
 .PHONY: signoff signoff-levels own-checks own-checks-layout own-checks-timing handoff
 
-# Partitions first, since the top's levels check reads their runs. Every level runs even
-# when one fails, and the target fails at the end. The own checks that read only the
-# layouts can run beside the levels (make -j2). Flat timing and the budgets read the
-# hand-off's SDC, which is resolved from the levels' runs, so under make signoff they wait
-# for those, and a failed level leaves them out.
+# Partitions first, since the top's levels check reads their runs. The top's run times
+# the partitions by their models of the sign-off extraction, so these are written between
+# the partitions' runs and the top's. Every level runs even when one fails, and the target
+# fails at the end. The own checks that read only the layouts can run beside the levels
+# (make -j2). Flat timing and the budgets read the hand-off's SDC, which is resolved from
+# the levels' runs, so under make signoff they wait for those, and a failed level leaves
+# them out.
 signoff: signoff-levels own-checks-layout own-checks-timing
 
 # Levels named in SIGNOFF_RECORD renew their recorded figures in runs/signoff.csv, after a
@@ -20,6 +22,10 @@ signoff-levels: gds $(PARTITION_VIEWS)
 	@mkdir -p build/signoff
 	@status=0; \
 	for level in rxv_hub rxv_slice rxv_top; do \
+	  if [ $$level = rxv_top ]; then \
+	    $(MAKE) --no-print-directory $(foreach p,$(PNR_PARTITIONS),signoff-views-$(p)) \
+	      || { echo "signoff: the partitions' models of the sign-off extraction failed"; status=1; }; \
+	  fi; \
 	  case " $(SIGNOFF_RECORD) " in *" $$level "*) record=--record ;; *) record= ;; esac; \
 	  $(SIGNOFF) run signoff/$$level.toml $$record -j $(SIGNOFF_RUN_CORES) --out build/signoff/$$level \
 	    > build/signoff/$$level.log 2>&1; \

@@ -1,6 +1,13 @@
 include = "signoff/rxv_top.limits.toml"
 design = "designs/rxv_top.json"
 
+# The partitions' timing models are written from their whole sign-off runs' extraction, as
+# the hand-off's are, so make signoff-levels builds them between the partitions' runs and
+# the top's. A run before those (CI's early run) takes the layout flow's with
+# -D partition_models=abstract.
+[vars]
+partition_models = "signoff_views"
+
 [files]
 synth = "build/rxv_top/synth/rxv_top.v"
 def = "build/rxv_top/layout/final.def"
@@ -31,13 +38,13 @@ model = ["views/core_pll/core_pll.v"]
 name = "rxv_hub"
 lef = "build/rxv_hub/abstract/rxv_hub.lef"
 gds = "build/rxv_hub/layout/final.gds"
-lib = { slow = "build/rxv_hub/abstract/rxv_hub_SS.lib", typical = "build/rxv_hub/abstract/rxv_hub_TT.lib", fast = "build/rxv_hub/abstract/rxv_hub_FF.lib" }
+lib = { slow = "build/rxv_hub/$partition_models/rxv_hub_SS.lib", typical = "build/rxv_hub/$partition_models/rxv_hub_TT.lib", fast = "build/rxv_hub/$partition_models/rxv_hub_FF.lib" }
 
 [[macro]]
 name = "rxv_slice"
 lef = "build/rxv_slice/abstract/rxv_slice.lef"
 gds = "build/rxv_slice/layout/final.gds"
-lib = { slow = "build/rxv_slice/abstract/rxv_slice_SS.lib", typical = "build/rxv_slice/abstract/rxv_slice_TT.lib", fast = "build/rxv_slice/abstract/rxv_slice_FF.lib" }
+lib = { slow = "build/rxv_slice/$partition_models/rxv_slice_SS.lib", typical = "build/rxv_slice/$partition_models/rxv_slice_TT.lib", fast = "build/rxv_slice/$partition_models/rxv_slice_FF.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
