@@ -17,8 +17,9 @@ Hand-off views
 
 ``make handoff`` copies the views of each level into ``build/handoff/<level>/`` and the PLL's views into
 ``build/handoff/core_pll/``. Every view is built by ``make`` from this checkout, the layout views from
-the routed database of their level. Only the parasitics are the whole sign-off run's own extraction,
-which the sign-off timing and ``make flat-timing`` read, so ``make handoff`` needs the sign-off runs.
+the routed database of their level. The parasitics are the whole sign-off run's own extraction, which
+the sign-off timing and ``make flat-timing`` read, and the Liberty models and resolved SDC files are
+written on that extraction too, so ``make handoff`` needs the sign-off runs.
 The layout flow and the scripts named below are listed with their tools in ``tools/README.rst``.
 
 .. list-table:: Views of each level
@@ -57,8 +58,9 @@ The layout flow and the scripts named below are listed with their tools in ``too
    * - Liberty
      - ``<level>_SS.lib``, ``<level>_TT.lib``, ``<level>_FF.lib``
      - Timing models of the functional mode written from the routed database, one corner a session,
-       with the flow's SPEF and the functional SDC read without its ``set_driving_cell`` lines, so
-       that no arc holds the driver of a clock port
+       with the sign-off run's SPEF of that corner and the functional SDC read without its
+       ``set_driving_cell`` lines, so that no arc holds the driver of a clock port. The top's model
+       takes the partitions' models of the same extraction (``build/<level>/signoff_views/``).
    * - PLL
      - ``core_pll/core_pll.lef``, ``core_pll_ss.lib``, ``core_pll_tt.lib``, ``core_pll_ff.lib``,
        ``core_pll.v``
@@ -69,12 +71,14 @@ The layout flow and the scripts named below are listed with their tools in ``too
        ``-dirty`` when ``git status`` lists any path, so a hand-off for release is made from a clean
        checkout.
 
-The partitions' abstracts and models are the ones that the top's own layout reads. The top's are
-written to ``build/rxv_top/abstract/``, which its flow does not read. The top's core clock starts at
-the PLL output inside the block, so the top's models have no arcs at the core-clock ports (``hdr_*``,
-``dma_*``, ``ack_*``, ``cpl_*``), and their budgets are given only in ``rxv_top_func_<corner>.sdc``. The model
-writer also leaves out path exceptions given with ``-through`` or ``-to``, which can make a model
-tighter than the constraints.
+The partitions' abstracts are the ones that the top's own layout reads, but their models are not.
+The top's layout cannot wait for the partitions' sign-off, so it reads models written with the layout
+flow's SPEF (``build/<level>/abstract/``). Those are not handed over. The top's sign-off, the top's
+budget sessions for the resolved SDC and ``make handoff-check`` read the hand-off's models. The top's
+core clock starts at the PLL output inside the block, so the top's models have no arcs at the
+core-clock ports (``hdr_*``, ``dma_*``, ``ack_*``, ``cpl_*``), and their budgets are given only in
+``rxv_top_func_<corner>.sdc``. The model writer also leaves out path exceptions given with
+``-through`` or ``-to``, which can make a model tighter than the constraints.
 
 The PLL's views are written from the analog data sheet, which gives one set of figures, so the three
 Liberty files carry the same values at their own operating points.
@@ -92,6 +96,52 @@ that an SDC line that is not applied ends the session: every level's SDC of each
 with its own views, and the flat timing of the top in both modes at SS and FF, with each partition's
 crossings applied inside it as ``make flat-timing`` does. It fails on a missing file, on a line not
 applied, or on a figure more than 0.5 ps from ``make flat-timing`` on the same files.
+
+Every file of a level that carries timing rests on the sign-off run's extraction
+(``build/signoff/<level>/parasitics/``): the SPEF itself, the Liberty models written with it and the
+SDC files resolved on it. The GDS, LEF and netlist come from the routed database and hold no
+parasitics. Release 1.1 still handed over models written with the layout flow's SPEF. We compared the
+two sets of partition models with ``make model-diff`` on the release 1.1 layouts, each arc read at
+20 ps slews and a 10 fF load. The table gives the range of the change (sign-off extraction less the
+flow's) over all pins, with both clock pins and the early and late arcs taken together.
+
+.. list-table:: Partition models, sign-off extraction less the flow's (ps)
+   :header-rows: 1
+
+   * - Level, corner
+     - Clock tree paths
+     - Clock to output
+     - Input setup
+     - Input hold
+   * - ``rxv_hub``, SS
+     - -0.3 to +1.4
+     - -14.1 to +6.8
+     - -12.2 to +5.3
+     - -4.1 to +9.0
+   * - ``rxv_hub``, FF
+     - +0.1 to +2.3
+     - -4.7 to +6.8
+     - -6.0 to +3.8
+     - -4.5 to +6.3
+   * - ``rxv_slice``, SS
+     - -0.4 to +2.2
+     - -8.0 to +5.8
+     - -10.1 to +9.4
+     - -4.4 to +6.1
+   * - ``rxv_slice``, FF
+     - 0.0 to +3.4
+     - -4.2 to +3.4
+     - -4.4 to +3.8
+     - -2.7 to +3.6
+
+The top's sign-off times the partitions by the same models as the hand-off. On the release 1.1
+layouts, ``signoff run signoff/rxv_top.toml --only timing`` gave the same worst slack with either set
+(+53.2 ps setup at func SS and +2.9 ps hold at FF, both on paths inside the top), and the same
+reference pins in every mode and corner. Paths through partition pins moved by -12.5 to +14.8 ps.
+The largest loss of hold at FF was 6.3 ps, from ``hdr_data[58]`` into ``u_hub``, which kept 44.2 ps,
+and the tightest hold through a partition pin kept 17.6 ps (17.1 ps with the flow's models). The
+top's own models move more between the two extractions, by up to 23.5 ps at scan ports at SS. The
+runs are recorded in ``runs/2026-12-25-signoff-models.rst``.
 
 ``make flat-timing`` times the routed layouts with these resolved SDC files too. The committed SDC,
 read on the flat netlist, would let ``at_mean_arrival`` choose among the partitions' registers as

@@ -133,7 +133,7 @@ committed. `make handoff-check` then times the top flat from `build/handoff/` al
 |---|---|
 | `<level>.gds` | Layout. The top's has the partitions' layouts merged in. The PLL, the SRAMs and the register files are empty cells, since none of them has a layout. |
 | `<level>.lef` | Abstract, with the real shapes within 2 um of the edge and the rest closed |
-| `<level>_SS.lib`, `_TT.lib`, `_FF.lib` | Timing model of the functional mode, one session a corner |
+| `<level>_SS.lib`, `_TT.lib`, `_FF.lib` | Timing model of the functional mode, one session a corner, written with the sign-off run's SPEF |
 | `<level>.v` | Routed netlist, without fill and tap cells |
 | `<level>_SS.spef`, `_TT.spef`, `_FF.spef` | Parasitics of the whole sign-off run |
 | `<level>_<mode>_<corner>.sdc` | Constraints of the modes `func` and `shift` at SS, TT and FF, with every port budget resolved to the reference pin that the sign-off run used at that corner, beside `rxv_common.sdc` and `<level>_crossings.sdc`, which they source. The header names the commit and the layout. |
@@ -143,9 +143,12 @@ committed. `make handoff-check` then times the top flat from `build/handoff/` al
 The timing models are written from the functional constraints with `set_driving_cell` left out, since
 the model would otherwise count the clock port's driver into every arc. Views of several corners are
 never written in one session, because the fast model would then take the slow clock-to-output. The
-partitions' abstracts and models are the ones that the top's own layout reads. The top's go to
-`build/rxv_top/abstract/`, which its flow does not read, and take the partitions and the PLL as
-macros.
+models are written from the sign-off run's SPEF (`build/<level>/signoff_views/`, `make signoff-views`),
+the top's over the partitions' models of that extraction, so every file of the hand-off rests on one
+extraction. The top's own sign-off reads the same partition models, and `make signoff-levels` writes
+them between the partitions' runs and the top's. The top's layout reads the partitions' abstracts
+and models written with the layout flow's SPEF (`build/<level>/abstract/`), since it must not wait for
+the partitions' sign-off. Those models are not handed over. `make model-diff` compares the two sets.
 
 The manifest marks the commit `-dirty` and counts the differing paths when `git status` lists any, so a
 hand-off for release is made from a committed, clean checkout. Files that an earlier hand-off left and
@@ -164,7 +167,6 @@ Some limits of the views should be known before they are used:
   (`/opt/signoff/sdc.tcl`), which picks, at each corner, the register nearest the mean clock arrival.
   The hand-off's SDC files name that register instead, so they read alone, and there is one for each
   corner because the register differs by corner. They hold for the layout in their header only.
-- The timing models are still written with the layout flow's SPEF, not the sign-off run's.
 
 The view and extraction sessions run on `VIEW_THREADS` threads (by default `PNR_THREADS`), which can
 be lowered on a busy machine. `PNR_THREADS` is part of every layout stage's hash, so a hand-off run
