@@ -119,9 +119,9 @@ endef
 $(foreach level,$(PNR_LEVELS),$(eval $(call pnr_views,$(level))))
 
 # Timing models from the whole sign-off run's extraction, one corner a session, for the
-# hand-off. They can be built only after that level's sign-off run, and the top's read the
-# partitions' models of the same extraction. The top's layout keeps the views above, so
-# that it need not wait for the partitions' sign-off.
+# hand-off and the top's sign-off. They can be built only after that level's sign-off run,
+# and the top's read the partitions' models of the same extraction. The top's layout keeps
+# the views above, so that it need not wait for the partitions' sign-off.
 signoff_spef = build/signoff/$(1)/parasitics/$(2).spef
 signoff_view_macros_rxv_top = views/core_pll/core_pll_$(call view_lower,$(1)).lib \
   $(foreach p,$(PNR_PARTITIONS),build/$(p)/signoff_views/$(p)_$(1).lib)
