@@ -78,6 +78,9 @@ them before the change) and once with ``-D partition_models=abstract``
 (``build/signoff_only/top_timing_flow_views``). Both ended in SIGNOFF PARTIAL with the eight timing
 checks passed (corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions). The run
 with the flow's models gave every endpoint's slack of the release run within 0.5 ps at SS and FF.
+The figures below are from ``scripts/slack_diff.py --before build/signoff_only/top_timing_flow_views
+--after build/signoff_only/top_timing_signoff_views``, which compares the endpoints of the two runs'
+timing reports. A folder without reports fails it.
 
 .. list-table:: Worst slack of the top (ps)
    :header-rows: 1
