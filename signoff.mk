@@ -3,16 +3,16 @@
 SIGNOFF_RUN_CORES ?= 8
 HANDOFF := build/handoff
 
-.PHONY: signoff signoff-levels own-checks own-checks-layout own-checks-timing handoff
+.PHONY: signoff signoff-levels own-checks own-checks-layout own-checks-runs handoff
 
 # Partitions first, since the top's levels check reads their runs. The top's run times
 # the partitions by their models of the sign-off extraction, so these are written between
 # the partitions' runs and the top's. Every level runs even when one fails, and the target
 # fails at the end. The own checks that read only the layouts can run beside the levels
 # (make -j2). Flat timing and the budgets read the hand-off's SDC, which is resolved from
-# the levels' runs, so under make signoff they wait for those, and a failed level leaves
-# them out.
-signoff: signoff-levels own-checks-layout own-checks-timing
+# the levels' runs, and idle power takes the runs' extraction where it exists, so under make
+# signoff these wait for the levels, and a failed level leaves them out.
+signoff: signoff-levels own-checks-layout own-checks-runs
 
 # Levels named in SIGNOFF_RECORD renew their recorded figures in runs/signoff.csv, after a
 # change that moves them; the file is then committed.
@@ -34,8 +34,8 @@ signoff-levels: gds $(PARTITION_VIEWS)
 	done; \
 	exit $$status
 
-OWN_TIMING_CHECKS := flat-timing partition-budgets
-OWN_LAYOUT_CHECKS := scan-sim reset-sim slvt-share idle-power equivalence
+OWN_RUN_CHECKS := flat-timing partition-budgets idle-power
+OWN_LAYOUT_CHECKS := scan-sim reset-sim slvt-share equivalence
 own_checks = status=0; \
 	for target in $(1); do \
 	  $(MAKE) --no-print-directory $$target || { echo "own check $$target failed"; status=1; }; \
@@ -43,13 +43,13 @@ own_checks = status=0; \
 	exit $$status
 
 own-checks: gds
-	@$(call own_checks,$(OWN_TIMING_CHECKS) $(OWN_LAYOUT_CHECKS))
+	@$(call own_checks,$(OWN_RUN_CHECKS) $(OWN_LAYOUT_CHECKS))
 
 own-checks-layout: gds
 	@$(call own_checks,$(OWN_LAYOUT_CHECKS))
 
-own-checks-timing: gds $(if $(filter signoff,$(MAKECMDGOALS)),| signoff-levels)
-	@$(call own_checks,$(OWN_TIMING_CHECKS))
+own-checks-runs: gds $(if $(filter signoff,$(MAKECMDGOALS)),| signoff-levels)
+	@$(call own_checks,$(OWN_RUN_CHECKS))
 
 # Hand-off
 # Every file is copied under its own name, and the SDC files that the resolved SDCs source
