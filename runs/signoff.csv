@@ -52,16 +52,16 @@ rxv_top,bench_qp_gap_cycles,8
 rxv_top,bench_throughput_pct,100
 rxv_top,bench_workload_end_ns,103385
 rxv_top,bench_workload_start_ns,99575
-rxv_top,cell_area_um2,5194.01
+rxv_top,cell_area_um2,4967.89
 rxv_top,core_area_um2,142259
 rxv_top,die_area_um2,142259
 rxv_top,excepted_endpoints,100
 rxv_top,exceptions,17
-rxv_top,hold_slack_ns,0.002886
+rxv_top,hold_slack_ns,0.007711
 rxv_top,max_delays_ns,15.502
 rxv_top,period_ns,6.667
-rxv_top,power_mw,236
-rxv_top,setup_slack_ns,0.05317
+rxv_top,power_mw,235.99
+rxv_top,setup_slack_ns,0.030195
 rxv_top,synth_cells,19316
 rxv_top,timed_endpoints,34972
-rxv_top,wire_length_um,549228
+rxv_top,wire_length_um,546019
