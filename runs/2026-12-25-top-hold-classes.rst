@@ -1,5 +1,5 @@
-Top hold buffers by path class (draft)
-======================================
+Top hold buffers by path class
+==============================
 
 The routed top of release 1.1 (commit e644422, clean build) carries 2,725 hold buffers, 7.4% of its
 36,834 routed cells (fill and taps aside). This record sorts them by the kind of path that each one
