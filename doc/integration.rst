@@ -8,9 +8,9 @@ places ``rxv_top`` as one block. These notes give what the owner of that top nee
 clock, time and test it. The ports and their behaviour are specified in the interface page.
 
 Every figure below names the run that made it. Unless another run is named, figures come from the
-routed layouts of release 1.1 (commit e644422) and from the whole sign-off runs and own checks of that
-release, made from a clone whose build folder started empty (``runs/2026-12-25-release-1.1.rst``,
-``runs/signoff/2026-12-25-*-release-1.1.txt``).
+routed layouts of release 1.2 (commit 08eb0c4) and from the whole sign-off runs and own checks of that
+release, made from a clone whose build folder started empty (``runs/2026-12-25-release-1.2.rst``,
+``runs/signoff/2026-12-25-*-release-1.2.txt``).
 
 Hand-off views
 --------------
@@ -189,7 +189,7 @@ strips along the north (24.61 um) and south (24.49 um) edges hold the top's own 
 
 Every block is fixed. The placements, spans and grid positions in this section and under PLL and
 Supplies are read from the top's routed DEF by ``make layout-figures`` (``scripts/layout_figures.py``),
-here on the layout of release 1.1 (commit e644422, clean release run).
+here on the layout of release 1.2 (commit 08eb0c4, clean release run).
 
 Signal pins stand on the die edge. Horizontal edges take their pins on M5 and vertical edges on M4.
 
@@ -352,6 +352,14 @@ which the block forwards to the parser, the DMA write engine and the transmit sc
 ``ring_clk`` (4 ns) and ``ref_clk`` (6.667 ns) come in from the pins and are asynchronous to the core
 and to each other.
 
+Inside the block the core clock tree meets each partition's clock pin with the latency of the
+partition's latest registers, as its timing model gives it. A slice's result registers clock about
+38 ps sooner than those at FF, so slices 1 and 3, which the tree reaches first, get two clock buffers
+each in front of their pins, and their result registers then clock with the top's registers that
+capture the results (``runs/2026-12-25-slice-clock-pins.rst``). The clock reaches the pins of
+slices 1 and 3 about 40 ps later at SS than those of slices 0 and 2, which widens the spread of
+register arrivals below.
+
 Every port budget of the block counts from the mean clock arrival at the block's registers, not from
 ``core_clk_out``. We measured both on the routed top with the hub's and the slices' netlists read
 flat, so that the mean takes in all 26,243 registers on the rising edge of ``core_clk`` (the top's
@@ -368,20 +376,20 @@ ideal edge, so the 60 ps source latency is part of every figure.
      - Registers, earliest to latest
      - ``core_clk_out`` lags the mean by
    * - SS
-     - 529.1 ps
-     - 472.2 ps
-     - 447.0 to 533.7 ps
-     - 57.0 ps
+     - 532.6 ps
+     - 489.7 ps
+     - 456.5 to 557.2 ps
+     - 42.9 ps
    * - TT
-     - 409.5 ps
-     - 370.0 ps
-     - 346.3 to 418.2 ps
-     - 39.5 ps
+     - 413.2 ps
+     - 382.2 ps
+     - 358.3 to 428.7 ps
+     - 31.0 ps
    * - FF
-     - 340.7 ps
-     - 311.9 ps
-     - 288.5 to 352.4 ps
-     - 28.8 ps
+     - 344.6 ps
+     - 320.9 ps
+     - 302.8 to 355.5 ps
+     - 23.6 ps
 
 These figures come from ``make clock-out-latency`` on the release layouts with the parasitics of their
 whole sign-off runs. They were taken with the 4 fF load that the SDC puts on every output.
@@ -393,11 +401,11 @@ budgets do not include that difference. The owner must therefore time each inter
 
 * Inputs of the block (``hdr_valid``, ``hdr_data``, ``dma_ready``, ``ack_ready``, ``cpl_ready``) are
   launched late by the offset, so it comes out of their budget. At SS with no tree outside, the
-  parser has 380 - 57.0 = 323.0 ps for its clock to output and wire to the west pins.
+  parser has 380 - 42.9 = 337.1 ps for its clock to output and wire to the west pins.
 * Outputs of the block are captured late by the offset, so setup gains it and hold loses it. The
   outputs are only known not to change before the mean register arrival plus 8 ps (a minimum output
   delay of 0). The paths from the block's outputs to the partners' registers therefore need a minimum
-  delay of at least the offset at each corner, for example 28.8 ps at FF plus the insertion delay of
+  delay of at least the offset at each corner, for example 23.6 ps at FF plus the insertion delay of
   the partners' tree.
 
 The partners' own tree should be short and balanced, since every picosecond of it adds to the
@@ -521,33 +529,34 @@ budgets, at all four slice placements (``make partition-budgets``).
    * - ``u_slice0``
      - ``sleep_ack`` (out)
      - 672.0 ps
-     - 640.6 ps
-     - 31.4 ps
+     - 653.7 ps
+     - 18.3 ps
    * - ``u_slice1``
-     - ``res_dma_ready`` (in)
-     - 470.0 ps
-     - 370.6 ps
-     - 99.4 ps
+     - ``sleep_ack`` (out)
+     - 672.0 ps
+     - 556.1 ps
+     - 115.9 ps
    * - ``u_slice2``
      - ``sleep_ack`` (out)
      - 672.0 ps
-     - 637.1 ps
-     - 34.9 ps
+     - 631.7 ps
+     - 40.3 ps
    * - ``u_slice3``
-     - ``res_dma_ready`` (in)
-     - 470.0 ps
-     - 361.0 ps
-     - 109.0 ps
+     - ``sleep_ack`` (out)
+     - 672.0 ps
+     - 613.7 ps
+     - 58.3 ps
    * - ``u_hub``
      - ``hdr_data[93]`` (in)
      - 580.0 ps
-     - 534.9 ps
-     - 45.1 ps
+     - 526.1 ps
+     - 53.9 ps
 
 The margins are from ``make partition-budgets`` on the release layouts with the sign-off parasitics.
 Every pin meets its budget. The slices' ready inputs, which the top forms from each capture's skid
-register and a twin of the registered core reset beside the capture, take at most 386.7 ps of their
-470 ps. The flat timing counts the top's port budgets from the resolved SDC files of the hand-off, so
+register and a twin of the registered core reset beside the capture, take at most 381.2 ps of their
+470 ps. The pins of slices 1 and 3 take the clock about 70 ps later at SS than in release 1.1 (see
+Clocks), which their outputs' budgets pay for. The flat timing counts the top's port budgets from the resolved SDC files of the hand-off, so
 the hub's header inputs take the budget from the same reference pin as the top's sign-off. In the first release run of commit e0af0d0 the ready of ``u_slice1`` took 485.1 ps, since its
 reset term came from the core reset register through eight buffers of the reset net.
 
@@ -567,28 +576,28 @@ shift mode at SS and FF, and is repeated with ``make flat-timing``.
      - Hold WNS
      - Failing endpoints
    * - func, SS
-     - +53.1 ps
-     - +14.7 ps
+     - +30.2 ps
+     - +24.1 ps
      - 0
    * - func, FF
-     - +212.0 ps
-     - +2.9 ps
+     - +201.8 ps
+     - +7.7 ps
      - 0
    * - shift, SS
-     - +4554.4 ps
-     - +14.7 ps
+     - +4442.7 ps
+     - +24.1 ps
      - 0
    * - shift, FF
-     - +5733.6 ps
-     - +2.9 ps
+     - +5695.8 ps
+     - +7.7 ps
      - 0
 
 These are from ``make flat-timing`` on the release layouts with the sign-off parasitics and the
 hand-off's resolved SDC files, and ``make handoff-check`` gave the same figures from the hand-off
 alone. The worst setup path runs from ``dma_ready`` to ``u_cpl_order.marked_taken``, and the worst hold
-path in both modes is the scan path from ``g_pair[0].u_dma_merge.out_data[60]`` into the scan input of
-``u_ack_output.out_data[94]`` at FF. The whole sign-off runs of the same layouts give setup and hold
-slack of +27.3 and +7.3 ps in the hub, +49.6 and +10.0 ps in the slice and +53.2 and +2.9 ps at the
+path in both modes is the scan path from ``u_ack_output.out_data[88]`` into the scan input of
+``u_sleep.idle_count[3][0]`` at FF. The whole sign-off runs of the same layouts give setup and hold
+slack of +27.3 and +7.3 ps in the hub, +49.6 and +10.0 ps in the slice and +30.2 and +7.7 ps at the
 top.
 
 Resets
@@ -675,7 +684,7 @@ In the functional mode ``test_mode`` and ``scan_en`` must be held at 0.
 Open items
 ----------
 
-* ``core_clk_out`` lags the mean register clock arrival by 28.8 to 57.0 ps, which the partners' timing
+* ``core_clk_out`` lags the mean register clock arrival by 23.6 to 42.9 ps, which the partners' timing
   must take up as described under Clocks. It was measured with a 4 fF load only.
 * The power and IR figures rest on typical-only SRAM and register file views, and the PLL's views on
   data sheet figures.

@@ -263,15 +263,15 @@ RTL freeze goal of at most 142,400 um2. The hub's width follows from the spine r
    * - Die and core of ``rxv_top``
      - 477.25 x 298.08 um (1.601:1)
      - 142,259 um2
-     - 64.0%, cells with taps, partitions and the PLL (release 1.1, commit e644422)
+     - 63.9%, cells with taps, partitions and the PLL (release 1.2, commit 08eb0c4)
    * - ``rxv_slice`` (four copies)
      - 190.30 x 95.58 um
      - 18,188 um2
-     - 65.0% (release 1.1 sign-off run, commit e644422)
+     - 65.0% (release 1.2 sign-off run, commit 08eb0c4, layout as in 1.1)
    * - ``rxv_hub``
      - 342.58 x 34.02 um
      - 11,654 um2
-     - 24.8% (release 1.1 sign-off run, commit e644422)
+     - 24.8% (release 1.2 sign-off run, commit 08eb0c4, layout as in 1.1)
 
 The top's core is its die, since the partitions and the PLL are placed against no ring.
 
