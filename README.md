@@ -8,74 +8,92 @@ holds 40 memories (32 SRAMs in the slices and 8 register files in the hub).
 
 ![rxv_top routed](runs/images/rxv_top_routed_small.png)
 
-The picture is the routed top of release 1.1 (commit e644422): the four slices 2 x 2 (the southern
+The picture is the routed top of release 1.2 (commit 08eb0c4): the four slices 2 x 2 (the southern
 pair mirrored), the hub spine between them from the slices' west edge to the PLL's halo, the PLL at the east end of the
 spine, the top's capture and merge logic in the north and south strips and the spine channels, and the
 output stage in the east column. The top's wires cross the partitions on M7 only.
 
 ## State
 
-Release 1.1 is commit e644422. A clone of it whose build folder started empty ran `make signoff`:
-every level from RTL to GDS, the whole sign-off with SIGNOFF PASS at the hub, the slice and the top,
-and then the project's own checks, which all pass (scan shift, reset, flat timing, partition budgets,
-SLVT share, idle power, equivalence). `make handoff`, `make handoff-check`, `make clock-out-latency`
-and `make layout-figures` ran in the same clone (`runs/2026-12-25-release-1.1.rst`, excerpts in
-`runs/signoff/2026-12-25-*-release-1.1.txt`). `signoff/pending` is empty, since no sign-off check
-fails. The die is 1.6:1 with every channel between partitions within 12 um, and the floorplan check in
-`make test` holds both. The RTL is frozen (see the specification's floorplan section for the
-outlines).
+Release 1.2 is commit 08eb0c4. A clone of it with the locked files beside it and an empty build folder
+ran `make gds` and `make -j2 signoff`: every level from RTL to GDS, the whole sign-off with SIGNOFF
+PASS at the hub, the slice and the top, each with its lock check comparing the locked limits and
+bench files, and the project's own checks, which all pass (scan shift, reset, flat timing, partition
+budgets at all four slice placements, SLVT share, idle power, equivalence). `make handoff`, `make
+handoff-check`, `make clock-out-latency`, `make layout-figures`, `make hold-buffers` and `make
+top-cells` ran in the same clone (`runs/2026-12-25-release-1.2.rst`, excerpts in
+`runs/signoff/2026-12-25-*-release-1.2.txt`). `signoff/pending` is empty, since no sign-off check
+fails. The die is 1.6:1 with every channel between partitions within 12 um, and the floorplan check
+in `make test` holds both. The RTL and the bench are frozen.
 
-Changes since release 1.0 (commit 5fb3f80):
+Changes since release 1.1 (commit e644422):
 
-- The hand-off reads on its own: one SDC for each level, mode and corner, with every port budget
-  resolved to the reference pin that the sign-off run used, sourcing only the files beside it, and the
-  sign-off run's SPEF.
-- `make handoff-check` times the top flat from `build/handoff/` alone and matches `make flat-timing`
-  to 0.0 ps in every figure (func and shift at SS and FF). `make flat-timing` now times the routed
-  layouts with the same resolved SDC files, so its port paths count from the top sign-off's reference
-  pins.
-- The top's wires to the PLL's `ref_clk` and `clk_out` pins take the default routing rule, and the
-  global route no longer overflows at the PLL (`runs/2026-12-25-pll-access.rst`).
-- `test=idle` checks that the four slice gates and the merge gate stay closed through an idle stretch
-  and open again on the wake, and every surviving mutant was read again against the specification.
-- The integration notes read placements, pins and the grid from the release layout with `make
-  layout-figures`.
+- The top's clock tree gives slices 1 and 3 two clock buffers each in front of their clock pins, so
+  that the slices' result registers clock with their `g_capture` registers at FF. In 1.1 the tree
+  met each slice pin with the latency of the slice's latest registers, while the result registers
+  are among its earliest, and it reached slices 1 and 3 some 25 ps sooner than 0 and 2. The top's
+  hold buffers fall from 2,725 to 712 (`runs/2026-12-25-top-hold-classes.rst`,
+  `runs/2026-12-25-slice-clock-pins.rst`). The top's hold ECO keeps 6 ps.
+- Every Liberty model of the hand-off is written from the sign-off run's SPEF, like its SPEF and
+  SDC, and the top's sign-off times the partitions by the same models
+  (`runs/2026-12-25-signoff-models.rst`).
+- `make hold-buffers` and `make top-cells` report the routed top's hold buffers by path class and
+  its own cells' area and leakage, and `make model-diff` compares the two sets of partition models.
 
-One item of the closure plan is not met, and no sign-off check judges it. The top's global route
-ends with 7 tracks of overflow on 7 GCell edges, none at the PLL. Each is one track over in layer
-assignment, on or beside a column of via stacks under the top's M7 power straps in the strips, and the
-router resolves every one with no violation. The best figure of the candidates tried was 5 tracks on 5
-edges, also none at the PLL, with the PLL's pin notches widened in its LEF, which only the PLL's layout
-could confirm. The hub's and the slice's global routes end with 13 and 1 tracks of overflow, also
-resolved with no router violation, and were not looked at. The top carries 2,725 hold buffers, 327
-more than release 1.0 (`runs/2026-12-24-hold.rst`), and no sign-off check judges their count.
+| Top | Release 1.1 (e644422) | Release 1.2 (08eb0c4) |
+|---|---|---|
+| Hold buffers | 2,725, 229.24 um2 | 712, 55.49 um2 |
+| Own cell area (fill, decap and taps apart) | 5,194.01 um2, 36,834 cells | 4,967.89 um2, 34,656 cells |
+| Leakage of own cells, TT / SS | 70.70 / 517.3 uW | 72.63 / 524.1 uW |
+| Sign-off `power_mw` | 236.0 | 235.99 |
+| Sign-off setup / hold | +53.2 / +2.9 ps | +30.2 / +7.7 ps |
+| Global route overflow | 7 tracks on 7 edges | 7 tracks on 7 edges |
+| Router violations | 0 | 0 |
 
-`test=idle` reads the top's gates through `SLEEP_STATUS` once per ring cycle, so a gate that opens for
-less than a ring cycle can be missed. The hub's queue gate shows at no port or register, and the mutant
-that keeps it open survives (`tb/survivors`, `rxv_top:survivor-7`).
+Both columns come from the clean release runs, with `make hold-buffers` and `make top-cells` run on
+the 1.1 layout afterwards. The setup loss is on the path that was worst in 1.1 too, from `dma_ready`
+to `u_cpl_order.marked_taken`, which does not touch the slices. Its capture register now clocks
+18.8 ps earlier at SS, and its last wire, which the 1.1 layout ended with two hold buffers, is driven
+at 82 ps of slew. The leakage rises because the repairs left 248 more SLVT cells, which give 83% of the
+top's leakage, while the hold buffers that went were RVT. The power does not move, since the hold
+buffers sat on result paths that toggle little (0.011 mW in 1.1).
 
-The top's recorded period in `runs/signoff.csv` stays 6.667 ns, the reference clock's. The sign-off
-command records the period of the first clock of the design file, whose clocks are the ports that the
-bench drives, and `core_clk` has no port (`runs/2026-12-25-pll-access.rst`).
+Open items, none of which a sign-off check judges:
+
+- The top's global route ends with 7 tracks of overflow on 7 GCell edges, each one track over in
+  layer assignment at a column of via stacks under the top's M7 straps, and the router resolves every
+  one. The best figure of the candidates tried was 5 tracks (`runs/2026-12-25-pll-access.rst`). The
+  hub's and the slice's global routes end with 13 and 1 tracks and were not looked at.
+- 712 hold buffers remain at the top: 282 on shift paths into SI pins, 234 on the inputs `ring_in`
+  and `hdr_data`, 159 on slice results with under 15 ps of hold before repair. The limit on a slice
+  pin's delay is judged on the tree stage's estimate, which gave 51 ps at SS where the routed
+  layout gives about 70 ps. The budget check after routing holds, and the closest slice pin is
+  `u_slice0/sleep_ack` with 18.3 ps.
+- `test=idle` reads the top's gates through `SLEEP_STATUS` once per ring cycle, so a gate that opens
+  for less than a ring cycle can be missed. The hub's queue gate shows at no port or register, and the
+  mutant that keeps it open survives (`tb/survivors`, `rxv_top:survivor-7`).
+- The top's recorded period in `runs/signoff.csv` stays 6.667 ns, the reference clock's. The sign-off
+  command records the period of the first clock of the design file, whose clocks are the ports that
+  the bench drives, and `core_clk` has no port (`runs/2026-12-25-pll-access.rst`).
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Die aspect ratio | 1.6:1 within 1%, long side east-west | 1.601:1 (477.25 x 298.08 um) | floorplan check of `make place-rxv_top`, local CI run of e644422 |
-| Channels between partitions | at most 12 um | 11.98 um widest (column channel), spine 11.87 and 11.93 um | same floorplan check |
-| Die area | at most 142,400 um2 | 142,259 um2 | same floorplan check |
-| Partition utilization | partitions start at 62% | slice 65.0% routed (62% of its synthesized area at the outline); hub 24.8% routed, since the spine row sets its width (specification, floorplan section) | release 1.1 sign-off runs (utilisation figure) |
-| Throughput | at least 99 headers per 100 cycles | 100 | bench `test=workload`, release 1.1 sign-off runs |
-| Latency, hub input to east output | at most 22 cycles | 19 (18 with sleeping slices) | bench `test=latency`, release 1.1 sign-off runs |
-| Same-QP gap | at most 8 cycles | 8 | bench `test=same_qp`, release 1.1 sign-off runs |
-| Setup and hold, both modes, SS/TT/FF, extracted, 5% OCV | met | hub +27.3/+7.3 ps, slice +49.6/+10.0 ps, top +53.2/+2.9 ps | release 1.1 sign-off runs |
-| Flat timing of the hierarchy | met | setup +53.1 ps (SS), hold +2.9 ps (FF) functional, +2.9 ps shift at FF; the same from the hand-off alone | `make flat-timing` and `make handoff-check`, release 1.1, sign-off parasitics |
-| Partition budgets at the four slice placements | met | every pin inside its budget; closest `u_slice0/sleep_ack`, 640.6 of 672 ps | `make partition-budgets`, release 1.1 |
-| SLVT share of cells | at most 32% | 4.6% slice, 18.3% hub, 7.5% top, 6.1% overall | `make slvt-share`, release 1.1 |
-| Idle over full-load standard-cell power | at most 15% at TT | 4.0% at TT, 8.2% at SS (estimate: typical-only SRAM views) | `make idle-power`, release 1.1, sign-off parasitics |
-| Static IR drop | 0.5% in a partition, 1.5% at the top | hub 0.24%, slice 0.19%, top 1.27% on VSS, 0.96% on VDD and 0.54% on VDDPLL (estimates) | release 1.1 sign-off runs |
-| Coverage of lines and branches | at least 90% | 100% at every level | sign-off coverage check, release 1.1 |
-| Mutants caught | 26 of 30 and 14 of 20 | top 27/20, hub 28/19, slice 27/19; every survivor with its reason in `tb/survivors` | sign-off mutant check, release 1.1 |
-| Size | about 55,000 cells per slice, 30,000 in hub and top | 17,321 slice, 4,884 hub, 19,316 top (synthesis, sign-off size check); 22,088, 7,236 and 36,834 routed without fill, tap and decap cells (`make slvt-share`) | release 1.1 |
+| Die aspect ratio | 1.6:1 within 1%, long side east-west | 1.601:1 (477.25 x 298.08 um) | `make layout-figures`, release 1.2 |
+| Channels between partitions | at most 12 um | 11.98 um widest (column channel), spine 11.87 and 11.93 um | `make layout-figures`, release 1.2 |
+| Die area | at most 142,400 um2 | 142,259 um2 | release 1.2 sign-off runs |
+| Partition utilization | partitions start at 62% | slice 65.0% routed (62% of its synthesized area at the outline); hub 24.8% routed, since the spine row sets its width (specification, floorplan section) | release 1.2 sign-off runs (layouts as in 1.1) |
+| Throughput | at least 99 headers per 100 cycles | 100 | bench `test=workload`, release 1.2 sign-off runs |
+| Latency, hub input to east output | at most 22 cycles | 19 (18 with sleeping slices) | bench `test=latency`, release 1.2 sign-off runs |
+| Same-QP gap | at most 8 cycles | 8 | bench `test=same_qp`, release 1.2 sign-off runs |
+| Setup and hold, both modes, SS/TT/FF, extracted, 5% OCV | met | hub +27.3/+7.3 ps, slice +49.6/+10.0 ps, top +30.2/+7.7 ps | release 1.2 sign-off runs |
+| Flat timing of the hierarchy | met | setup +30.2 ps (SS), hold +7.7 ps (FF) in both modes; the same from the hand-off alone | `make flat-timing` and `make handoff-check`, release 1.2, sign-off parasitics |
+| Partition budgets at the four slice placements | met | every pin inside its budget; closest `u_slice0/sleep_ack`, 653.7 of 672 ps | `make partition-budgets`, release 1.2 |
+| SLVT share of cells | at most 32% | 4.6% slice, 18.3% hub, 8.7% top, 6.4% overall | `make slvt-share`, release 1.2 |
+| Idle over full-load standard-cell power | at most 15% at TT | 3.99% at TT, 8.22% at SS (estimate: typical-only SRAM views) | `make idle-power`, release 1.2, run again after the sign-off runs with their parasitics |
+| Static IR drop | 0.5% in a partition, 1.5% at the top | hub 0.24%, slice 0.19%, top 1.27% on VSS, 0.96% on VDD and 0.54% on VDDPLL (estimates) | release 1.2 sign-off runs |
+| Coverage of lines and branches | at least 90% | 100% at every level | sign-off coverage check, release 1.2 |
+| Mutants caught | 26 of 30 and 14 of 20 | top 27/20, hub 28/19, slice 27/19; every survivor with its reason in `tb/survivors` | sign-off mutant check, release 1.2 |
+| Size | about 55,000 cells per slice, 30,000 in hub and top | 17,321 slice, 4,884 hub, 19,316 top (synthesis, sign-off size check); 22,088, 7,236 and 34,656 routed without fill, tap and decap cells (`make slvt-share`) | release 1.2 |
 
 Size is an estimate in the specification, and the window already stands at its largest accepted value
 (256). Power and IR figures rest on typical-only SRAM views and are estimates. The sign-off command's
@@ -108,10 +126,14 @@ sign-off and must be installed on the machine.
                      # the flow through detailed routing, early sign-off, placed and routed slack and
                      # router violations against signoff/pending, scan shift, reset and equivalence checks
     make gds         # every level to GDS (gds-rxv_hub, gds-rxv_slice, gds-rxv_top)
-    make signoff     # every level to GDS, the whole sign-off at hub, slice and top, then the project's own checks
+    make signoff     # every level to GDS, the whole sign-off at hub, slice and top, then the project's own checks;
+                     # under make -j2 the checks that read only the layouts run beside the levels
     make handoff     # the views for chip integration in build/handoff (see Hand-off below)
     make handoff-check   # the flat timing of the top from build/handoff alone, against make flat-timing
     make layout-figures  # placements, pins and grid of the routed top, for the integration notes
+    make hold-buffers    # the routed top's hold buffers by the kind of path that each serves
+    make top-cells       # count, area and TT and SS leakage of the routed top's own cells and hold buffers
+    make model-diff      # the partitions' models of the flow's and the sign-off extraction compared
     make model       # the Murphi models (outside CI)
 
 The project's own checks, which cover what the sign-off command does not, are `scan-sim` (every chain of
@@ -119,7 +141,10 @@ every level), `reset-sim` (four-state, no control output unknown after reset), `
 `partition-budgets`, `slvt-share`, `idle-power` and `equivalence`. Each has a target that shows it
 failing on a kept bad input (`check-sim-cases`, `check-timing-cases`, `check-slvt-cases`,
 `check-power-cases`, `equivalence-cases`, and the pytest cases in `tests/`). `make handoff-check` fails
-on an SDC that sources a missing file (`check-handoff-cases`, in `make test`).
+on an SDC that sources a missing file (`check-handoff-cases`, in `make test`). The two reports of the
+routed top, `make hold-buffers` and `make top-cells`, fail on a missing input and on a line that they
+cannot read (`check-hold-cases`, `check-top-cells-cases`, outside `make test`, since they need a
+routed top and its sign-off extraction).
 
 ## Hand-off
 
