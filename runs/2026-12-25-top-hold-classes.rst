@@ -187,7 +187,7 @@ Area and leakage of release 1.1
 -------------------------------
 
 ``make top-cells`` at commit 588e2df, whose design files are those of e644422, read the same
-``build/rxv_top/layout/final.odb`` in two laypnr sessions, one at TT with the sign-off run's
+``build/rxv_top/layout/final.odb`` in two timing sessions of the layout tool, one at TT with the sign-off run's
 ``TT.spef`` and one at SS with its ``SS.spef``, in 12 s on 3 threads. The figures cover the top's own
 standard cells only. The partitions and the PLL are left out (the top has no SRAM of its own), and so
 are fill, decap and taps.
