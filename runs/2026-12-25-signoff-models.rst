@@ -145,13 +145,14 @@ both modes at SS, TT and FF.
 Hand-off
 --------
 
-``make handoff`` and ``make handoff-check`` ran on a clean checkout of commit c16c9d5. The hand-off
+``make handoff`` and ``make handoff-check`` ran on a clean checkout that held the changes of commits
+607ae93 to 029015b on the design files of release 1.1. The hand-off
 holds 56 files as before. Every ``.lib`` equals the model in ``build/<level>/signoff_views/``, and
 every resolved SDC has the text of the release's apart from the commit in its header, so the top's
 budget sessions chose the same reference pins with the new partition models as the release run did
 with the old ones.
 
-.. list-table:: Hand-off of commit c16c9d5
+.. list-table:: Hand-off with the changes of commits 607ae93 to 029015b on release 1.1
    :header-rows: 1
 
    * - Target

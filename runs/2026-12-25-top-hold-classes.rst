@@ -4,7 +4,7 @@ Top hold buffers by path class
 The routed top of release 1.1 (commit e644422, clean build) carries 2,725 hold buffers, 7.4% of its
 36,834 routed cells (fill and taps aside). This record sorts them by the kind of path that each one
 serves and gives, for each class, the hold slack before repair and the clock arrivals at both ends.
-The figures come from ``make hold-buffers`` in a clone at commit 9ec08c3, whose design files are
+The figures come from ``make hold-buffers`` with the scripts of commit bf68344, in a clone whose design files are
 those of e644422, reading ``build/rxv_top/layout/final.odb`` and the sign-off run's
 ``build/signoff/rxv_top/parasitics/FF.spef``. The target ran in 14.2 s on 2 threads.
 
@@ -186,7 +186,7 @@ between the top's own core-clock registers (``g_capture`` into ``g_capture``, ``
 Area and leakage of release 1.1
 -------------------------------
 
-``make top-cells`` at commit 588e2df, whose design files are those of e644422, read the same
+``make top-cells`` with the scripts of commit 9d0c200, in a clone whose design files are those of e644422, read the same
 ``build/rxv_top/layout/final.odb`` in two timing sessions of the layout tool, one at TT with the sign-off run's
 ``TT.spef`` and one at SS with its ``SS.spef``, in 12 s on 3 threads. The figures cover the top's own
 standard cells only. The partitions and the PLL are left out (the top has no SRAM of its own), and so

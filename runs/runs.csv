@@ -39,7 +39,7 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 13,2026-12-25,e644422,rxv_hub,sign-off,27.3,0,7.3,13,0,11654,release 1.1 clean run: SIGNOFF PASS with --record; IR 0.24%; mutants 28/30 19/20
 13,2026-12-25,e644422,rxv_slice,sign-off,49.6,0,10.0,1,0,18188,release 1.1 clean run: SIGNOFF PASS with --record; IR 0.19%; mutants 27/30 19/20
 13,2026-12-25,e644422,rxv_top,sign-off,53.2,0,2.9,7,0,142259,release 1.1 clean run: SIGNOFF PASS with --record; IR 1.27% VSS; flat timing +53.1/+2.9 ps with the resolved SDC; budgets met (closest 31.4 ps); idle 3.96% TT; handoff-check equal to flat timing
-14,2026-12-25,c16c9d5,rxv_top,sign-off (partial),53.2,0,2.9,,,142259,--only timing on the release 1.1 layouts with the partitions timed by their models of the sign-off extraction: 8 timing checks passed; same WNS and reference pins as with the flow's models; handoff-check PASS
+14,2026-12-25,029015b,rxv_top,sign-off (partial),53.2,0,2.9,,,142259,--only timing on the release 1.1 layouts (changes of 607ae93 to 029015b on the 1.1 design files) with the partitions timed by their models of the sign-off extraction: 8 timing checks passed; same WNS and reference pins as with the flow's models; handoff-check PASS
 15,2026-12-25,08eb0c4,rxv_hub,sign-off,27.3,0,7.3,13,0,11654,release 1.2 clean run: SIGNOFF PASS with --record; layout as in 1.1; IR 0.24%; mutants 28/30 19/20
 15,2026-12-25,08eb0c4,rxv_slice,sign-off,49.6,0,10.0,1,0,18188,release 1.2 clean run: SIGNOFF PASS with --record; layout as in 1.1; IR 0.19%; mutants 27/30 19/20
 15,2026-12-25,08eb0c4,rxv_top,sign-off,30.2,0,7.7,7,0,142259,release 1.2 clean run: SIGNOFF PASS with --record (partitions timed by their sign-off extraction models); slices 1 and 3 behind two clock buffers each; 712 hold buffers (2725 in 1.1); flat timing +30.2/+7.7 ps; budgets met (closest u_slice0/sleep_ack 18.3 ps); handoff-check equal to flat timing
