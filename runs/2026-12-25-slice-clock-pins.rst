@@ -158,8 +158,9 @@ release layout with the sign-off SPEF at FF:
    u_slice3/clk      159.0   174.56   11.8    149.1    188.9      308.1
 
 The four slices' result registers now clock within 5 ps of each other at FF (303 to 308 ps), where
-1.1 had them at 278 to 305 ps. The 159 buffers left in the slice class serve paths that were at
-+10.3 ps or better before repair, and so sit under the repair's 15 ps margin. The scan and port
+1.1 had them at 278 to 305 ps. Without the 159 buffers left in the slice class, their paths would
+come within a few ps of the repair's 15 ps margin (+10.3 ps worst and +16.0 ps median on the final
+layout, where the repair saw its own estimate at the time). The scan and port
 classes keep their causes: shift paths into SI pins between the top's own registers, and the inputs
 ``ring_in`` (minimum delay 0 from the mean ``ring_clk`` arrival) and ``hdr_data`` (taken 20 ps early
 by the repair).

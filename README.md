@@ -65,7 +65,8 @@ Open items, none of which a sign-off check judges:
   one. The best figure of the candidates tried was 5 tracks (`runs/2026-12-25-pll-access.rst`). The
   hub's and the slice's global routes end with 13 and 1 tracks and were not looked at.
 - 712 hold buffers remain at the top: 282 on shift paths into SI pins, 234 on the inputs `ring_in`
-  and `hdr_data`, 159 on slice results with under 15 ps of hold before repair. The limit on a slice
+  and `hdr_data`, 159 on slice results whose paths come within a few ps of the repair's 15 ps
+  margin without them (+10.3 ps worst, +16.0 ps median on the final layout). The limit on a slice
   pin's delay is judged on the tree stage's estimate, which gave 51 ps at SS where the routed
   layout gives about 70 ps. The budget check after routing holds, and the closest slice pin is
   `u_slice0/sleep_ack` with 18.3 ps.
