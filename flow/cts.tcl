@@ -1,7 +1,7 @@
 # Clock trees, then setup and hold repair at both corners
 
 source [file join [file dirname [info script]] setup.tcl]
-load_stage placed 1
+load_stage spares 1
 unset_propagated_clock [all_clocks]
 
 # Memory clock pins
@@ -25,7 +25,8 @@ foreach inst [[block] getInsts] {
     set neighbours {}
     foreach other [$net getITerms] {
       set other_inst [$other getInst]
-      if {[[$other getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [[$other_inst getMaster] getName]]} {
+      if {[[$other getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [[$other_inst getMaster] getName]]
+          && ![string match spare_* [$other_inst getName]]} {
         lappend neighbours $other_inst
       }
     }
@@ -45,6 +46,13 @@ estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -max_slew $clock_max_slew
 set_propagated_clock [all_clocks]
+
+# Spare flops and clock gates held
+foreach inst [[block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 
 # Memory clock pins onto the register tree
 # Each memory gets a buffer of its own beside the leaf that is nearest to it and clocks a

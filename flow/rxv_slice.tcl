@@ -89,6 +89,9 @@ set grid_connects {{M1 M2} {M2 M5} {M5 M6}}
 set grid_blocks {sram fakeram_.* {0 0 0 0} {{M4 M5 {} 1} {M5 M6}}}
 set grid_macro_straps(sram) {{M5 0.216 0.072 1.5 0.4}}
 
+# Spare flops
+set spare_clock clk
+
 # Scan
 # Chains for each clock root, in port order. The constraints time each chain's ports to its clock.
 set scan_chain_plan {clk 12 ring_clk 1}

@@ -163,6 +163,10 @@ set pll_straps {
   {M9 1.6 4.64 40.0 31.152 {VDDPLL VSS}}
 }
 
+# Spare flops
+# The top's own registers hang off the merge gate, so its spare flops do too.
+set spare_clock u_merge_gate.u_icg/GCLK
+
 # Scan
 # Chains for each clock root, in port order. The constraints time each chain's ports to its clock.
 set scan_chain_plan {u_pll/clk_out 16 ring_clk 1 ref_clk 1}

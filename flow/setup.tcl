@@ -63,6 +63,14 @@ foreach flavor {R L SL} {
   }
 }
 
+# Spare cells
+# Groups of the mix stand over the placed logic so that every cell lies within 30 um of a
+# whole group. The plan counts 24 um between bins of 3 um, and the rest is for the
+# bins' own size and the legalizer.
+source $flow_dir/spare_mix.tcl
+set spare_bin 3.0
+set spare_reach 24.0
+
 # Level settings
 source $flow_dir/$level.tcl
 

@@ -39,10 +39,10 @@ proc clock_root {iterm} {
   error "[[$iterm getInst] getName] has an unconnected clock pin"
 }
 
-# Scan flops by clock
+# Scan flops by clock, spares apart
 array set domain_flops {}
 foreach inst [[block] getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} {
+  if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set root [clock_root [$inst findITerm CLK]]

@@ -1,0 +1,211 @@
+# Spare cells in groups over the placed logic, after detailed placement
+
+source [file join [file dirname [info script]] setup.tcl]
+load_stage placed
+
+proc physical_only {master} {
+  return [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]
+}
+
+# Placed logic in bins
+# Each bin of spare_bin um counts the standard cells whose centres lie in it. A group
+# placed at a bin's centre covers every bin whose centre lies within spare_reach of it,
+# which leaves half a bin's diagonal and the legalizer's moves inside the plan's 30 um.
+set bin [dbu $spare_bin]
+set reach [expr {int(round($spare_reach / $spare_bin))}]
+set logic_area 0.0
+array set cells_in {}
+foreach inst [[block] getInsts] {
+  set master [$inst getMaster]
+  if {![$master isCore] || [physical_only $master]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    error "[$inst getName] is already in the design"
+  }
+  set logic_area [expr {$logic_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  set box [$inst getBBox]
+  set key [expr {([$box xMin] + [$box xMax]) / 2 / $bin}],[expr {([$box yMin] + [$box yMax]) / 2 / $bin}]
+  incr cells_in($key)
+}
+
+# Port buffers come later, beside their pins, so each pin counts as a cell too.
+foreach bterm [[block] getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    set box [$bpin getBBox]
+    set key [expr {([$box xMin] + [$box xMax]) / 2 / $bin}],[expr {([$box yMin] + [$box yMax]) / 2 / $bin}]
+    incr cells_in($key)
+  }
+}
+
+# Groups by greedy cover
+# Each round takes the bin whose reach covers the most cells not yet covered. Only the
+# candidates near the last choice change their count, so only those are counted again.
+proc reach_bins {key} {
+  lassign [split $key ,] bx by
+  set found {}
+  for {set dx -$::reach} {$dx <= $::reach} {incr dx} {
+    set span [expr {$::reach - abs($dx)}]
+    for {set dy -$span} {$dy <= $span} {incr dy} {
+      set other [expr {$bx + $dx}],[expr {$by + $dy}]
+      if {[info exists ::cells_in($other)]} {
+        lappend found $other
+      }
+    }
+  }
+  return $found
+}
+
+proc uncovered_count {key} {
+  set count 0
+  foreach other [reach_bins $key] {
+    if {![info exists ::covered($other)]} {
+      incr count $::cells_in($other)
+    }
+  }
+  return $count
+}
+
+array set covered {}
+array set gain {}
+foreach key [array names cells_in] {
+  set gain($key) [uncovered_count $key]
+}
+set anchors {}
+while {1} {
+  set best ""
+  foreach key [lsort [array names gain]] {
+    if {$best eq "" || $gain($key) > $gain($best)} {
+      set best $key
+    }
+  }
+  if {$best eq "" || $gain($best) == 0} {
+    break
+  }
+  lappend anchors $best
+  foreach other [reach_bins $best] {
+    set covered($other) 1
+  }
+  lassign [split $best ,] best_x best_y
+  foreach key [array names gain] {
+    lassign [split $key ,] bx by
+    if {abs($bx - $best_x) + abs($by - $best_y) <= 2 * $reach} {
+      set gain($key) [uncovered_count $key]
+    }
+  }
+}
+
+# Rows beside each anchor
+set rows {}
+foreach row [[block] getRows] {
+  set box [$row getBBox]
+  lappend rows [list [$box xMin] [$box xMax] [$box yMin] [$row getOrient]]
+}
+
+# Groups
+set low_master [[ord::get_db] findMaster [dict get $spare_mix tielo]]
+set spare_area 0.0
+if {[string match */* $spare_clock]} {
+  lassign [split $spare_clock /] clock_inst clock_pin
+  set clock_net [[[block] findInst $clock_inst] findITerm $clock_pin]
+} else {
+  set clock_net [[block] findBTerm $spare_clock]
+}
+set clock_net [$clock_net getNet]
+set report [open $layout_dir/reports/spares.txt w]
+set group 0
+foreach anchor $anchors {
+  lassign [split $anchor ,] bx by
+  set x [expr {$bx * $bin + $bin / 2}]
+  set y [expr {$by * $bin + $bin / 2}]
+  set prefix [format spare_g%03d $group]
+
+  # The three rows nearest the anchor that reach it
+  set near {}
+  foreach row $rows {
+    lassign $row x_min x_max row_y orient
+    if {$x_min <= $x && $x <= $x_max} {
+      lappend near [list [expr {abs($row_y - $y)}] $row_y $orient $x_min $x_max]
+    }
+  }
+  set near [lrange [lsort -integer -index 0 $near] 0 2]
+  if {[llength $near] == 0} {
+    error "$prefix: no row reaches [microns $x] [microns $y]"
+  }
+
+  set low [odb::dbNet_create [block] ${prefix}_low]
+  set cells {}
+  foreach {kind master_name} $spare_mix {
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+      error "spare mix: no master $master_name"
+    }
+    set inst [odb::dbInst_create [block] $master ${prefix}_$kind]
+    lappend cells $inst
+    set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $low
+      }
+    }
+    if {[string match SDF* $master_name]} {
+      [$inst findITerm CLK] disconnect
+      [$inst findITerm CLK] connect $clock_net
+    }
+    if {$kind eq "tielo"} {
+      [$inst findITerm L] connect $low
+    }
+  }
+
+  # Cells fill the nearest rows in turn, centred on the anchor, and are legalized below.
+  set widths [lrepeat [llength $near] 0]
+  set placed_in [lrepeat [llength $near] {}]
+  foreach inst $cells {
+    set index 0
+    for {set r 1} {$r < [llength $near]} {incr r} {
+      if {[lindex $widths $r] < [lindex $widths $index]} {
+        set index $r
+      }
+    }
+    lset widths $index [expr {[lindex $widths $index] + [[$inst getMaster] getWidth]}]
+    lset placed_in $index [concat [lindex $placed_in $index] [list $inst]]
+  }
+  set site_width [dbu 0.054]
+  foreach entry $near row_cells $placed_in row_width $widths {
+    lassign $entry distance row_y orient x_min x_max
+    set cell_x [expr {max($x_min, min($x_max - $row_width, $x - $row_width / 2))}]
+    set cell_x [expr {$x_min + ($cell_x - $x_min) / $site_width * $site_width}]
+    foreach inst $row_cells {
+      $inst setOrient $orient
+      $inst setLocation $cell_x $row_y
+      $inst setPlacementStatus PLACED
+      set cell_x [expr {$cell_x + [[$inst getMaster] getWidth]}]
+    }
+  }
+
+  # Logic cells, ties and the tie net are held from here on. The flop and the clock gate
+  # are held only once the tree is built, since the tree builder stops at a held sink.
+  foreach inst $cells {
+    if {![regexp {^(SDF|ICG)} [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+  $low setDoNotTouch 1
+
+  puts $report [format "%s %.2f %.2f %d cells" $prefix [microns $x] [microns $y] [llength $cells]]
+  incr group
+}
+
+detailed_placement
+check_placement -verbose
+
+set share [expr {100.0 * $spare_area / ($logic_area + $spare_area)}]
+puts $report [format "groups %d, spare area %.2f um2, %.2f%% of %.2f um2 of standard cells" \
+  $group $spare_area $share [expr {$logic_area + $spare_area}]]
+close $report
+puts [format "spares: %d groups, %.2f um2, %.2f%% of the standard-cell area" $group $spare_area $share]
+if {$share < 1.0 || $share > 4.0} {
+  error [format "spare share %.2f%% lies outside 1%% to 4%%" $share]
+}
+
+save_stage spares
