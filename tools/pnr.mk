@@ -51,7 +51,7 @@ stage_constraints = $(FUNC_SDC_$(1)) $(wildcard constraints/rxv_common.sdc const
 # Stage rules: level, stage, previous stage
 define pnr_stage
 build/$(1)/layout/$(2).hash: $(if $(3),build/$(1)/layout/$(3).odb,$(pnr_inputs_$(1))) FORCE
-	$$(call pnr_hash,flow/setup.tcl flow/$(1).tcl flow/$(2).tcl $$(call stage_constraints,$(1)) $(if $(3),build/$(1)/layout/$(3).odb,$(pnr_inputs_$(1))),$(NETLIST_$(1)) $(FUNC_SDC_$(1)))
+	$$(call pnr_hash,flow/setup.tcl flow/spare_mix.tcl flow/$(1).tcl flow/$(2).tcl $$(call stage_constraints,$(1)) $(if $(3),build/$(1)/layout/$(3).odb,$(pnr_inputs_$(1))),$(NETLIST_$(1)) $(FUNC_SDC_$(1)))
 
 build/$(1)/layout/$(2).odb: build/$(1)/layout/$(2).hash
 	@mkdir -p build/$(1)/layout/logs
@@ -64,7 +64,7 @@ build/$(1)/layout/$(2).odb: build/$(1)/layout/$(2).hash
 endef
 
 PNR_STAGE_PAIRS := pins:floorplan taps:pins grid:taps scan:grid global_place:scan \
-  stitch:global_place repair_design:stitch placed:repair_design cts:placed \
+  stitch:global_place repair_design:stitch placed:repair_design spares:placed cts:spares \
   global_route:cts detailed_route:global_route eco:detailed_route final:eco
 $(foreach level,$(PNR_LEVELS),\
   $(eval $(call pnr_stage,$(level),floorplan,)) \
@@ -192,8 +192,8 @@ CHECK_LEFS := $(foreach f,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(f)_1x_2201
   $(wildcard $(PLATFORM_DIR)/lef/fakeram_256x*.lef) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 check_lefs_rxv_top = views/core_pll/core_pll.lef $(foreach p,$(PNR_PARTITIONS),build/$(p)/abstract/$(p).lef)
 
-build/%/layout/reports/floorplan_check.txt: build/%/layout/placed.odb scripts/check_floorplan.py flow/%.tcl
-	@PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_floorplan.py --level $* --def build/$*/layout/placed.def \
+build/%/layout/reports/floorplan_check.txt: build/%/layout/spares.odb scripts/check_floorplan.py flow/%.tcl
+	@PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_floorplan.py --level $* --def build/$*/layout/spares.def \
 	  --settings flow/$*.tcl --limits signoff/$*.limits.toml $(if $(filter $*,$(PNR_PARTITIONS)),--partition) \
 	  $(addprefix --lef ,$(CHECK_LEFS) $(check_lefs_$*)) > $@.new || { cat $@.new; exit 1; }
 	@mv $@.new $@
