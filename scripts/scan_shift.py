@@ -92,13 +92,14 @@ def plain_name(name):
 
 
 def check_members(label, module, chains, own_count):
-    """Every scan flop of the module sits on exactly one chain, and only scan flops do."""
+    """Every scan flop of the module sits on exactly one chain, and only scan flops do.
+    Spare flops (spare_*) stay off the chains."""
     if len(chains) != own_count:
         raise CheckError(f"{label}: report has {len(chains)} chains, the package gives {own_count}")
     flops = set()
     for master, instances in module.masters.items():
         if master.startswith("SDF"):
-            flops.update(instances)
+            flops.update(name for name in instances if not name.startswith("spare_"))
     listed = {plain_name(instance) for members in chains.values() for instance, clock in members}
     unlisted = sorted(flops - listed)
     unknown = sorted(listed - flops)
