@@ -60,6 +60,8 @@ endef
 
 check-sim-cases:
 	$(call sim_case,scan,scan_small,pass,^PASS scan_small scan shift,,$(SCAN_CASE) --netlist tests/cases/scan_small.v)
+	$(call sim_case,scan,scan_spare,pass,^PASS scan_small scan shift,,$(SCAN_CASE) --netlist tests/cases/scan_spare.v)
+	$(call sim_case,scan,scan_off_chain,fail,1 scan flops are on no chain. first core_reg_5,,$(SCAN_CASE) --netlist tests/cases/scan_off_chain.v)
 	$(call sim_case,scan,scan_skip,fail,scan_out\[1\] latency 3,,$(SCAN_CASE) --netlist tests/cases/scan_skip.v)
 	$(call sim_case,scan,scan_gate_closed,fail,scan_out\[0\] no latency fits,,$(SCAN_CASE) --netlist tests/cases/scan_gate_closed.v)
 	$(call sim_case,scan,scan_bad_pin,fail,^FAIL scan_small scan shift: the simulator exited,,$(SCAN_CASE) --netlist tests/cases/scan_bad_pin.v)
@@ -68,4 +70,4 @@ check-sim-cases:
 	$(call sim_case,scan,scan_time_out,fail,^FAIL scan_small scan shift: time-out,0.001,$(SCAN_CASE) --netlist tests/cases/scan_small.v)
 	$(call sim_case,reset,reset_small,pass,^PASS reset_small reset,,$(RESET_CASE) --netlist tests/cases/reset_small.v)
 	$(call sim_case,reset,reset_stuck_valid,fail,out_valid is x,,$(RESET_CASE) --netlist tests/cases/reset_stuck_valid.v)
-	@echo "simulation cases: 2 good inputs passed, 7 bad inputs failed"
+	@echo "simulation cases: 3 good inputs passed, 8 bad inputs failed"
