@@ -95,7 +95,7 @@ set grid_connects {{M1 M2} {M2 M5} {M5 M6}}
 set grid_blocks {regfile fakeregfile_.* {0 0 0 0} {{M4 M5 {} 1} {M5 M6}}}
 set grid_macro_straps(regfile) {{M5 0.216 0.072 1.5 0.4}}
 
-# Spare flops
+# Spare cells
 set spare_clock clk
 
 # Scan

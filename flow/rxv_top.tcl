@@ -163,7 +163,7 @@ set pll_straps {
   {M9 1.6 4.64 40.0 31.152 {VDDPLL VSS}}
 }
 
-# Spare flops
+# Spare cells
 # The top's own registers hang off the merge gate, so its spare flops do too.
 set spare_clock u_merge_gate.u_icg/GCLK
 

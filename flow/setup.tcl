@@ -64,12 +64,13 @@ foreach flavor {R L SL} {
 }
 
 # Spare cells
-# Groups of the mix stand over the placed logic so that every cell lies within 30 um of a
-# whole group. The plan counts 24 um between bins of 3 um, and the rest is for the
-# bins' own size and the legalizer.
+# Groups of the mix stand over every row, so that each cell, also those that the tree and
+# the repairs add later, lies within 30 um of a whole group. A group covers the 3 um bins
+# within 27 um of its own bin, which keeps the bins' size inside the plan's 30 um. At
+# 24 um the top's groups took 4.8% of its cell area, over the plan's 4%.
 source $flow_dir/spare_mix.tcl
 set spare_bin 3.0
-set spare_reach 24.0
+set spare_reach 27.0
 
 # Level settings
 source $flow_dir/$level.tcl

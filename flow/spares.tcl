@@ -8,9 +8,8 @@ proc physical_only {master} {
 }
 
 # Placed logic in bins
-# Each bin of spare_bin um counts the standard cells whose centres lie in it. A group
-# placed at a bin's centre covers every bin whose centre lies within spare_reach of it,
-# which leaves half a bin's diagonal and the legalizer's moves inside the plan's 30 um.
+# A bin of spare_bin um is to be covered when a standard cell's centre lies in it. A group
+# placed at a bin's centre covers every bin whose centre lies within spare_reach of it.
 set bin [dbu $spare_bin]
 set reach [expr {int(round($spare_reach / $spare_bin))}]
 set logic_area 0.0
@@ -26,21 +25,31 @@ foreach inst [[block] getInsts] {
   set logic_area [expr {$logic_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   set box [$inst getBBox]
   set key [expr {([$box xMin] + [$box xMax]) / 2 / $bin}],[expr {([$box yMin] + [$box yMax]) / 2 / $bin}]
-  incr cells_in($key)
+  set cells_in($key) 1
 }
 
-# Port buffers come later, beside their pins, so each pin counts as a cell too.
+# Repair, the tree and hold repair add cells later wherever rows run, so every bin that a
+# row crosses is covered too, and so is each pin, beside which its port buffer goes.
+foreach row [[block] getRows] {
+  set box [$row getBBox]
+  set by [expr {([$box yMin] + [$box yMax]) / 2 / $bin}]
+  for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
+    set cells_in($bx,$by) 1
+  }
+}
 foreach bterm [[block] getBTerms] {
   foreach bpin [$bterm getBPins] {
     set box [$bpin getBBox]
     set key [expr {([$box xMin] + [$box xMax]) / 2 / $bin}],[expr {([$box yMin] + [$box yMax]) / 2 / $bin}]
-    incr cells_in($key)
+    set cells_in($key) 1
   }
 }
 
-# Groups by greedy cover
-# Each round takes the bin whose reach covers the most cells not yet covered. Only the
-# candidates near the last choice change their count, so only those are counted again.
+# Groups by a sweep
+# The first bin not yet covered, from west to east and then south to north, takes the
+# group that covers it and the most bins not yet covered. A greedy cover of the whole
+# level left small gaps along the strips' edges that took a group each: 101 groups at the
+# top against 82 from the sweep.
 proc reach_bins {key} {
   lassign [split $key ,] bx by
   set found {}
@@ -56,42 +65,35 @@ proc reach_bins {key} {
   return $found
 }
 
-proc uncovered_count {key} {
-  set count 0
-  foreach other [reach_bins $key] {
-    if {![info exists ::covered($other)]} {
-      incr count $::cells_in($other)
-    }
-  }
-  return $count
-}
-
-array set covered {}
-array set gain {}
+set order {}
 foreach key [array names cells_in] {
-  set gain($key) [uncovered_count $key]
+  lappend order [concat [split $key ,] $key]
 }
+set order [lsort -integer -index 0 [lsort -integer -index 1 $order]]
+array set covered {}
 set anchors {}
-while {1} {
-  set best ""
-  foreach key [lsort [array names gain]] {
-    if {$best eq "" || $gain($key) > $gain($best)} {
-      set best $key
-    }
+foreach entry $order {
+  set key [lindex $entry 2]
+  if {[info exists covered($key)]} {
+    continue
   }
-  if {$best eq "" || $gain($best) == 0} {
-    break
+  set best ""
+  set best_count -1
+  foreach candidate [reach_bins $key] {
+    set count 0
+    foreach other [reach_bins $candidate] {
+      if {![info exists covered($other)]} {
+        incr count
+      }
+    }
+    if {$count > $best_count} {
+      set best $candidate
+      set best_count $count
+    }
   }
   lappend anchors $best
   foreach other [reach_bins $best] {
     set covered($other) 1
-  }
-  lassign [split $best ,] best_x best_y
-  foreach key [array names gain] {
-    lassign [split $key ,] bx by
-    if {abs($bx - $best_x) + abs($by - $best_y) <= 2 * $reach} {
-      set gain($key) [uncovered_count $key]
-    }
   }
 }
 
@@ -120,18 +122,14 @@ foreach anchor $anchors {
   set y [expr {$by * $bin + $bin / 2}]
   set prefix [format spare_g%03d $group]
 
-  # The three rows nearest the anchor that reach it
+  # The three rows nearest the anchor
   set near {}
   foreach row $rows {
     lassign $row x_min x_max row_y orient
-    if {$x_min <= $x && $x <= $x_max} {
-      lappend near [list [expr {abs($row_y - $y)}] $row_y $orient $x_min $x_max]
-    }
+    set distance [expr {abs($row_y - $y) + max(0, $x_min - $x, $x - $x_max)}]
+    lappend near [list $distance $row_y $orient $x_min $x_max]
   }
   set near [lrange [lsort -integer -index 0 $near] 0 2]
-  if {[llength $near] == 0} {
-    error "$prefix: no row reaches [microns $x] [microns $y]"
-  }
 
   set low [odb::dbNet_create [block] ${prefix}_low]
   set cells {}
