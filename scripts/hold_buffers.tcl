@@ -37,6 +37,8 @@ read_libraries FF
 read_db $odb
 if {$step eq "routed"} {
   read_spef $::env(SPEF)
+  source [file join [file dirname [info script]] spef_match.tcl]
+  check_spef_match $::env(SPEF)
 }
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

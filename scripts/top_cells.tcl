@@ -27,6 +27,8 @@ foreach file [concat [cell_liberty $corner] [macro_liberty $corner]] {
 read_libraries $corner
 read_db $odb
 read_spef $spef
+source [file join [file dirname [info script]] spef_match.tcl]
+check_spef_match $spef
 
 # Hold buffers by name: hold<N> from the resizer's repair, eco<round>_hold_<N> from flow/eco.tcl
 proc is_hold_buffer {name} {
