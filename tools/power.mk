@@ -114,21 +114,32 @@ top-cells: scripts/top_cells.tcl scripts/top_cells.py
 	@$(PYTHON) scripts/top_cells.py $(call top_cells_runs,$(TOP_CELLS_DIR)) > $(TOP_CELLS_DIR)/top_cells.txt; \
 	  status=$$?; cat $(TOP_CELLS_DIR)/top_cells.txt; exit $$status
 
-# Bad inputs: each must end in FAIL with its own fault. The first names an SS SPEF that is
-# not there, the second reads a kept SS summary with a line cut short.
+# Bad inputs: each must end in FAIL with its own fault. The sessions read the placed top,
+# which CI has. The first case names SPEFs that are not there, the second gives the TT
+# session a SPEF with a net that the top lacks and the SS session one of another design,
+# and the third reads a kept SS summary with a line cut short.
 TOP_CELLS_CASES := $(TOP_CELLS_DIR)_cases
-check-top-cells-cases:
+TOP_CELLS_CASE_ODB := build/rxv_top/layout/placed.odb
+check-top-cells-cases: $(TOP_CELLS_CASE_ODB)
 	@rm -rf $(TOP_CELLS_CASES) && mkdir -p $(TOP_CELLS_CASES)
-	@if $(MAKE) --no-print-directory top-cells TOP_CELLS_DIR=$(TOP_CELLS_CASES)/no_spef \
-	  TOP_CELLS_SPEF_SS=$(TOP_CELLS_CASES)/absent.spef > $(TOP_CELLS_CASES)/no_spef.txt 2>&1; then \
-	  echo "top cells case no_spef: passed a bad input"; exit 1; fi
-	@grep -q "^FAIL  SS session: missing input $(TOP_CELLS_CASES)/absent.spef" $(TOP_CELLS_CASES)/no_spef.txt \
-	  || { echo "top cells case no_spef: failed, but not on the missing SPEF"; exit 1; }
+	@if $(MAKE) --no-print-directory top-cells TOP_CELLS_DIR=$(TOP_CELLS_CASES)/no_spef TOP_CELLS_ODB=$(TOP_CELLS_CASE_ODB) \
+	  TOP_CELLS_SPEF_TT=$(TOP_CELLS_CASES)/absent.spef TOP_CELLS_SPEF_SS=$(TOP_CELLS_CASES)/absent.spef \
+	  > $(TOP_CELLS_CASES)/no_spef.txt 2>&1; then echo "top cells case no_spef: passed a bad input"; exit 1; fi
+	@grep -q "^FAIL  TT session: missing input $(TOP_CELLS_CASES)/absent.spef$$" $(TOP_CELLS_CASES)/no_spef.txt \
+	  || { cat $(TOP_CELLS_CASES)/no_spef.txt; echo "top cells case no_spef: failed, but not on the missing SPEF"; exit 1; }
+	@if $(MAKE) --no-print-directory top-cells TOP_CELLS_DIR=$(TOP_CELLS_CASES)/other_layout TOP_CELLS_ODB=$(TOP_CELLS_CASE_ODB) \
+	  TOP_CELLS_SPEF_TT=tests/cases/spef_unknown_net.spef TOP_CELLS_SPEF_SS=tests/cases/spef_other_design.spef \
+	  > $(TOP_CELLS_CASES)/other_layout.txt 2>&1; then echo "top cells case other_layout: passed a bad input"; exit 1; fi
+	@grep -q "^FAIL  TT session ended with exit code 1 (.*spef_unknown_net.spef: nets not in rxv_top: 1 (first no_such_net))" \
+	  $(TOP_CELLS_CASES)/other_layout.txt || { cat $(TOP_CELLS_CASES)/other_layout.txt; \
+	  echo "top cells case other_layout: failed, but not on the net that the top lacks"; exit 1; }
+	@grep -q "spef_other_design.spef is for design rxv_slice, the database for rxv_top" $(TOP_CELLS_CASES)/other_layout/SS/session.out \
+	  || { echo "top cells case other_layout: the SS session did not end on the SPEF of another design"; exit 1; }
 	@if $(PYTHON) scripts/top_cells.py --run TT tests/cases/top_cells_TT --run SS tests/cases/top_cells_unparsed_SS \
 	  > $(TOP_CELLS_CASES)/unparsed.txt; then echo "top cells case unparsed: passed a bad input"; exit 1; fi
 	@grep -q "^FAIL  tests/cases/top_cells_unparsed_SS/summary.txt:.*: unparsed line" $(TOP_CELLS_CASES)/unparsed.txt \
 	  || { echo "top cells case unparsed: failed, but not on the unparsed line"; exit 1; }
 	@$(PYTHON) scripts/top_cells.py --run TT tests/cases/top_cells_TT --run SS tests/cases/top_cells_SS \
 	  > $(TOP_CELLS_CASES)/good.txt || { cat $(TOP_CELLS_CASES)/good.txt; echo "top cells case good: failed a good input"; exit 1; }
-	@cat $(TOP_CELLS_CASES)/no_spef.txt $(TOP_CELLS_CASES)/unparsed.txt
-	@echo "top cells cases: the kept good pair passed, the missing SPEF and the unparsed line both failed"
+	@cat $(TOP_CELLS_CASES)/no_spef.txt $(TOP_CELLS_CASES)/other_layout.txt $(TOP_CELLS_CASES)/unparsed.txt
+	@echo "top cells cases: the kept good pair passed; the missing SPEFs, the SPEFs of other layouts and the unparsed line failed"

@@ -231,17 +231,27 @@ hold-buffers: scripts/hold_buffers.tcl scripts/hold_buffers.py
 	@$(call hold_session,unbuffered,$(HOLD_DIR)/unbuffered,$(HOLD_ODB) $(HOLD_SDC) $(HOLD_DIR)/routed/buffers.tsv,ROUTED_DIR=$(HOLD_DIR)/routed)
 	@$(call hold_check,$(HOLD_DIR)); status=$$?; cat $(HOLD_DIR)/hold_buffers.txt; exit $$status
 
-# Bad inputs: each must end in FAIL with its own fault. The placed database has no hold
-# buffer yet, and the second case names a SPEF that is not there.
+# Bad inputs: each must end in FAIL with its own fault. The cases read the placed top,
+# which CI has, with a SPEF of tests/cases: the placed database has no routed net, a SPEF
+# of another design, a SPEF with a net that the top lacks, and a SPEF that is not there.
 HOLD_CASES := $(HOLD_DIR)_cases
-check-hold-cases:
+HOLD_CASE_ODB := build/rxv_top/layout/placed.odb
+HOLD_CASE_LIST := placed:spef_top_reset.spef:'rxv_top has no routed signal net' \
+  other_design:spef_other_design.spef:'spef_other_design.spef is for design rxv_slice, the database for rxv_top' \
+  unknown_net:spef_unknown_net.spef:'spef_unknown_net.spef: nets not in rxv_top: 1 (first no_such_net)'
+check-hold-cases: $(HOLD_CASE_ODB)
 	@rm -rf $(HOLD_CASES) && mkdir -p $(HOLD_CASES)
-	@if $(MAKE) --no-print-directory hold-buffers HOLD_DIR=$(HOLD_CASES)/placed HOLD_ODB=build/rxv_top/layout/placed.odb \
-	  > $(HOLD_CASES)/placed.txt 2>&1; then echo "hold case placed: passed a bad input"; exit 1; fi
-	@grep -q "^FAIL  no hold buffer found in build/rxv_top/layout/placed.odb" $(HOLD_CASES)/placed.txt \
-	  || { echo "hold case placed: failed, but not on zero hold buffers"; exit 1; }
-	@if $(MAKE) --no-print-directory hold-buffers HOLD_DIR=$(HOLD_CASES)/no_spef HOLD_SPEF=$(HOLD_CASES)/absent.spef \
-	  > $(HOLD_CASES)/no_spef.txt 2>&1; then echo "hold case no_spef: passed a bad input"; exit 1; fi
-	@grep -q "^FAIL  routed session: missing input $(HOLD_CASES)/absent.spef" $(HOLD_CASES)/no_spef.txt \
-	  || { echo "hold case no_spef: failed, but not on the missing SPEF"; exit 1; }
-	@echo "hold cases: the placed database and the missing SPEF both failed"
+	@for entry in $(HOLD_CASE_LIST); do \
+	  case=$${entry%%:*}; rest=$${entry#*:}; spef=$${rest%%:*}; fault=$${rest#*:}; \
+	  if $(MAKE) --no-print-directory hold-buffers HOLD_DIR=$(HOLD_CASES)/$$case HOLD_ODB=$(HOLD_CASE_ODB) \
+	    HOLD_SPEF=tests/cases/$$spef > $(HOLD_CASES)/$$case.txt 2>&1; then echo "hold case $$case: passed a bad input"; exit 1; fi; \
+	  grep -q "^FAIL  routed session ended with exit code 1 (.*$$fault)" $(HOLD_CASES)/$$case.txt \
+	    || { cat $(HOLD_CASES)/$$case.txt; echo "hold case $$case: no failure on $$fault"; exit 1; }; \
+	  echo "hold case $$case: $$(grep '^FAIL' $(HOLD_CASES)/$$case.txt)"; \
+	done
+	@if $(MAKE) --no-print-directory hold-buffers HOLD_DIR=$(HOLD_CASES)/no_spef HOLD_ODB=$(HOLD_CASE_ODB) \
+	  HOLD_SPEF=$(HOLD_CASES)/absent.spef > $(HOLD_CASES)/no_spef.txt 2>&1; then echo "hold case no_spef: passed a bad input"; exit 1; fi
+	@grep -q "^FAIL  routed session: missing input $(HOLD_CASES)/absent.spef$$" $(HOLD_CASES)/no_spef.txt \
+	  || { cat $(HOLD_CASES)/no_spef.txt; echo "hold case no_spef: failed, but not on the missing SPEF"; exit 1; }
+	@echo "hold case no_spef: $$(grep '^FAIL' $(HOLD_CASES)/no_spef.txt)"
+	@echo "hold cases: 4 bad inputs failed"
