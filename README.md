@@ -143,9 +143,11 @@ every level), `reset-sim` (four-state, no control output unknown after reset), `
 failing on a kept bad input (`check-sim-cases`, `check-timing-cases`, `check-slvt-cases`,
 `check-power-cases`, `equivalence-cases`, and the pytest cases in `tests/`). `make handoff-check` fails
 on an SDC that sources a missing file (`check-handoff-cases`, in `make test`). The two reports of the
-routed top, `make hold-buffers` and `make top-cells`, fail on a missing input and on a line that they
-cannot read (`check-hold-cases`, `check-top-cells-cases`, outside `make test`, since they need a
-routed top and its sign-off extraction).
+routed top, `make hold-buffers` and `make top-cells`, fail on a missing input, on a line that they
+cannot read and on a SPEF that was not extracted from the database they read: its design name must be
+the block's, with one `*D_NET` for every routed signal net and none for another net
+(`scripts/spef_match.tcl`). Their cases (`check-hold-cases`, `check-top-cells-cases`, in `make test`)
+read the placed top with the small SPEFs of `tests/cases/`.
 
 ## Hand-off
 
