@@ -63,7 +63,11 @@ Open items, none of which a sign-off check judges:
 - The top's global route ends with 7 tracks of overflow on 7 GCell edges, each one track over in
   layer assignment at a column of via stacks under the top's M7 straps, and the router resolves every
   one. The best figure of the candidates tried was 5 tracks (`runs/2026-12-25-pll-access.rst`). The
-  hub's and the slice's global routes end with 13 and 1 tracks and were not looked at.
+  slice's global route ends with none (the 1 of the runs table is the count printed before the
+  router's last round). The hub's ends with 13 tracks in the strip under its westmost register file,
+  which the read data of the files behind it and the write bus to the east queues cross with only
+  M6 open over the file. No flow setting tried removed it without costing setup or hold at the stage, and
+  the detailed router resolves it (`runs/2026-12-25-partition-overflow.rst`).
 - 712 hold buffers remain at the top: 282 on shift paths into SI pins, 234 on the inputs `ring_in`
   and `hdr_data`, 159 on slice results whose paths come within a few ps of the repair's 15 ps
   margin without them (+10.3 ps worst, +16.0 ps median on the final layout). The limit on a slice
