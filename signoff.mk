@@ -282,3 +282,39 @@ $(LAYOUT_FIGURES): build/rxv_top/layout/final.def scripts/layout_figures.py scri
 	@$(PYTHON) scripts/layout_figures.py --def $< $(foreach f,$(CELL_LEFS),--lef $(f)) \
 	  $(foreach p,rxv_hub rxv_slice,--lef build/$(p)/abstract/$(p).lef) \
 	  --pll-lef views/core_pll/core_pll.lef > $@.new && mv $@.new $@
+
+# Spare cells of every routed level: count and area by kind, share of the standard-cell
+# area, groups and spread, with a picture of the groups over the routed cells. The layouts
+# are read from SPARE_LAYOUTS, so another build folder can be read without writing to it.
+# The rule builds nothing, so a level that has not been routed fails the check.
+SPARE_LAYOUTS ?= build
+SPARE_DIR ?= build/spare_cells
+SPARE_MIX ?= flow/spare_mix.tcl
+spare_lefs = $(CHECK_LEFS) $(if $(filter rxv_top,$(1)),views/core_pll/core_pll.lef \
+  $(foreach p,$(PNR_PARTITIONS),$(SPARE_LAYOUTS)/$(p)/abstract/$(p).lef))
+spare_layout = $(SPARE_LAYOUTS)/$(1)/layout/final
+
+.PHONY: spare-cells
+spare-cells: scripts/spare_cells.py scripts/spare_cells.tcl $(SPARE_MIX)
+	@mkdir -p $(SPARE_DIR)
+	@status=0; \
+	$(foreach level,$(PNR_LEVELS),rm -f $(SPARE_DIR)/$(level).*; \
+	  $(PYTHON) scripts/spare_cells.py --level $(level) --def $(call spare_layout,$(level)).def \
+	    --odb $(call spare_layout,$(level)).odb --mix $(SPARE_MIX) $(addprefix --lef ,$(call spare_lefs,$(level))) \
+	    --boxes $(SPARE_DIR)/$(level).boxes > $(SPARE_DIR)/$(level).txt 2>&1 || status=1; \
+	  if [ -f $(SPARE_DIR)/$(level).boxes ]; then \
+	    LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(call spare_lefs,$(level))" \
+	    DEF=$(call spare_layout,$(level)).def BOXES=$(SPARE_DIR)/$(level).boxes IMAGE=$(SPARE_DIR)/$(level).png \
+	    QT_QPA_PLATFORM=offscreen $(IMAGE_RUN) scripts/spare_cells.tcl \
+	      > $(SPARE_DIR)/$(level).image.out 2>&1 && test -s $(SPARE_DIR)/$(level).png \
+	      || { echo "FAIL  picture of $(level): see $(SPARE_DIR)/$(level).image.out" >> $(SPARE_DIR)/$(level).txt; status=1; }; \
+	  fi;) \
+	{ echo "# Spare cells of the routed levels in $(SPARE_LAYOUTS), written by make spare-cells"; \
+	  for level in $(PNR_LEVELS); do \
+	    grep "^summary" $(SPARE_DIR)/$$level.txt || echo "summary  $$level  not measured"; \
+	    grep "^FAIL" $(SPARE_DIR)/$$level.txt | sed "s/^/$$level: /"; \
+	    grep -q "^[0-9][0-9]* failed$$" $(SPARE_DIR)/$$level.txt \
+	      || echo "$$level: FAIL  the check ended early, see $(SPARE_DIR)/$$level.txt"; \
+	  done; } > $(SPARE_DIR)/summary.txt; \
+	cat $(SPARE_DIR)/summary.txt; \
+	exit $$status
