@@ -294,7 +294,7 @@ spare_lefs = $(CHECK_LEFS) $(if $(filter rxv_top,$(1)),views/core_pll/core_pll.l
   $(foreach p,$(PNR_PARTITIONS),$(SPARE_LAYOUTS)/$(p)/abstract/$(p).lef))
 spare_layout = $(SPARE_LAYOUTS)/$(1)/layout/final
 
-.PHONY: spare-cells
+.PHONY: spare-cells check-spare-cases
 spare-cells: scripts/spare_cells.py scripts/spare_cells.tcl $(SPARE_MIX)
 	@mkdir -p $(SPARE_DIR)
 	@status=0; \
@@ -318,3 +318,35 @@ spare-cells: scripts/spare_cells.py scripts/spare_cells.tcl $(SPARE_MIX)
 	  done; } > $(SPARE_DIR)/summary.txt; \
 	cat $(SPARE_DIR)/summary.txt; \
 	exit $$status
+
+# Kept inputs: the small block passes, and each bad copy fails on its own fault (DEF:mix:fault)
+SPARE_CASE_DIR := build/spare_cases
+SPARE_CASE_CHECK = $(PYTHON) scripts/spare_cells.py --level small \
+  $(foreach f,R L,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(f)_1x_220121a.lef) --lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+SPARE_CASES := no_spare:flow:'spare cells present (0 named spare_*)' \
+  group_short:flow:'spare_g000 lacks xor2' \
+  absent:flow:'DEF tests/cases/spare_absent.def present' \
+  unparsed:flow:"unparsed line: tests/cases/spare_unparsed.def:14: '- u_gate\[5\] ICGx8DC_ASAP7_75t_R'" \
+  good:unparsed:"unparsed line: tests/cases/spare_mix_unparsed.tcl:20: 'lappend spare_mix xnor2" \
+  name_off:flow:'every spare named spare_g<NNN>_<kind> (spare_g7_inv1)' \
+  kind_off:flow:"every spare's kind in the mix (spare_g000_xnor2 of kind xnor2)" \
+  master_off:flow:"spare_g000_buf4 is BUFx4f_ASAP7_75t_R, not BUFx4_ASAP7_75t_R" \
+  far:flow:'largest distance to a complete group 34.704 um, u_far (BUFx2_ASAP7_75t_R) at 56.135 3.105' \
+  share_high:flow:'spare share 10.28%'
+
+check-spare-cases:
+	@rm -rf $(SPARE_CASE_DIR) && mkdir -p $(SPARE_CASE_DIR)
+	@$(SPARE_CASE_CHECK) --def tests/cases/spare_good.def --mix flow/spare_mix.tcl > $(SPARE_CASE_DIR)/good.txt \
+	  || { cat $(SPARE_CASE_DIR)/good.txt; echo "spare_good: failed a good input"; exit 1; }
+	@for entry in $(SPARE_CASES); do \
+	  case=$${entry%%:*}; rest=$${entry#*:}; mix=$${rest%%:*}; fault=$${rest#*:}; out=$(SPARE_CASE_DIR)/$$case-$$mix.txt; \
+	  if [ $$mix = flow ]; then path=flow/spare_mix.tcl; else path=tests/cases/spare_mix_$$mix.tcl; fi; \
+	  if $(SPARE_CASE_CHECK) --def tests/cases/spare_$$case.def --mix $$path > $$out; then \
+	    echo "spare_$$case with $$path: passed a bad input"; exit 1; fi; \
+	  grep "^FAIL" $$out | grep -qF "$$fault" || { cat $$out; echo "spare_$$case with $$path: no failure on $$fault"; exit 1; }; \
+	done
+	@if $(SPARE_CASE_CHECK) --def tests/cases/spare_good.def --odb tests/cases/spare_absent.odb --mix flow/spare_mix.tcl \
+	  > $(SPARE_CASE_DIR)/absent_odb.txt; then echo "spare_good without its database: passed a bad input"; exit 1; fi
+	@grep -qxF "FAIL  database tests/cases/spare_absent.odb present" $(SPARE_CASE_DIR)/absent_odb.txt \
+	  || { echo "spare_good without its database: no failure on the database"; exit 1; }
+	@echo "spare cases: 1 good input passed, 11 bad inputs failed"
