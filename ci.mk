@@ -8,9 +8,9 @@ LEVELS := rxv_hub rxv_slice rxv_top
 
 # check-handoff-cases needs only the routed netlists and the layout flow's SPEF; the hand-off
 # itself and make handoff-check need the whole sign-off runs, which CI does not make.
-test: test-model check-floorplan-cases bench-signoff place early-signoff \
-  route routed-check check-sim-cases scan-sim reset-sim equivalence equivalence-cases check-handoff-cases \
-  check-hold-cases check-top-cells-cases
+test: test-model check-floorplan-cases check-spare-cases bench-signoff place early-signoff \
+  route routed-check spare-cells check-sim-cases scan-sim reset-sim equivalence equivalence-cases \
+  check-handoff-cases check-hold-cases check-top-cells-cases
 
 # Reference model and trace checker
 test-model:

@@ -129,7 +129,8 @@ sign-off and must be installed on the machine.
 
     make test        # what CI runs: model and script tests, bench, coverage and mutants at every level,
                      # the flow through detailed routing, early sign-off, placed and routed slack and
-                     # router violations against signoff/pending, scan shift, reset and equivalence checks
+                     # router violations against signoff/pending, the spare-cell cases, scan shift, reset
+                     # and equivalence checks
     make gds         # every level to GDS (gds-rxv_hub, gds-rxv_slice, gds-rxv_top)
     make signoff     # every level to GDS, the whole sign-off at hub, slice and top, then the project's own checks;
                      # under make -j2 the checks that read only the layouts run beside the levels
@@ -138,6 +139,7 @@ sign-off and must be installed on the machine.
     make layout-figures  # placements, pins and grid of the routed top, for the integration notes
     make hold-buffers    # the routed top's hold buffers by the kind of path that each serves
     make top-cells       # count, area and TT and SS leakage of the routed top's own cells and hold buffers
+    make spare-cells     # spare cells of every routed level by kind, their share and spread, with pictures
     make model-diff      # the partitions' models of the flow's and the sign-off extraction compared
     make model       # the Murphi models (outside CI)
 
@@ -152,6 +154,18 @@ cannot read and on a SPEF that was not extracted from the database they read: it
 the block's, with one `*D_NET` for every routed signal net and none for another net
 (`scripts/spef_match.tcl`). Their cases (`check-hold-cases`, `check-top-cells-cases`, in `make test`)
 read the placed top with the small SPEFs of `tests/cases/`.
+
+Every level carries groups of spare cells for metal fixes, one cell of each kind in
+`flow/spare_mix.tcl` per group, named `spare_gNNN_kind`. `make spare-cells` reads each routed DEF
+and writes `build/spare_cells/LEVEL.txt` with the count and area of each kind, the spares' share of
+the level's standard-cell area (fill, decap and taps apart), the complete groups, and the standard
+cell farthest from a complete group, measured from its centre to the group's bounding box. A
+picture of each level frames its groups (`LEVEL.png`) and `summary.txt` gathers the three levels.
+The check fails where the share lies outside 1% to 4%, where a cell lies more than 30 um from
+every complete group, and on a group that lacks a kind, a spare named or built off the mix, a
+missing layout or an unparsed line. `SPARE_LAYOUTS=DIR` reads the layouts of another build folder
+and `SPARE_DIR` sets where the report goes. A small block and eleven bad copies of it show each
+failure (`check-spare-cases`, in `make test`).
 
 ## Hand-off
 
