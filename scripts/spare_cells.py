@@ -147,7 +147,7 @@ def main():
         if macros[master]["class"] != "CORE":
             blocks[master] += 1
             continue
-        if master.startswith(PHYSICAL):
+        if master.startswith(PHYSICAL) and not name.startswith("spare_"):
             continue
         width, height = macros[master]["size"]
         if orient in ("E", "W", "FE", "FW"):
@@ -239,7 +239,7 @@ def main():
                 out.write(f"group {group} {state} {box[0]:.3f} {box[1]:.3f} {box[2]:.3f} {box[3]:.3f}\n")
             if farthest:
                 cell = farthest[0]
-                out.write(f"farthest {cell['name']} {' '.join(f'{v:.3f}' for v in cell['box'])}\n")
+                out.write(f"farthest {' '.join(f'{v:.3f}' for v in cell['box'])}\n")
 
     where = f"{distance:.3f} um, {farthest[0]['name']} at {farthest[1]:.3f} {farthest[2]:.3f}" if farthest else "none"
     print(f"summary  {arguments.level}  spares {len(spares)}  area {spare_area:.3f} um2  share {100 * share:.2f}%  "

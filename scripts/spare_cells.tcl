@@ -36,7 +36,7 @@ while {[gets $boxes line] >= 0} {
       frame $layer [lrange $line 3 6] 3.0 1.0
     }
     farthest {
-      frame M1 [lrange $line 2 5] 2.0 1.0
+      frame M1 [lrange $line 1 4] 2.0 1.0
     }
     default {
       error "$::env(BOXES): unparsed line: $line"
