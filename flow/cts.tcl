@@ -47,13 +47,6 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -max_slew $clock_max_slew
 set_propagated_clock [all_clocks]
 
-# Spare flops and clock gates held
-foreach inst [[block] getInsts] {
-  if {[string match spare_* [$inst getName]]} {
-    $inst setDoNotTouch 1
-  }
-}
-
 # Memory clock pins onto the register tree
 # Each memory gets a buffer of its own beside the leaf that is nearest to it and clocks a
 # register of its old net, driven from that leaf's parent. The memory is then clocked at
@@ -109,6 +102,58 @@ foreach entry $memory_pins {
   incr memory_index
 }
 close $report
+detailed_placement
+
+# Spare flops on a tree of their own
+# A clock buffer on the net that feeds the level's register tree (the partitions' clock
+# port buffer, the top's merge gate) drives a tree of the spare flops alone, so they are
+# timed sinks of the core clock and leave the register tree as it was. On the clock net
+# ahead of the tree the top's 82 spare flops made that tree 16 ps longer at FF, and hung
+# on the nearest leaves after it they pulled up to 187 um of wire from leaves that clock
+# the captures. The spares are held from here on, since the tree builder stops at a held
+# sink (ODB-0370).
+if {[string match */* $spare_clock_tap]} {
+  set tap [[block] findITerm $spare_clock_tap]
+} else {
+  set tap ""
+  foreach iterm [[[[block] findBTerm $spare_clock_tap] getNet] getITerms] {
+    if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      set tap [[$iterm getInst] findITerm Y]
+    }
+  }
+}
+if {$tap eq "" || $tap eq "NULL" || [$tap getNet] eq "NULL"} {
+  error "no clock net at $spare_clock_tap for the spare flops"
+}
+# The tap's own driver is weak at the top (the merge gate is an ICGx1), where a buffer on
+# its output made the register tree 7 ps longer at FF, so the spare tree starts behind the
+# root buffer of the register tree.
+foreach iterm [[$tap getNet] getITerms] {
+  if {[$iterm isInputSignal] && [string match clkbuf_0_* [[$iterm getInst] getName]]} {
+    set tap [[$iterm getInst] findITerm Y]
+  }
+}
+set spare_clock_net [odb::dbNet_create [block] spare_clock]
+$spare_clock_net setSigType CLOCK
+set spare_root [odb::dbInst_create [block] [[ord::get_db] findMaster [lindex $clock_buffers 0]] spare_clock_root]
+[$spare_root findITerm A] connect [$tap getNet]
+[$spare_root findITerm Y] connect $spare_clock_net
+$spare_root setLocation {*}[[$tap getInst] getLocation]
+$spare_root setPlacementStatus PLACED
+foreach inst [[block] getInsts] {
+  if {[string match spare_* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+    [$inst findITerm CLK] connect $spare_clock_net
+  }
+}
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets spare_clock -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -max_skew $clock_max_skew -max_slew $clock_max_slew
+set_propagated_clock [all_clocks]
+foreach inst [[block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 detailed_placement
 
 # Partition clock pins

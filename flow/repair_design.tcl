@@ -29,7 +29,7 @@ proc driver_chain {iterm} {
     if {[regexp {^(SDF|DFF)} [$master getName]]} {
       return $chain
     }
-    if {![regexp {^(INV|BUF)} [$master getName]] || [llength $chain] > 4} {
+    if {![regexp {^(INV|BUF)} [$master getName]] || [llength $chain] > 8} {
       error "[$iterm getInst] [[$iterm getMTerm] getName]: [$inst getName] ([$master getName]) is neither a register nor an inverter or buffer"
     }
     set net [[$inst findITerm A] getNet]

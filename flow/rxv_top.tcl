@@ -164,8 +164,7 @@ set pll_straps {
 }
 
 # Spare cells
-# The top's own registers hang off the merge gate, so its spare flops do too.
-set spare_clock u_merge_gate.u_icg/GCLK
+set spare_clock_tap u_merge_gate.u_icg/GCLK
 
 # Scan
 # Chains for each clock root, in port order. The constraints time each chain's ports to its clock.

@@ -134,3 +134,36 @@ proc microns {value} {
 proc dbu {value} {
   return [expr {round($value * [[block] getDbUnitsPerMicron])}]
 }
+
+# Clock root of a register
+# The trace passes clock gates, buffers and inverters, so a register behind a gate gets
+# the root of the gate's clock.
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      error "clock net [$net getName] has no driver"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return "[$inst getName]/[[$driver getMTerm] getName]"
+    }
+  }
+  error "[[$iterm getInst] getName] has an unconnected clock pin"
+}

@@ -107,13 +107,6 @@ foreach row [[block] getRows] {
 # Groups
 set low_master [[ord::get_db] findMaster [dict get $spare_mix tielo]]
 set spare_area 0.0
-if {[string match */* $spare_clock]} {
-  lassign [split $spare_clock /] clock_inst clock_pin
-  set clock_net [[[block] findInst $clock_inst] findITerm $clock_pin]
-} else {
-  set clock_net [[block] findBTerm $spare_clock]
-}
-set clock_net [$clock_net getNet]
 set report [open $layout_dir/reports/spares.txt w]
 set group 0
 foreach anchor $anchors {
@@ -141,14 +134,11 @@ foreach anchor $anchors {
     set inst [odb::dbInst_create [block] $master ${prefix}_$kind]
     lappend cells $inst
     set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    # The flop's clock pin stays open here and joins a leaf of the tree once it is built.
     foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} {
+      if {[$iterm isInputSignal] && !([string match SDF* $master_name] && [[$iterm getMTerm] getName] eq "CLK")} {
         $iterm connect $low
       }
-    }
-    if {[string match SDF* $master_name]} {
-      [$inst findITerm CLK] disconnect
-      [$inst findITerm CLK] connect $clock_net
     }
     if {$kind eq "tielo"} {
       [$inst findITerm L] connect $low

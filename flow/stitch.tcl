@@ -6,39 +6,6 @@ load_stage global_place
 set db [ord::get_db]
 set max_chain_length 400
 
-# Clock root of a register
-# The trace passes clock gates, buffers and inverters, so every register behind a gate of
-# one clock lands in that clock's chains.
-proc clock_root {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-      }
-    }
-    if {$driver eq ""} {
-      error "clock net [$net getName] has no driver"
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      return "[$inst getName]/[[$driver getMTerm] getName]"
-    }
-  }
-  error "[[$iterm getInst] getName] has an unconnected clock pin"
-}
-
 # Scan flops by clock, spares apart
 array set domain_flops {}
 foreach inst [[block] getInsts] {
