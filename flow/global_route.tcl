@@ -27,17 +27,23 @@ if {[info exists input_hold_allowance]} {
 }
 estimate_parasitics -global_routing
 repair_design -slew_margin 5 -cap_margin 5
+
+# A level may keep the setup repair from sizing cells down on these wires.
+set setup_options {-skip_pin_swap}
+if {[info exists global_route_size_down] && !$global_route_size_down} {
+  lappend setup_options -skip_size_down
+}
 if {![info exists hold_wires] || $hold_wires eq "global_route"} {
-  repair_timing -setup -hold -skip_pin_swap -setup_margin $setup_margin -hold_margin $hold_margin
+  repair_timing -setup -hold {*}$setup_options -setup_margin $setup_margin -hold_margin $hold_margin
 } else {
   # Hold on the placement's estimate, with clock wires on M5 as at the clock tree, then
   # setup again on the global route's wires.
-  repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+  repair_timing -setup {*}$setup_options -setup_margin $setup_margin
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
   repair_timing -hold -skip_pin_swap -setup_margin $setup_margin -hold_margin $hold_margin
   estimate_parasitics -global_routing
-  repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+  repair_timing -setup {*}$setup_options -setup_margin $setup_margin
 }
 detailed_placement
 check_placement -verbose

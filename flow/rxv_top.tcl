@@ -208,6 +208,16 @@ set hold_margin 15
 # 2.3 ps (slice), less than flat timing takes from them.
 set hold_wires placement
 
+# Setup repair at global routing
+# The setup repair on the global route's wires sizes every cell for slack and area, and in
+# release 1.2 it took 539 cells down. One was the BUFx6f that the slew repair had put at
+# the hub's south edge to drive the wire over the hub into u_cpl_order.marked_taken. The
+# repair saw that new net as 5.5 fF on its estimate, but the router ran it 20 um west along
+# the hub's edge, across the hub on M7 and back, 84 um and 11.6 fF in all. The BUFx2
+# left in its place drove the wire at 80 ps, which cost the register 15 ps of setup time.
+# The top's repair on global routes therefore sizes no cell down.
+set global_route_size_down 0
+
 # Slice clock pins
 # The tree meets each slice's clock pin with the latency of the slice's latest registers
 # (187 ps behind the pin at FF), while the result registers that launch into g_capture
