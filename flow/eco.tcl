@@ -131,5 +131,46 @@ while {$worst < $eco_hold_margin && $round < $eco_rounds} {
   puts [format "eco: worst hold %.1f ps after round %d" $worst $round]
 }
 
+# Slice clock pins on the routed wires
+# The tree stage holds the delay of the clock buffers in front of a slice pin to the
+# slice's limit on the placement's estimate, which read 51 ps at SS where the extracted
+# wires of release 1.2 give 60 ps. The limit is judged again here, and a pin over it ends
+# the stage before the database is saved. The delay is the late arrival at the pin less
+# that at the first buffer's input. The buffers stand at the pin, so that input sees the
+# tree's own wire, but it loads the tree with a buffer instead of the slice pin's 4.4 fF,
+# which makes the figure a little high.
+if {[info exists clock_pin_alignment]} {
+  set report [open $reports/clock_pin_delays_routed.txt w]
+  set over {}
+  foreach {inst captures limit} $clock_pin_alignment {
+    set pin [get_pins $inst/clk]
+    set chain_input $pin
+    set count 0
+    while {1} {
+      set driver ""
+      foreach iterm [[[[block] findITerm [get_full_name $chain_input]] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match ${inst}_clock_delay* [$driver getName]]} {
+        break
+      }
+      set chain_input [get_pins [$driver getName]/A]
+      incr count
+    }
+    set delay [expr {[get_property $pin arrival_max_rise] - [get_property $chain_input arrival_max_rise]}]
+    puts $report [format "%s: %d buffers, %.1f ps at SS on the extracted wires, limit %s ps" \
+      $inst $count $delay $limit]
+    if {$delay > $limit} {
+      lappend over [format "%s %.1f ps, limit %s ps" $inst $delay $limit]
+    }
+  }
+  close $report
+  if {[llength $over] > 0} {
+    error "slice clock pin delay over its limit on the routed wires: [join $over {; }]"
+  }
+}
+
 set_case_analysis 0 [get_ports scan_en]
 save_stage eco
