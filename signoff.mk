@@ -73,6 +73,12 @@ $(foreach c,SS TT FF,$(call handoff_copy,$(1)/$(1)_$(c).lib,$(call handoff_model
 $(foreach c,SS TT FF,$(call handoff_copy,$(1)/$(1)_$(c).spef,$(call handoff_spef,$(1),$(c)),$$<))
 $(foreach f,rxv_common $(1)_crossings,$(call handoff_copy,$(1)/$(f).sdc,constraints/$(f).sdc,$$<))
 $(foreach m,$(HANDOFF_MODES),$(foreach c,SS TT FF,$(call handoff_sdc,$(1),$(m),$(c))))
+$(HANDOFF)/$(1)/$(1)_spares.csv: build/$(1)/layout/final.odb scripts/spare_list.py FORCE
+	@mkdir -p $$(@D)
+	@$(PYTHON) scripts/spare_list.py --def build/$(1)/layout/final.def --out $$@
+
+handoff_files += $(HANDOFF)/$(1)/$(1)_spares.csv
+
 endef
 
 # Parasitics: the sign-off run's extraction, which the sign-off timing, its budgets and

@@ -104,51 +104,90 @@ foreach entry $memory_pins {
 close $report
 detailed_placement
 
-# Spare flops on a tree of their own
-# A clock buffer on the net that feeds the level's register tree (the partitions' clock
-# port buffer, the top's merge gate) drives a tree of the spare flops alone, so they are
-# timed sinks of the core clock and leave the register tree as it was. On the clock net
-# ahead of the tree the top's 82 spare flops made that tree 16 ps longer at FF, and hung
-# on the nearest leaves after it they pulled up to 187 um of wire from leaves that clock
-# the captures. The spares are held from here on, since the tree builder stops at a held
-# sink (ODB-0370).
-if {[string match */* $spare_clock_tap]} {
-  set tap [[block] findITerm $spare_clock_tap]
+# Spare flops
+# The spare flops are timed sinks of the core clock, so that an ECO has only to wire D and Q.
+# A partition hangs each on the leaf of the nearest register of its core clock, gated or
+# not. The top gives them a tree of their own from a clock buffer behind the register
+# tree's root buffer: its spare flops in the strips and channels lay up to 187 um from a
+# register, and that much wire on leaves that clock the capture registers made them later.
+# A partition's own spare tree would be its earliest branch (115 ps behind the slice's pin
+# at FF against 133 for its result registers), which the top takes from the slice's view
+# as the result registers' latency. On the clock net ahead of the tree, the top's spare
+# flops made its register tree 16 ps longer at FF. The spares are held from here on,
+# since the tree builder stops at a held sink (ODB-0370).
+proc spare_flops {} {
+  set flops {}
+  foreach inst [[block] getInsts] {
+    if {[string match spare_* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+if {[info exists spare_clock_root]} {
+  set registers {}
+  array set leaf_root {}
+  foreach inst [[block] getInsts] {
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    set leaf [[$inst findITerm CLK] getNet]
+    if {$leaf eq "NULL"} {
+      continue
+    }
+    if {![info exists leaf_root([$leaf getName])]} {
+      set leaf_root([$leaf getName]) [clock_root [$inst findITerm CLK]]
+    }
+    if {$leaf_root([$leaf getName]) eq $spare_clock_root} {
+      lappend registers [list $leaf {*}[$inst getLocation]]
+    }
+  }
+  if {[llength $registers] == 0} {
+    error "no register of $spare_clock_root"
+  }
+  set report [open $layout_dir/reports/spare_clocks.txt w]
+  foreach inst [spare_flops] {
+    lassign [$inst getLocation] x y
+    set best ""
+    foreach entry $registers {
+      lassign $entry leaf leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    [$inst findITerm CLK] connect $best
+    puts $report [format "%s on %s, %.1f um from its nearest register" [$inst getName] [$best getName] [microns $best_distance]]
+  }
+  close $report
 } else {
-  set tap ""
-  foreach iterm [[[[block] findBTerm $spare_clock_tap] getNet] getITerms] {
-    if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+  set tap [[block] findITerm $spare_clock_tap]
+  if {$tap eq "NULL" || [$tap getNet] eq "NULL"} {
+    error "no clock net at $spare_clock_tap for the spare flops"
+  }
+  foreach iterm [[$tap getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match clkbuf_0_* [[$iterm getInst] getName]]} {
       set tap [[$iterm getInst] findITerm Y]
     }
   }
-}
-if {$tap eq "" || $tap eq "NULL" || [$tap getNet] eq "NULL"} {
-  error "no clock net at $spare_clock_tap for the spare flops"
-}
-# The tap's own driver is weak at the top (the merge gate is an ICGx1), where a buffer on
-# its output made the register tree 7 ps longer at FF, so the spare tree starts behind the
-# root buffer of the register tree.
-foreach iterm [[$tap getNet] getITerms] {
-  if {[$iterm isInputSignal] && [string match clkbuf_0_* [[$iterm getInst] getName]]} {
-    set tap [[$iterm getInst] findITerm Y]
-  }
-}
-set spare_clock_net [odb::dbNet_create [block] spare_clock]
-$spare_clock_net setSigType CLOCK
-set spare_root [odb::dbInst_create [block] [[ord::get_db] findMaster [lindex $clock_buffers 0]] spare_clock_root]
-[$spare_root findITerm A] connect [$tap getNet]
-[$spare_root findITerm Y] connect $spare_clock_net
-$spare_root setLocation {*}[[$tap getInst] getLocation]
-$spare_root setPlacementStatus PLACED
-foreach inst [[block] getInsts] {
-  if {[string match spare_* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+  set spare_clock_net [odb::dbNet_create [block] clock_spares]
+  $spare_clock_net setSigType CLOCK
+  set spare_root [odb::dbInst_create [block] [[ord::get_db] findMaster [lindex $clock_buffers 0]] clock_spares_root]
+  [$spare_root findITerm A] connect [$tap getNet]
+  [$spare_root findITerm Y] connect $spare_clock_net
+  $spare_root setLocation {*}[[$tap getInst] getLocation]
+  $spare_root setPlacementStatus PLACED
+  $spare_root setDoNotTouch 1
+  foreach inst [spare_flops] {
     [$inst findITerm CLK] connect $spare_clock_net
   }
+  estimate_parasitics -placement
+  clock_tree_synthesis -clk_nets clock_spares -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -max_skew $clock_max_skew -max_slew $clock_max_slew
+  set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
-clock_tree_synthesis -clk_nets spare_clock -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -max_skew $clock_max_skew -max_slew $clock_max_slew
-set_propagated_clock [all_clocks]
 foreach inst [[block] getInsts] {
   if {[string match spare_* [$inst getName]]} {
     $inst setDoNotTouch 1

@@ -229,13 +229,17 @@ set global_route_size_down 0
 # pin may come later at SS, since a later slice spends that much of its output budgets:
 # sleep_ack of slices 0 and 2 kept 31.4 and 34.9 ps of budget in release 1.1, and every
 # output of slices 1 and 3 at least 136.9 ps. scan_out of slice 1 reached scan_out[42]
-# with 52 ps of setup slack in the functional mode, hence its 60 ps.
+# with 52 ps of setup slack in the functional mode, hence its 60 ps. With the spare cells
+# the slice's result registers clock 133 ps behind its pin at FF, and slices 0 and 2
+# without a buffer left 604 hold buffers on their result paths, while their sleep_ack kept
+# 57.8 and 76.8 ps of budget (flat timing of that layout). They take one buffer, which the
+# routed wires give about 30 ps at SS, hence 40 ps.
 set clock_pin_delay_buffer BUFx4_ASAP7_75t_L
 set clock_pin_delay_step 12
 set clock_pin_alignment {
-  u_slice0 {g_capture[0].*/CLK} 25
+  u_slice0 {g_capture[0].*/CLK} 40
   u_slice1 {g_capture[1].*/CLK} 60
-  u_slice2 {g_capture[2].*/CLK} 25
+  u_slice2 {g_capture[2].*/CLK} 40
   u_slice3 {g_capture[3].*/CLK} 100
 }
 
