@@ -8,6 +8,7 @@ include tools/pnr.mk
 -include tools/timing.mk
 -include tools/power.mk
 -include tools/equivalence.mk
+include tools/eco.mk
 -include model/murphi/model.mk
 include ci.mk
 include signoff.mk

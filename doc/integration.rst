@@ -681,6 +681,101 @@ netlists of the release.
 
 In the functional mode ``test_mode`` and ``scan_en`` must be held at 0.
 
+Metal-only ECO
+--------------
+
+Every level carries groups of spare cells, so that a late logic fix can be made in metal alone. A
+metal-only ECO reconnects pins of cells that are already placed, and only the nets that it touches are
+routed again. Cells, fill, decap and taps stay where they are, so the base layers of the GDS do not
+change and the masks below the first metal can be kept.
+
+Each group ``NNN`` holds one cell of each kind below, named ``spare_g<NNN>_<kind>``, and a tie-low cell
+``spare_g<NNN>_tielo`` whose output net ``spare_g<NNN>_low`` holds every data input of the group. The
+outputs are open. The spares are marked dont_touch in the database.
+
+.. list-table:: Spare cells of a group
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+   * - ``inv1``, ``inv4``
+     - ``INVx1_ASAP7_75t_R``, ``INVx4_ASAP7_75t_R``
+   * - ``buf2``, ``buf4``, ``nand2``, ``nor2``, ``and2``, ``or2``, ``aoi21``, ``oai22``, ``xor2``, ``ao22``
+     - buffers and gates of the kind named
+   * - ``sdf``
+     - ``SDFHx1_ASAP7_75t_R``
+   * - ``icg``
+     - ``ICGx1_ASAP7_75t_R``
+   * - ``tiehi``, ``tielo``
+     - ``TIEHIx1_ASAP7_75t_L``, ``TIELOx1_ASAP7_75t_L``
+
+Patch format
+~~~~~~~~~~~~
+
+A patch is a text file with one edit a line. A ``#`` starts a comment, and blank lines are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Effect
+   * - ``disconnect INST PIN``
+     - Takes pin ``PIN`` of cell ``INST`` off its net.
+   * - ``connect INST PIN NET``
+     - Puts an open pin on net ``NET``. A net that the database does not have is created.
+
+The lines are applied in order, so a pin must be disconnected before it is connected elsewhere. To put
+a spare inverter pair into net ``n`` ahead of one of its loads, ``u_load/A``:
+
+.. code-block:: text
+
+   # inverter pair ahead of u_load
+   disconnect spare_g012_inv1 A
+   disconnect spare_g012_inv4 A
+   disconnect u_load A
+   connect spare_g012_inv1 A n
+   connect spare_g012_inv1 Y eco_n_1
+   connect spare_g012_inv4 A eco_n_1
+   connect spare_g012_inv4 Y eco_n_2
+   connect u_load A eco_n_2
+
+The stage refuses a patch, writes nothing and exits with 1 when a line is not one of the two above
+(an ``add``, ``place``, ``move`` or sizing line would change a cell, and any other line is not parsed),
+when it names a cell or pin that the database does not have or a supply pin or net, when it connects
+a pin that is still on a net or disconnects an open one, and when the patch as a whole would leave a
+touched net with two drivers or none, or an input that it disconnected open. The message names the
+line. ``make check-eco-cases`` (in ``make test``) runs one good and ten refused patches from
+``tests/cases/`` against ``tests/cases/eco_small.def``.
+
+Running an ECO
+~~~~~~~~~~~~~~
+
+A patch for level ``<level>`` is kept as ``eco/<level>/NAME.patch``, and ``make metal-eco-<level>
+ECO=NAME`` runs the stage ``flow/metal_eco.tcl`` on ``build/<level>/layout/final.odb``. The stage:
+
+#. reads the level's routed database and times it at SS (setup) and FF (hold) with the sign-off
+   run's SPEF (``build/signoff/<level>/parasitics/``, or the folder that ``ECO_PARASITICS_<level>``
+   names),
+#. routes every net globally to get guides, then applies the patch inside an incremental global
+   route. The dont_touch mark of each spare and net that the patch touches is cleared for the edit
+   and set again after it,
+#. destroys the wires of every touched net and runs the detailed router. Where the router stops on a
+   pin of another net that it finds no access to, that net's wires go too and it runs again, at most
+   twice more,
+#. writes ``final.odb``, ``final.def`` and ``final.v`` to ``build/<level>/metal_eco/NAME/``, extracts
+   the layout with the flow's rules and times it again.
+
+The GDS is streamed from the ECO's DEF as the level's own is, and ``reports/rerouted.txt`` lists every
+net whose wires in the DEF differ from the start's, split into the patch's nets and those that the
+router moved beyond the patch. The detailed router may move wires of neighbouring nets, and that list
+shows how many. ``reports/summary.txt`` gives the worst slack before and after, the slack through
+each patched net, the router's violations and the time of each step. The make rule fails on any
+router violation. No placement step runs, and fill is left in place.
+
+The stage times with the flow's constraints, so its setup figures can differ from sign-off's. The
+after figures rest on the flow's own extraction and are an estimate. The ECO'd level is judged by its
+own sign-off configuration in ``signoff/eco/``.
+
 Open items
 ----------
 

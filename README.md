@@ -129,8 +129,8 @@ sign-off and must be installed on the machine.
 
     make test        # what CI runs: model and script tests, bench, coverage and mutants at every level,
                      # the flow through detailed routing, early sign-off, placed and routed slack and
-                     # router violations against signoff/pending, the spare-cell cases, scan shift, reset
-                     # and equivalence checks
+                     # router violations against signoff/pending, the spare-cell cases, the metal-only
+                     # ECO's patch refusals, scan shift, reset and equivalence checks
     make gds         # every level to GDS (gds-rxv_hub, gds-rxv_slice, gds-rxv_top)
     make signoff     # every level to GDS, the whole sign-off at hub, slice and top, then the project's own checks;
                      # under make -j2 the checks that read only the layouts run beside the levels
@@ -141,6 +141,7 @@ sign-off and must be installed on the machine.
     make top-cells       # count, area and TT and SS leakage of the routed top's own cells and hold buffers
     make spare-cells     # spare cells of every routed level by kind, their share and spread, with pictures
     make model-diff      # the partitions' models of the flow's and the sign-off extraction compared
+    make metal-eco-rxv_slice ECO=NAME   # metal-only ECO of a routed level with eco/rxv_slice/NAME.patch
     make model       # the Murphi models (outside CI)
 
 The project's own checks, which cover what the sign-off command does not, are `scan-sim` (every chain of
@@ -148,7 +149,10 @@ every level), `reset-sim` (four-state, no control output unknown after reset), `
 `partition-budgets`, `slvt-share`, `idle-power` and `equivalence`. Each has a target that shows it
 failing on a kept bad input (`check-sim-cases`, `check-timing-cases`, `check-slvt-cases`,
 `check-power-cases`, `equivalence-cases`, and the pytest cases in `tests/`). `make handoff-check` fails
-on an SDC that sources a missing file (`check-handoff-cases`, in `make test`). The two reports of the
+on an SDC that sources a missing file (`check-handoff-cases`, in `make test`). The metal-only ECO stage
+refuses a patch that names a cell that is not in the database, would add or move a cell, or has a line
+that it cannot parse (`check-eco-cases`, in `make test`, on a small DEF; the patch format is in
+`doc/integration.rst`). The two reports of the
 routed top, `make hold-buffers` and `make top-cells`, fail on a missing input, on a line that they
 cannot read and on a SPEF that was not extracted from the database they read: its design name must be
 the block's, with one `*D_NET` for every routed signal net and none for another net
