@@ -52,6 +52,20 @@ metal-eco-$(1): $(call eco_dir,$(1))/final.gds $(call eco_dir,$(1))/reports/rero
 endef
 $(foreach level,$(PNR_LEVELS),$(eval $(call metal_eco,$(level))))
 
+# Nets that can take a spare inverter pair, on the sign-off SPEF of the routed level
+define eco_candidates
+.PHONY: eco-candidates-$(1)
+eco-candidates-$(1):
+	@mkdir -p build/$(1)/metal_eco/logs
+	@$(call pnr_env,$(1)) SPEF_SS=$(ECO_PARASITICS_$(1))/SS.spef SPEF_FF=$(ECO_PARASITICS_$(1))/FF.spef \
+	  CANDIDATES=build/$(1)/metal_eco/candidates.txt $(PNR_RUN) -log build/$(1)/metal_eco/logs/candidates.log \
+	  scripts/eco_candidates.tcl > build/$(1)/metal_eco/logs/candidates.out 2>&1 \
+	  || { tail -n 20 build/$(1)/metal_eco/logs/candidates.out; exit 1; }
+	@grep "^eco_candidates:" build/$(1)/metal_eco/logs/candidates.out
+	@head -n 21 build/$(1)/metal_eco/candidates.txt
+endef
+$(foreach level,$(PNR_LEVELS),$(eval $(call eco_candidates,$(level))))
+
 # Patch refusals on a small DEF, in the stage's check-only mode: case:message
 ECO_CASES := missing_cell:'line 3: no cell u_missing in the database' \
   add_cell:"line 2: 'add' would add, move or change a cell" \
