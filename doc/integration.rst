@@ -773,8 +773,29 @@ each patched net, the router's violations and the time of each step. The make ru
 router violation. No placement step runs, and fill is left in place.
 
 The stage times with the flow's constraints, so its setup figures can differ from sign-off's. The
-after figures rest on the flow's own extraction and are an estimate. The ECO'd level is judged by its
-own sign-off configuration in ``signoff/eco/``.
+after figures rest on the flow's own extraction and are an estimate.
+
+Sign-off of an ECO
+~~~~~~~~~~~~~~~~~~
+
+``signoff/eco/rxv_slice.toml`` and ``signoff/eco/rxv_top.toml`` repeat their level's configuration
+and locked limits with the ECO's DEF and GDS, chosen by ``-D eco=NAME``, and add ``[frozen]``. Its
+start is the level's routed DEF, written with the database that the stage read, fill included. It
+keeps the base layers (the same cells in the same places, fill too), the pins and the outline. At
+the top it also holds ``V7``, ``M8``, ``V8`` and ``M9``, which carry only the grid, since the top
+routes on M2 to M7. Every grid layer of the slice is a routing layer as well (the M1 rails take the
+new V1 pads, and M2, M5 and M6 carry signal wires beside the grid), so the slice holds no layer.
+``tests/test_eco_signoff.py`` fails when either file drifts from its level's configuration or holds a
+layer that the router draws on.
+
+A run takes its own ``--out``, for example::
+
+   signoff run signoff/eco/rxv_slice.toml -D eco=NAME \
+     --only frozen,equiv,rtl,routing,antenna,drc,lvs,slack --out build/eco_signoff/rxv_slice -j 4
+
+The drc check of ASAP7 runs the deck on a random fifth of the die's 10 um windows, so a draw can
+miss the patched nets. The windows of a draw are the ``window*.gds`` files in the run's ``drc``
+folder. When none of them holds the patch, ``--only drc --seed N`` draws again.
 
 Open items
 ----------
