@@ -96,7 +96,7 @@ set grid_blocks {regfile fakeregfile_.* {0 0 0 0} {{M4 M5 {} 1} {M5 M6}}}
 set grid_macro_straps(regfile) {{M5 0.216 0.072 1.5 0.4}}
 
 # Spare cells
-set spare_clock_tap clk
+set spare_clock_root clk
 
 # Scan
 # Chains for each clock root, in port order. The constraints time each chain's ports to its clock.

@@ -90,7 +90,7 @@ set grid_blocks {sram fakeram_.* {0 0 0 0} {{M4 M5 {} 1} {M5 M6}}}
 set grid_macro_straps(sram) {{M5 0.216 0.072 1.5 0.4}}
 
 # Spare cells
-set spare_clock_tap clk
+set spare_clock_root clk
 # At the common 27 um the slice got 14 groups, 0.87% of its cell area, under the plan's
 # 1%; at 21 um 18 groups, 1.12% at placement and about 1.0% once the tree and the
 # repairs have added their cells. At 18 um it gets 25 groups.
