@@ -219,7 +219,9 @@ def prepare(args):
     check_members(level, top, chains, own_count)
 
     netlists = [args.netlist]
-    gates = [(level, gate, clock, opener) for gate, (clock, opener) in gate_sim.clock_gates(top).items()]
+    # Spare clock gates (spare_*) have their clock and enables tied low and gate nothing
+    gates = [(level, gate, clock, opener) for gate, (clock, opener) in gate_sim.clock_gates(top).items()
+             if not gate.startswith("spare_")]
     partition_chains = {}
     for entry in args.partition:
         name, _, paths = entry.partition("=")
@@ -231,7 +233,8 @@ def prepare(args):
         check_scan_ports(name, part_modules[name], part_own)
         partition_chains[name] = read_report(report)
         gates += [(name, gate, clock, opener)
-                  for gate, (clock, opener) in gate_sim.clock_gates(part_modules[name]).items()]
+                  for gate, (clock, opener) in gate_sim.clock_gates(part_modules[name]).items()
+                  if not gate.startswith("spare_")]
         check_members(name, part_modules[name], partition_chains[name], part_own)
         netlists.append(netlist)
 

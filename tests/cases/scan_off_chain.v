@@ -1,4 +1,4 @@
-// The small stitched block with a spare flop and a design flop off the chains
+// The small stitched block with a spare flop and a design flop off the chains and a spare clock gate
 module scan_small (clk, ring_clk, rst_n, test_mode, scan_en, scan_in, scan_out, data_in, data_out);
   input clk;
   input ring_clk;
@@ -53,5 +53,6 @@ module scan_small (clk, ring_clk, rst_n, test_mode, scan_en, scan_in, scan_out, 
 
   TIELOx1_ASAP7_75t_L spare_g000_tielo (.L(spare_g000_low));
   SDFHx1_ASAP7_75t_R spare_g000_sdf (.CLK(clk), .D(spare_g000_low), .SE(spare_g000_low), .SI(spare_g000_low), .QN());
+  ICGx1_ASAP7_75t_R spare_g000_icg (.CLK(spare_g000_low), .ENA(spare_g000_low), .SE(spare_g000_low), .GCLK());
   SDFHx1_ASAP7_75t_R core_reg_5 (.CLK(clk), .D(core_d[4]), .SE(scan_en), .SI(spare_g000_low), .QN());
 endmodule
