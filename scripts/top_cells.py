@@ -103,7 +103,7 @@ def table(runs, counted):
     corners = [corner for corner, _ in runs]
     cells = first["cell"][0] + first["hold"][0]
     area = first["cell"][1] + first["hold"][1]
-    lines = [f"Top cells of {first['odb']}, partitions and PLL left out"]
+    lines = [f"Own cells of {first['odb']}, partitions and PLL left out"]
     lines += [f"  {corner} parasitics: {summary['spef']}" for corner, summary in runs]
     lines.append("")
     lines.append(f"{'':<16}{'cells':>8}{'area (um2)':>13}" + "".join(f"{'leakage ' + c + ' (uW)':>19}" for c in corners))

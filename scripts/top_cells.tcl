@@ -1,4 +1,4 @@
-# Count, area and leakage of the routed top's own cells at one corner
+# Count, area and leakage of a routed level's own cells at one corner (the top unless LEVEL names another)
 
 set corner $::env(CORNER)
 set odb $::env(ODB)
@@ -13,8 +13,10 @@ foreach input [list $odb $spef] {
   }
 }
 
-# Flow settings of the top
-set ::env(LEVEL) rxv_top
+# Flow settings of the level
+if {![info exists ::env(LEVEL)]} {
+  set ::env(LEVEL) rxv_top
+}
 set ::env(LAYOUT_DIR) [file dirname $odb]
 source flow/setup.tcl
 foreach file [concat [cell_liberty $corner] [macro_liberty $corner]] {
