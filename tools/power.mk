@@ -93,17 +93,18 @@ power-checks: slvt-share idle-power
 # One laypnr session a corner, each on the sign-off run's parasitics of that corner. As for
 # the hold buffers, a session writes status and, where inputs are absent, missing, so that
 # the table names the cause.
+TOP_CELLS_LEVEL ?= rxv_top
 TOP_CELLS_DIR ?= build/top_cells
-TOP_CELLS_ODB ?= build/rxv_top/layout/final.odb
+TOP_CELLS_ODB ?= build/$(TOP_CELLS_LEVEL)/layout/final.odb
 TOP_CELLS_CORNERS := TT SS
-TOP_CELLS_SPEF_TT ?= build/signoff/rxv_top/parasitics/TT.spef
-TOP_CELLS_SPEF_SS ?= build/signoff/rxv_top/parasitics/SS.spef
+TOP_CELLS_SPEF_TT ?= build/signoff/$(TOP_CELLS_LEVEL)/parasitics/TT.spef
+TOP_CELLS_SPEF_SS ?= build/signoff/$(TOP_CELLS_LEVEL)/parasitics/SS.spef
 TOP_CELLS_RUN = timeout 1200 $(PNR) -no_splash -threads $(POWER_THREADS) -exit
 
 # Corner, output folder, SPEF
 top_cells_session = mkdir -p $(2); for input in $(TOP_CELLS_ODB) $(3); do test -f $$input || echo $$input >> $(2)/missing; done; \
   if test -f $(2)/missing; then echo 2 > $(2)/status; else \
-  CORNER=$(1) ODB=$(TOP_CELLS_ODB) SPEF=$(3) OUT_DIR=$(2) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(POWER_THREADS) \
+  LEVEL=$(TOP_CELLS_LEVEL) CORNER=$(1) ODB=$(TOP_CELLS_ODB) SPEF=$(3) OUT_DIR=$(2) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(POWER_THREADS) \
   $(TOP_CELLS_RUN) -log $(2)/session.log scripts/top_cells.tcl > $(2)/session.out 2>&1; echo $$? > $(2)/status; fi
 top_cells_runs = $(foreach corner,$(TOP_CELLS_CORNERS),--run $(corner) $(1)/$(corner))
 
