@@ -70,10 +70,8 @@ Open items, none of which a sign-off check judges:
   the detailed router resolves it (`runs/2026-12-25-partition-overflow.rst`).
 - 712 hold buffers remain at the top: 282 on shift paths into SI pins, 234 on the inputs `ring_in`
   and `hdr_data`, 159 on slice results whose paths come within a few ps of the repair's 15 ps
-  margin without them (+10.3 ps worst, +16.0 ps median on the final layout). The limit on a slice
-  pin's delay is judged on the tree stage's estimate, which gave 51 ps at SS where the routed
-  layout gives about 70 ps. The budget check after routing holds, and the closest slice pin is
-  `u_slice0/sleep_ack` with 18.3 ps.
+  margin without them (+10.3 ps worst, +16.0 ps median on the final layout). The budget check
+  after routing holds, and the closest slice pin is `u_slice0/sleep_ack` with 18.3 ps.
 - `test=idle` reads the top's gates through `SLEEP_STATUS` once per ring cycle, so a gate that opens
   for less than a ring cycle can be missed. The hub's queue gate shows at no port or register, and the
   mutant that keeps it open survives (`tb/survivors`, `rxv_top:survivor-7`).
@@ -104,6 +102,19 @@ Size is an estimate in the specification, and the window already stands at its l
 (256). Power and IR figures rest on typical-only SRAM views and are estimates. The sign-off command's
 IR check takes each memory's power from its Liberty view and the workload, above the specification's
 6, 4 and 2 mW for a 256x128, a 256x64 and a register file.
+
+## After release 1.2
+
+Two flow changes follow the release (`runs/2026-12-25-top-setup-path.rst`):
+
+- The top's setup repair at global routing sizes no cell down. In 1.2 it had taken the buffer in
+  front of the wire over the hub into `u_cpl_order.marked_taken` from `BUFx6f` to `BUFx2`, on an
+  estimate that saw half of the routed wire. The sign-off's slack check alone gives the new layout
+  +35.4 ps setup (the same path, +30.2 in 1.2) and +6.7 ps hold (+7.7), for 58 more hold buffers
+  and 4% less leakage at TT. The layout's other sign-off checks have not been run.
+- The eco stage judges each slice clock pin's buffer delay at SS against its limit on the extracted
+  wires, and fails when a pin is over it. The tree stage's estimate gave 51.2 and 50.6 ps for slices
+  1 and 3, and the routed 1.2 layout gives 59.4 and 60.1 ps against limits of 60 and 100 ps.
 
 ## Layout of the repository
 
