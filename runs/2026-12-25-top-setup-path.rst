@@ -94,7 +94,7 @@ Fix
 
 A level can now keep the setup repair at global routing from sizing cells down
 (``global_route_size_down 0`` in its settings, ``-skip_size_down`` on both setup repairs in
-``flow/global_route.tcl``), and the top does so (commit ca0634c). A repair on estimated wires can
+``flow/global_route.tcl``), and the top does so (commit 08947f9). A repair on estimated wires can
 still size up, buffer and take buffers out. The partitions keep the repair as it was, since they
 were not run with the change.
 
@@ -124,7 +124,7 @@ report (ns):
 
    * - Figure
      - Release 1.2 (08eb0c4)
-     - After (ca0634c)
+     - After (08947f9)
    * - Path slack, flow's constraints and ``final.spef``
      - +42.5 ps
      - +48.7 ps
@@ -175,7 +175,7 @@ It judges that on the placement's estimate, with clock wires on M5. In release 1
 and 3 two ``BUFx4`` each, at 51.2 and 50.6 ps.
 
 The eco stage now judges the limit again on its extracted wires, just before it saves the database
-(commit 57d9f1f). For each pin it takes the late arrival at the pin less the late arrival at the
+(commit 3a9a05c). For each pin it takes the late arrival at the pin less the late arrival at the
 first buffer's input, writes ``reports/clock_pin_delays_routed.txt``, and ends with an error when a
 pin is over its limit, so that no ``eco.odb`` is written. The buffers stand at the pin, so the tree
 reaches the first one over its own wire. Without the buffers the tree would also drive the slice
@@ -189,7 +189,7 @@ pin's 4.4 fF instead of a buffer's 0.5 fF, and the figure is a little high for t
      - Tree stage, estimate
      - Routed, flow's extraction (eco stage)
      - Routed, sign-off extraction
-     - Routed, after ca0634c
+     - Routed, after 08947f9
    * - ``u_slice0/clk``
      - 25
      - 0 (no buffer)
@@ -242,7 +242,7 @@ the top's flow extraction, finds that the top takes 45.7 ps less after slice 0's
    * - Pin
      - 1.2, sign-off extraction
      - 1.2, flow extraction
-     - After ca0634c
+     - After 08947f9
    * - ``u_slice0/sleep_ack``
      - 18.3
      - 19.8

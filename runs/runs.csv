@@ -43,5 +43,5 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 15,2026-12-25,08eb0c4,rxv_hub,sign-off,27.3,0,7.3,13,0,11654,release 1.2 clean run: SIGNOFF PASS with --record; layout as in 1.1; IR 0.24%; mutants 28/30 19/20
 15,2026-12-25,08eb0c4,rxv_slice,sign-off,49.6,0,10.0,1,0,18188,release 1.2 clean run: SIGNOFF PASS with --record; layout as in 1.1; IR 0.19%; mutants 27/30 19/20
 15,2026-12-25,08eb0c4,rxv_top,sign-off,30.2,0,7.7,7,0,142259,release 1.2 clean run: SIGNOFF PASS with --record (partitions timed by their sign-off extraction models); slices 1 and 3 behind two clock buffers each; 712 hold buffers (2725 in 1.1); flat timing +30.2/+7.7 ps; budgets met (closest u_slice0/sleep_ack 18.3 ps); handoff-check equal to flat timing
-16,2026-12-25,57d9f1f,rxv_top,route,48.7,0,7.1,7,0,142259,setup repair at global routing sizes no cell down (ca0634c): dma_ready to u_cpl_order.marked_taken ends in the BUFx6f and two hold buffers; 770 hold buffers (712); eco stage's clock pin check: u_slice1 59.2 of 60 ps and u_slice3 60.0 of 100 ps; flow's own report
-16,2026-12-25,57d9f1f,rxv_top,sign-off (partial),35.4,0,6.7,,,142259,--only slack on the layout of run 16 with the partitions of release 1.2: 36 of 36 items passed (release 1.2: +30.2/+7.7 ps); not signed off
+16,2026-12-25,3a9a05c,rxv_top,route,48.7,0,7.1,7,0,142259,setup repair at global routing sizes no cell down (08947f9): dma_ready to u_cpl_order.marked_taken ends in the BUFx6f and two hold buffers; 770 hold buffers (712); eco stage's clock pin check: u_slice1 59.2 of 60 ps and u_slice3 60.0 of 100 ps; flow's own report
+16,2026-12-25,3a9a05c,rxv_top,sign-off (partial),35.4,0,6.7,,,142259,--only slack on the layout of run 16 with the partitions of release 1.2: 36 of 36 items passed (release 1.2: +30.2/+7.7 ps); not signed off
