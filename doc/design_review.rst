@@ -127,3 +127,74 @@ plusargs (``test=...``).
      - An apply clears the clock good flag first and changes the PLL pins four reference cycles later.
        The flag clears on the first unlocked sample and sets after 64 consecutive locked ones.
      - ``test=reset_pll``
+
+Release 1.3: spare cells and the metal-only ECO
+-----------------------------------------------
+
+The second table holds the findings of the review of release 1.2's layout (F1 to F4) and of the review
+of the release 1.3 plan (S1 to S5), each with the change that answers it and the run or test that
+shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Id
+     - Finding
+     - Answer
+     - Shown by
+   * - F1
+     - The limit on a slice clock pin's delay was judged on the tree stage's placement estimate (51 ps
+       at SS), where the routed wires give more.
+     - The eco stage takes each pin's buffer delay again on the extracted wires and stops when one is
+       over its limit.
+     - ``reports/clock_pin_delays_routed.txt`` of the top's eco stage; ``runs/2026-12-25-top-setup-path.rst``
+       (1.2: 59.4 and 60.1 ps routed against 60 and 100, and the stage failing on a 55 ps limit);
+       release 1.3 figures in ``runs/2026-12-25-release-1.3.rst``
+   * - F2
+     - ``make hold-buffers`` and ``make top-cells`` took a SPEF without checking that it came from the
+       database that they read.
+     - Each session ends unless the SPEF's design and its nets match the database's routed nets.
+     - ``check-hold-cases`` and ``check-top-cells-cases`` (SPEF of another design, SPEF with an
+       unknown net, missing SPEF), in ``make test``
+   * - F3
+     - The top's worst setup path in 1.2 (``dma_ready`` to ``u_cpl_order.marked_taken``) ended in an
+       84 um wire driven by a BUFx2 at 82 ps of slew.
+     - The setup repair on the global route's wires had sized the slew repair's BUFx6f down on a 5.5 fF
+       estimate. The top's repair there sizes no cell down.
+     - ``runs/2026-12-25-top-setup-path.rst`` (+30.2 to +35.4 ps on the 1.2 layout); release 1.3
+       sign-off setup in ``runs/2026-12-25-release-1.3.rst``
+   * - F4
+     - The hub's global route ended with 13 tracks of overflow and the slice's with 1, unexplained.
+     - The slice's count was the last one before the router's final round, which ends at 0. The hub's
+       lies in the 3 um strip south of register file ``u_queue0.u_high``, where 112 read-data nets
+       squeeze past the file's pins. Eight settings were judged at global route and none removed it
+       without losing timing, so it stays open with its cause.
+     - ``runs/2026-12-25-partition-overflow.rst``
+   * - S1
+     - Spare flops put in before stitching stop the stitching, and put in after it fail the scan-shift
+       check.
+     - Spares go in after detailed placement, under the prefix ``spare_``, which the stitching and the
+       check leave out by name. Flops and clock gates are held only after the clock tree.
+     - ``check-sim-cases``: ``scan_spare`` passes, ``scan_off_chain`` (a design flop off the chains)
+       still fails; ``make scan-sim`` on the release layouts
+   * - S2
+     - ``[frozen] layers`` listing the metal an ECO may change fails every correct ECO.
+     - ``base_layers`` carries the metal-only claim, ``layers`` names only the grid layers above the
+       routing, and ``start`` is the routed DEF with its fill.
+     - The rehearsal's frozen check at the top and the slice (``runs/2026-12-25-metal-eco-rehearsal.rst``)
+   * - S3
+     - The router moves neighbouring wires, so a refusal of patches by layer cannot be judged before
+       routing.
+     - The ECO stage refuses unknown cells, added or moved cells and unparsed lines, each with a case,
+       and the frozen check judges the layers after routing.
+     - ``check-eco-cases``; nets rerouted beyond the patch in the rehearsal record
+   * - S4
+     - Spare groups in the slice's pin channels would be pushed out or break the floorplan check.
+     - Groups stand only where rows run, which leaves the pin channels out.
+     - ``make spare-cells`` (largest distance to a whole group) and the floorplan check on the database
+       with spares
+   * - S5
+     - Bounds taken from release 1.1 accept a top that loses most of 1.2's gain.
+     - Every timing figure at or above 1.2's less 5 ps, and at most 783 hold buffers at the top.
+     - Before-and-after table in the README and ``runs/2026-12-25-release-1.3.rst``

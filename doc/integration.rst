@@ -61,6 +61,10 @@ The layout flow and the scripts named below are listed with their tools in ``too
        with the sign-off run's SPEF of that corner and the functional SDC read without its
        ``set_driving_cell`` lines, so that no arc holds the driver of a clock port. The top's model
        takes the partitions' models of the same extraction (``build/<level>/signoff_views/``).
+   * - Spare list
+     - ``<level>_spares.csv``
+     - Every spare cell of the routed DEF with its master, location, orientation and group, written
+       by ``scripts/spare_list.py`` (see Metal-only ECO)
    * - PLL
      - ``core_pll/core_pll.lef``, ``core_pll_ss.lib``, ``core_pll_tt.lib``, ``core_pll_ff.lib``,
        ``core_pll.v``
@@ -691,7 +695,17 @@ change and the masks below the first metal can be kept.
 
 Each group ``NNN`` holds one cell of each kind below, named ``spare_g<NNN>_<kind>``, and a tie-low cell
 ``spare_g<NNN>_tielo`` whose output net ``spare_g<NNN>_low`` holds every data input of the group. The
-outputs are open. The spares are marked dont_touch in the database.
+outputs are open. The spares are marked dont_touch in the database. How many groups each level holds
+and where they stand is given in the specification (floorplan section, Spare cells). The hand-off
+lists each level's spares in ``<level>/<level>_spares.csv``, with instance, master, location (the
+cell's lower-left corner in um), orientation and group.
+
+The spare flop is a clocked sink of the core clock, so an ECO that uses it wires only D and Q. In the
+hub and the slices its clock pin sits on the leaf of the nearest core-clock register, which may be
+behind a clock gate; at the top it sits on a tree of the spare flops alone, behind the merge gate's
+root buffer. An ECO that needs the flop on another branch moves its clock pin to a leaf of that branch.
+The spare clock gate has its clock pin tied low with its enables, and an ECO that uses it moves the
+clock pin to a leaf.
 
 .. list-table:: Spare cells of a group
    :header-rows: 1

@@ -245,6 +245,108 @@ current every 6 um. M7 runs every 10.8 um over the top's own logic, every 5.4 um
 every 2.7 um over the hub, whose power density is the highest. The PLL's supply and ground each have an
 M9 strap over the PLL, and each is a bump line. No top signal crosses the PLL below M8, and its halo holds no cells.
 
+Spare cells
+~~~~~~~~~~~
+
+Every level carries spare cells in its base layers, so that a fix of function or timing after the masks
+are cut needs new metal and via masks only. The spares stand in groups of the 16 cells below (7.13 um of
+row, 1.92 um2). The mix follows the cells that the routed netlists of release 1.2 use most, whose
+histogram is in ``runs/2026-12-25-spare-cells.rst``.
+
+.. list-table:: Spare group
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Use
+   * - ``inv1``, ``inv4``
+     - ``INVx1_ASAP7_75t_R``, ``INVx4_ASAP7_75t_R``
+     - inversion, and a stronger driver
+   * - ``buf2``, ``buf4``
+     - ``BUFx2_ASAP7_75t_R``, ``BUFx4_ASAP7_75t_R``
+     - delay on a hold path, repeaters
+   * - ``nand2``, ``nor2``, ``and2``, ``or2``
+     - ``NAND2x1``, ``NOR2x1``, ``AND2x2`` and ``OR2x2``, each ``_ASAP7_75t_R``
+     - gating and decode terms
+   * - ``aoi21``, ``oai22``
+     - ``AOI21x1_ASAP7_75t_R``, ``OAI22x1_ASAP7_75t_R``
+     - complex terms
+   * - ``xor2``
+     - ``XOR2x2_ASAP7_75t_R``
+     - parity and compare
+   * - ``ao22``
+     - ``AO22x1_ASAP7_75t_R``
+     - a 2:1 select together with ``inv1``, since the library has no mux
+   * - ``sdf``
+     - ``SDFHx1_ASAP7_75t_R``
+     - a register, the scan flop of every level
+   * - ``icg``
+     - ``ICGx1_ASAP7_75t_R``
+     - a clock gate, the one that every level uses
+   * - ``tiehi``, ``tielo``
+     - ``TIEHIx1_ASAP7_75t_L``, ``TIELOx1_ASAP7_75t_L``
+     - constants; the ``tielo`` also ties the group's own inputs
+
+The logic cells, the flop and the clock gate are RVT. RVT is the flavour of most cells at every level
+(9,349 of the 11,306 inverters and 12,504 of the 12,532 scan flops in release 1.2), and it leaks least
+of the three flavours. Flops and clock gates may not be SLVT in any case. A metal-only change cannot
+swap a flavour, so a path that needs more speed takes a stronger spare. The ties are LVT, like those
+that synthesis puts in. The spares count in the SLVT share like every other cell, and since none of
+them is SLVT they lower it slightly.
+
+The layout stage ``spares`` runs after detailed placement, and so after the scan chains are stitched.
+It covers every 3 um bin that a row crosses, that holds a placed cell or that holds a pin (beside which
+a port buffer goes later), sweeping from west to east. The first bin not yet covered takes the group
+that covers it and the most other open bins within the reach, and the group's cells fill the three
+nearest rows around that bin's centre before they are legalized. The reach is 27 um at the hub and the
+top, which with the 3 um bins keeps every cell within 30 um of a whole group, and 18 um at the slice,
+where 27 um would leave the spares under 1% of the dense logic's area. No row runs over the slice's pin
+channels, inside the PLL's halo or over a partition, so no group stands there.
+
+.. list-table:: Spares per level (release 1.3, ``make spare-cells``)
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Spare area
+     - Share of the level's cell area
+     - Largest distance from a cell to a whole group
+   * - hub
+     - 18
+     - 34.64 um2
+     - 3.39%
+     - 27.3 um
+   * - slice
+     - 25
+     - 48.11 um2
+     - 1.42%
+     - 18.7 um
+   * - top
+     - 82
+     - 157.81 um2
+     - 3.06%
+     - 28.0 um
+
+Every data input of a group is tied low by the group's ``tielo`` (net ``spare_gNNN_low``), and every
+output is left open. The spare flops are clocked from a tree of their own. Once the register tree is
+built, a clock buffer on the net behind the tree's root buffer (behind the clock port at the partitions,
+behind the merge gate at the top) drives a second tree that holds the spare flops alone. Each spare flop
+is then a timed sink of the core clock, and an ECO only has to wire its D and Q. A flop with a tied clock
+would be an unclocked register, which sign-off's constraint check does not accept. On the register tree
+itself the spare flops changed it: ahead of the tree the top's 82 spare flops made it 16 ps longer at FF,
+and hung on the nearest leaves they pulled up to 187 um of wire from leaves that clock the capture
+registers. The spare clock gate's clock pin is tied low with its enables, because a gate on a tree with
+nothing behind it would only load the tree. An ECO that uses it moves its clock pin to a leaf. The logic
+cells, the ties and the tie nets are held (dont_touch) from the stage on, and the flops and clock gates
+from the clock tree on, so the tree, resizing, hold repair and the other timing repairs leave every spare
+alone.
+
+The spares carry the prefix ``spare_``. Scan stitching and the scan-shift check leave spare flops off the
+chains by that prefix alone, and a design flop off the chains still fails the check (case
+``scan_off_chain``). The spare flops drive nothing, so the equivalence checks compare the routed netlists
+with them in place. The spares are in every power figure, with their leakage and the clock pins of the
+spare flops on the tree.
+
 RTL freeze
 ~~~~~~~~~~
 
