@@ -45,3 +45,6 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 15,2026-12-25,08eb0c4,rxv_top,sign-off,30.2,0,7.7,7,0,142259,release 1.2 clean run: SIGNOFF PASS with --record (partitions timed by their sign-off extraction models); slices 1 and 3 behind two clock buffers each; 712 hold buffers (2725 in 1.1); flat timing +30.2/+7.7 ps; budgets met (closest u_slice0/sleep_ack 18.3 ps); handoff-check equal to flat timing
 16,2026-12-25,3a9a05c,rxv_top,route,48.7,0,7.1,7,0,142259,setup repair at global routing sizes no cell down (08947f9): dma_ready to u_cpl_order.marked_taken ends in the BUFx6f and two hold buffers; 770 hold buffers (712); eco stage's clock pin check: u_slice1 59.2 of 60 ps and u_slice3 60.0 of 100 ps; flow's own report
 16,2026-12-25,3a9a05c,rxv_top,sign-off (partial),35.4,0,6.7,,,142259,--only slack on the layout of run 16 with the partitions of release 1.2: 36 of 36 items passed (release 1.2: +30.2/+7.7 ps); not signed off
+17,2026-12-25,089a07d,rxv_hub,sign-off,33.2,0,7.2,10,0,11654,release 1.3 clean run: SIGNOFF PASS with --record; 18 spare groups (3.39% of cell area; every cell within 27.3 um of a group); IR 0.26%; mutants 28/30 19/20
+17,2026-12-25,089a07d,rxv_slice,sign-off,31.7,0,9.9,0,0,18188,release 1.3 clean run: SIGNOFF PASS with --record; 25 spare groups (1.42%; 18.7 um); setup below 1.2's 49.6 less 5 ps (worst path e1_entry[89] to e2_highest[23] left with RVT cells by the flow's repair); IR 0.20%; mutants 27/30 19/20
+17,2026-12-25,089a07d,rxv_top,sign-off,49.2,0,10.5,13,0,142259,release 1.3 clean run: SIGNOFF PASS with --record; 82 spare groups (3.06%; 28.0 um); 715 hold buffers; flat timing +31.6/+9.9 ps; budgets met (closest u_slice2/res_dma_ready 0.5 ps); metal-only ECO rehearsal on these layouts passed frozen equiv rtl routing drc lvs slack

@@ -8,70 +8,91 @@ holds 40 memories (32 SRAMs in the slices and 8 register files in the hub).
 
 ![rxv_top routed](runs/images/rxv_top_routed_small.png)
 
-The picture is the routed top of release 1.2 (commit 08eb0c4): the four slices 2 x 2 (the southern
-pair mirrored), the hub spine between them from the slices' west edge to the PLL's halo, the PLL at the east end of the
-spine, the top's capture and merge logic in the north and south strips and the spine channels, and the
-output stage in the east column. The top's wires cross the partitions on M7 only.
+The picture is the routed top of release 1.3 (commit 089a07d): the four slices 2 x 2 (the southern
+pair mirrored), the hub spine between them from the slices' west edge to the PLL's halo, the PLL at the
+east end of the spine, the top's capture and merge logic in the north and south strips and the spine
+channels, and the output stage in the east column. The top's wires cross the partitions on M7 only.
+`runs/images/` also holds each level's spare groups over its routed layout (`*_spares.png`).
 
 ## State
 
-Release 1.2 is commit 08eb0c4. A clone of it with the locked files beside it and an empty build folder
+Release 1.3 is commit 089a07d. A clone of it with the locked files beside it and an empty build folder
 ran `make gds` and `make -j2 signoff`: every level from RTL to GDS, the whole sign-off with SIGNOFF
-PASS at the hub, the slice and the top, each with its lock check comparing the locked limits and
-bench files, and the project's own checks, which all pass (scan shift, reset, flat timing, partition
-budgets at all four slice placements, SLVT share, idle power, equivalence). `make handoff`, `make
-handoff-check`, `make clock-out-latency`, `make layout-figures`, `make hold-buffers` and `make
-top-cells` ran in the same clone (`runs/2026-12-25-release-1.2.rst`, excerpts in
-`runs/signoff/2026-12-25-*-release-1.2.txt`). `signoff/pending` is empty, since no sign-off check
-fails. The die is 1.6:1 with every channel between partitions within 12 um, and the floorplan check
-in `make test` holds both. The RTL and the bench are frozen.
+PASS at the hub, the slice and the top, each with its lock check comparing the locked limits and bench
+files, and the project's own checks, which all pass (scan shift, reset, flat timing in both modes,
+partition budgets at all four slice placements, SLVT share, idle power, equivalence). `make handoff`,
+`make handoff-check`, `make spare-cells`, `make clock-out-latency`, `make layout-figures`, `make
+hold-buffers` and `make top-cells` ran in the same clone (`runs/2026-12-25-release-1.3.rst`, excerpts
+in `runs/signoff/2026-12-25-*-release-1.3.txt`). `signoff/pending` is empty. The die is 1.6:1 at
+142,259 um2 with every channel between partitions within 12 um, and the floorplan check in `make test`
+holds both. The RTL and the bench are frozen and unchanged since 1.2.
 
-Changes since release 1.1 (commit e644422):
+Changes since release 1.2 (commit 08eb0c4):
 
-- The top's clock tree gives slices 1 and 3 two clock buffers each in front of their clock pins, so
-  that the slices' result registers clock with their `g_capture` registers at FF. In 1.1 the tree
-  met each slice pin with the latency of the slice's latest registers, while the result registers
-  are among its earliest, and it reached slices 1 and 3 some 25 ps sooner than 0 and 2. The top's
-  hold buffers fall from 2,725 to 712 (`runs/2026-12-25-top-hold-classes.rst`,
-  `runs/2026-12-25-slice-clock-pins.rst`). The top's hold ECO keeps 6 ps.
-- Every Liberty model of the hand-off is written from the sign-off run's SPEF, like its SPEF and
-  SDC, and the top's sign-off times the partitions by the same models
-  (`runs/2026-12-25-signoff-models.rst`).
-- `make hold-buffers` and `make top-cells` report the routed top's hold buffers by path class and
-  its own cells' area and leakage, and `make model-diff` compares the two sets of partition models.
+- Every level carries spare cells in its base layers: groups of 16 cells (inverters and buffers of
+  two strengths, NAND2, NOR2, AND2, OR2, AOI21, OAI22, XOR2, AO22, the scan flop, the clock gate and
+  ties), placed by the layout stage `spares` after detailed placement so that every cell lies within
+  30 um of a whole group. The hub holds HUBG groups, the slice SLG and the top TOPG (specification,
+  floorplan section; `runs/2026-12-25-spare-cells.rst`). Scan stitching and the scan-shift check leave
+  the spares out by their prefix `spare_`, and the hand-off lists them.
+- A metal-only ECO stage (`make metal-eco-<level>`) applies a patch of connect and disconnect lines to
+  a routed level, routes only the touched nets and refuses anything else, and `signoff/eco/` holds the
+  sign-off configurations of an ECO'd level with `[frozen]` (integration notes, Metal-only ECO).
+- The top's setup repair at global routing sizes no cell down, which had left the 1.2 worst path
+  (`dma_ready` to `u_cpl_order.marked_taken`) with a `BUFx2` on an 84 um wire
+  (`runs/2026-12-25-top-setup-path.rst`).
+- The eco stage judges each slice clock pin's buffer delay against its limit on the extracted wires.
+  Slices 0 and 2 now take one buffer each (limit 40 ps at SS, 32 ps routed) and 1 and 3 two each.
+- `make hold-buffers` and `make top-cells` fail on a SPEF that was not extracted from the database
+  that they read, and `make top-cells` takes any level (`TOP_CELLS_LEVEL`).
 
-| Top | Release 1.1 (e644422) | Release 1.2 (08eb0c4) |
-|---|---|---|
-| Hold buffers | 2,725, 229.24 um2 | 712, 55.49 um2 |
-| Own cell area (fill, decap and taps apart) | 5,194.01 um2, 36,834 cells | 4,967.89 um2, 34,656 cells |
-| Leakage of own cells, TT / SS | 70.70 / 517.3 uW | 72.63 / 524.1 uW |
-| Sign-off `power_mw` | 236.0 | 235.99 |
-| Sign-off setup / hold | +53.2 / +2.9 ps | +30.2 / +7.7 ps |
-| Global route overflow | 7 tracks on 7 edges | 7 tracks on 7 edges |
-| Router violations | 0 | 0 |
+The rehearsal of the ECO put a spare inverter pair into one net of the routed slice and of the routed
+top, on the release's layouts in a work folder. Both routed in one attempt with no violation and no
+wire moved beyond the patch, and both pass the frozen, equiv, rtl, routing, drc, lvs and slack checks
+(antenna: the kit has none), with 0 cells added, removed, resized or moved and 4 nets rerouted
+(`runs/2026-12-25-metal-eco-rehearsal.rst`).
 
-Both columns come from the clean release runs, with `make hold-buffers` and `make top-cells` run on
-the 1.1 layout afterwards. The setup loss is on the path that was worst in 1.1 too, from `dma_ready`
-to `u_cpl_order.marked_taken`, which does not touch the slices. Its capture register now clocks
-18.8 ps earlier at SS, and its last wire, which the 1.1 layout ended with two hold buffers, is driven
-at 82 ps of slew. The leakage rises because the repairs left 248 more SLVT cells, which give 83% of the
-top's leakage, while the hold buffers that went were RVT. The power does not move, since the hold
-buffers sat on result paths that toggle little (0.011 mW in 1.1).
+| | Hub 1.2 | Hub 1.3 | Slice 1.2 | Slice 1.3 | Top 1.2 | Top 1.3 |
+|---|---|---|---|---|---|---|
+| Routed cells (fill, decap and taps apart) | 7,236 | 7,625 | 22,088 | 22,286 | 34,656 | 36,263 |
+| Cell area (um2) | 978.99 | 1,023.18 | 3,368.84 | 3,397.48 | 4,967.89 | 5,157.11 |
+| Utilization | 24.8% | 25.1% | 65.0% | 65.2% | 63.9% | 64.0% |
+| Sign-off setup / hold (ps) | +27.3 / +7.3 | +33.2 / +7.2 | +49.6 / +10.0 | +31.7 / +9.9 | +30.2 / +7.7 | +49.2 / +10.5 |
+| Top hold buffers |  |  |  |  | 712 | 715 |
+| Leakage of own cells, TT / SS (uW) | 22.45 / 158.4 | 20.54 / 149.1 | 21.51 / 169.4 | 18.97 / 154.1 | 72.63 / 524.1 | 65.14 / 482.3 |
+| `power_mw` | 42.74 | 42.81 | 45.51 | 45.52 | 235.99 | 236.42 |
+| Global route overflow (tracks) | 13 | 10 | 0 | 0 | 7 | 13 |
+
+The columns come from the clean runs of 08eb0c4 and 089a07d: the sign-off reports, `make hold-buffers`,
+and `make top-cells` (`TOP_CELLS_LEVEL` for the hub and the slice, run with the scripts of commit
+6edb352 on both releases' databases and sign-off extraction). Cell area and utilization include the
+spares (34.64, 48.11 and 157.81 um2). The slice's overflow is the final count of its global route
+(`runs/2026-12-25-partition-overflow.rst`); the router ends with no violation at every level.
+
+The bounds of release 1.3 against 1.2 (every timing figure at or above 1.2's less 5 ps, at most 783
+hold buffers at the top) hold except one:
+
+- The slice's sign-off setup is +31.7 ps against a bound of +44.6 ps. Its worst path,
+  `u_loop.e1_entry[89]` to `u_loop.e2_highest[23]` through a ripple chain of 20 AND gates, had 137.2 ps
+  in 1.2 and has 31.6 ps now, with the same clock skew (capture 43 ps before launch in both) and the
+  same sign-off extraction: the layout flow's repair left 13 of its 25 cells RVT where 1.2's had 3,
+  since the flow's own timing met its 20 ps margin (+24.6 ps). A higher setup margin for the slice's
+  repair would take the path back and needs a new layout of the slice and the top; it was not run.
 
 Open items, none of which a sign-off check judges:
 
-- The top's global route ends with 7 tracks of overflow on 7 GCell edges, each one track over in
-  layer assignment at a column of via stacks under the top's M7 straps, and the router resolves every
-  one. The best figure of the candidates tried was 5 tracks (`runs/2026-12-25-pll-access.rst`). The
-  slice's global route ends with none (the 1 of the runs table is the count printed before the
-  router's last round). The hub's ends with 13 tracks in the strip under its westmost register file,
-  which the read data of the files behind it and the write bus to the east queues cross with only
-  M6 open over the file. No flow setting tried removed it without costing setup or hold at the stage, and
-  the detailed router resolves it (`runs/2026-12-25-partition-overflow.rst`).
-- 712 hold buffers remain at the top: 282 on shift paths into SI pins, 234 on the inputs `ring_in`
-  and `hdr_data`, 159 on slice results whose paths come within a few ps of the repair's 15 ps
-  margin without them (+10.3 ps worst, +16.0 ps median on the final layout). The budget check
-  after routing holds, and the closest slice pin is `u_slice0/sleep_ack` with 18.3 ps.
+- The slice's sign-off setup misses its bound against 1.2 (+31.7 ps against +44.6 ps), as above.
+- The partition budgets pass at all four placements, but `u_slice2/res_dma_ready` keeps only 0.5 ps:
+  its driver, `g_capture[2].u_dma_capture.skid_valid`, fans out to every data bit's ready logic and
+  clocks about 50 ps after the mean at SS.
+- The top's global route ends with 13 tracks of overflow (7 in 1.2), not located in this release; the
+  hub's ends with 10 in the strip under its westmost register file, whose cause is in
+  `runs/2026-12-25-partition-overflow.rst`. The detailed router ends every level with no violation.
+- 715 hold buffers remain at the top: 260 on slice results, 249 on shift paths into SI pins, 197 on
+  the inputs `ring_in` and `hdr_data`, 9 others (`make hold-buffers`).
+- In the hub and the slice a spare flop's clock pin sits on the leaf of its nearest register, which
+  may be gated and up to 62 um away; those pins are the slowest clock pins of each partition, about
+  50 ps at SS with the flow's extraction, against sign-off's 60 ps at TT.
 - `test=idle` reads the top's gates through `SLEEP_STATUS` once per ring cycle, so a gate that opens
   for less than a ring cycle can be missed. The hub's queue gate shows at no port or register, and the
   mutant that keeps it open survives (`tb/survivors`, `rxv_top:survivor-7`).
@@ -81,40 +102,27 @@ Open items, none of which a sign-off check judges:
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Die aspect ratio | 1.6:1 within 1%, long side east-west | 1.601:1 (477.25 x 298.08 um) | `make layout-figures`, release 1.2 |
-| Channels between partitions | at most 12 um | 11.98 um widest (column channel), spine 11.87 and 11.93 um | `make layout-figures`, release 1.2 |
-| Die area | at most 142,400 um2 | 142,259 um2 | release 1.2 sign-off runs |
-| Partition utilization | partitions start at 62% | slice 65.0% routed (62% of its synthesized area at the outline); hub 24.8% routed, since the spine row sets its width (specification, floorplan section) | release 1.2 sign-off runs (layouts as in 1.1) |
-| Throughput | at least 99 headers per 100 cycles | 100 | bench `test=workload`, release 1.2 sign-off runs |
-| Latency, hub input to east output | at most 22 cycles | 19 (18 with sleeping slices) | bench `test=latency`, release 1.2 sign-off runs |
-| Same-QP gap | at most 8 cycles | 8 | bench `test=same_qp`, release 1.2 sign-off runs |
-| Setup and hold, both modes, SS/TT/FF, extracted, 5% OCV | met | hub +27.3/+7.3 ps, slice +49.6/+10.0 ps, top +30.2/+7.7 ps | release 1.2 sign-off runs |
-| Flat timing of the hierarchy | met | setup +30.2 ps (SS), hold +7.7 ps (FF) in both modes; the same from the hand-off alone | `make flat-timing` and `make handoff-check`, release 1.2, sign-off parasitics |
-| Partition budgets at the four slice placements | met | every pin inside its budget; closest `u_slice0/sleep_ack`, 653.7 of 672 ps | `make partition-budgets`, release 1.2 |
-| SLVT share of cells | at most 32% | 4.6% slice, 18.3% hub, 8.7% top, 6.4% overall | `make slvt-share`, release 1.2 |
-| Idle over full-load standard-cell power | at most 15% at TT | 3.99% at TT, 8.22% at SS (estimate: typical-only SRAM views) | `make idle-power`, release 1.2, run again after the sign-off runs with their parasitics |
-| Static IR drop | 0.5% in a partition, 1.5% at the top | hub 0.24%, slice 0.19%, top 1.27% on VSS, 0.96% on VDD and 0.54% on VDDPLL (estimates) | release 1.2 sign-off runs |
-| Coverage of lines and branches | at least 90% | 100% at every level | sign-off coverage check, release 1.2 |
-| Mutants caught | 26 of 30 and 14 of 20 | top 27/20, hub 28/19, slice 27/19; every survivor with its reason in `tb/survivors` | sign-off mutant check, release 1.2 |
-| Size | about 55,000 cells per slice, 30,000 in hub and top | 17,321 slice, 4,884 hub, 19,316 top (synthesis, sign-off size check); 22,088, 7,236 and 34,656 routed without fill, tap and decap cells (`make slvt-share`) | release 1.2 |
+| Die aspect ratio | 1.6:1 within 1%, long side east-west | 1.601:1 (477.25 x 298.08 um) | release 1.3 sign-off runs, `make layout-figures` |
+| Channels between partitions | at most 12 um | 11.98 um widest (column channel), spine 11.87 and 11.93 um | `make layout-figures`, release 1.3 |
+| Die area | at most 142,400 um2 | 142,259 um2 | release 1.3 sign-off runs |
+| Partition utilization | partitions start at 62% | slice 65.2% routed (62% of its synthesized area at the outline); hub 25.1% routed, since the spine row sets its width (specification, floorplan section) | release 1.3 sign-off runs |
+| Throughput | at least 99 headers per 100 cycles | 100 | bench `test=workload`, release 1.3 sign-off runs |
+| Latency, hub input to east output | at most 22 cycles | 19 (18 with sleeping slices) | bench `test=latency`, release 1.3 sign-off runs |
+| Same-QP gap | at most 8 cycles | 8 | bench `test=same_qp`, release 1.3 sign-off runs |
+| Setup and hold, both modes, SS/TT/FF, extracted, 5% OCV | met | hub +33.2/+7.2 ps, slice +31.7/+9.9 ps, top +49.2/+10.5 ps | release 1.3 sign-off runs |
+| Flat timing of the hierarchy | met | setup +31.6 ps (SS), hold +9.9 ps (FF) in both modes | `make flat-timing`, release 1.3, sign-off parasitics; the same from the hand-off alone (`make handoff-check`) |
+| Partition budgets at the four slice placements | met | every pin inside its budget; closest `u_slice2/res_dma_ready`, 469.5 of 470 ps | `make partition-budgets`, release 1.3 |
+| SLVT share of cells | at most 32% | 3.4% slice, 16.3% hub, 7.1% top, 5.1% overall | `make slvt-share`, release 1.3 |
+| Idle over full-load standard-cell power | at most 15% at TT | 3.90% at TT, 7.70% at SS (estimate: typical-only SRAM views) | `make idle-power`, release 1.3 |
+| Static IR drop | 0.5% in a partition, 1.5% at the top | hub 0.26%, slice 0.20%, top 1.27% on VSS, 0.96% on VDD and 0.54% on VDDPLL (estimates) | release 1.3 sign-off runs |
+| Coverage of lines and branches | at least 90% | 100% at every level | sign-off coverage check, release 1.3 |
+| Mutants caught | 26 of 30 and 14 of 20 | top 27/20, hub 28/19, slice 27/19; every survivor with its reason in `tb/survivors` | sign-off mutant check, release 1.3 |
+| Size | about 55,000 cells per slice, 30,000 in hub and top | 17,321 slice, 4,884 hub, 19,316 top (synthesis, sign-off size check); 22,286, 7,625 and 36,263 routed without fill, tap and decap cells, spares included (`make slvt-share`) | release 1.3 |
 
 Size is an estimate in the specification, and the window already stands at its largest accepted value
 (256). Power and IR figures rest on typical-only SRAM views and are estimates. The sign-off command's
 IR check takes each memory's power from its Liberty view and the workload, above the specification's
 6, 4 and 2 mW for a 256x128, a 256x64 and a register file.
-
-## After release 1.2
-
-Two flow changes follow the release (`runs/2026-12-25-top-setup-path.rst`):
-
-- The top's setup repair at global routing sizes no cell down. In 1.2 it had taken the buffer in
-  front of the wire over the hub into `u_cpl_order.marked_taken` from `BUFx6f` to `BUFx2`, on an
-  estimate that saw half of the routed wire. The sign-off's slack check alone gives the new layout
-  +35.4 ps setup (the same path, +30.2 in 1.2) and +6.7 ps hold (+7.7), for 58 more hold buffers
-  and 4% less leakage at TT. The layout's other sign-off checks have not been run.
-- The eco stage judges each slice clock pin's buffer delay at SS against its limit on the extracted
-  wires, and fails when a pin is over it. The tree stage's estimate gave 51.2 and 50.6 ps for slices
-  1 and 3, and the routed 1.2 layout gives 59.4 and 60.1 ps against limits of 60 and 100 ps.
 
 ## Layout of the repository
 
@@ -198,6 +206,7 @@ committed. `make handoff-check` then times the top flat from `build/handoff/` al
 | `<level>.v` | Routed netlist, without fill and tap cells |
 | `<level>_SS.spef`, `_TT.spef`, `_FF.spef` | Parasitics of the whole sign-off run |
 | `<level>_<mode>_<corner>.sdc` | Constraints of the modes `func` and `shift` at SS, TT and FF, with every port budget resolved to the reference pin that the sign-off run used at that corner, beside `rxv_common.sdc` and `<level>_crossings.sdc`, which they source. The header names the commit and the layout. |
+| `<level>_spares.csv` | Every spare cell with its master, location, orientation and group (`scripts/spare_list.py`) |
 | `core_pll/` | The PLL's LEF, Liberty (`ss`, `tt`, `ff`) and simulation model, from `views/core_pll/` |
 | `manifest.txt` | Every file above with the commit of the checkout and its sha256 |
 
