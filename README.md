@@ -32,7 +32,7 @@ Changes since release 1.2 (commit 08eb0c4):
 - Every level carries spare cells in its base layers: groups of 16 cells (inverters and buffers of
   two strengths, NAND2, NOR2, AND2, OR2, AOI21, OAI22, XOR2, AO22, the scan flop, the clock gate and
   ties), placed by the layout stage `spares` after detailed placement so that every cell lies within
-  30 um of a whole group. The hub holds HUBG groups, the slice SLG and the top TOPG (specification,
+  30 um of a whole group. The hub holds 18 groups, the slice 25 and the top 82 (specification,
   floorplan section; `runs/2026-12-25-spare-cells.rst`). Scan stitching and the scan-shift check leave
   the spares out by their prefix `spare_`, and the hand-off lists them.
 - A metal-only ECO stage (`make metal-eco-<level>`) applies a patch of connect and disconnect lines to
