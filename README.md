@@ -83,8 +83,9 @@ Open items, none of which a sign-off check judges:
 
 - The slice's sign-off setup misses its bound against 1.2 (+31.7 ps against +44.6 ps), as above.
 - The partition budgets pass at all four placements, but `u_slice2/res_dma_ready` keeps only 0.5 ps:
-  its driver, `g_capture[2].u_dma_capture.skid_valid`, fans out to every data bit's ready logic and
-  clocks about 50 ps after the mean at SS.
+  on the layout of the work build its driver, `g_capture[2].u_dma_capture.skid_valid`, fanned out
+  through a chain of buffers to the ready logic and clocked after the mean arrival, and the top's
+  repair does not see the budget split, only the slice's setup at the pin.
 - The top's global route ends with 13 tracks of overflow (7 in 1.2), not located in this release; the
   hub's ends with 10 in the strip under its westmost register file, whose cause is in
   `runs/2026-12-25-partition-overflow.rst`. The detailed router ends every level with no violation.
