@@ -8,7 +8,8 @@ LEVELS := rxv_hub rxv_slice rxv_top
 
 # check-handoff-cases needs only the routed netlists and the layout flow's SPEF; the hand-off
 # itself and make handoff-check need the whole sign-off runs, which CI does not make.
-test: test-model check-floorplan-cases check-spare-cases check-eco-cases bench-signoff place early-signoff \
+test: test-model check-floorplan-cases check-spare-cases check-eco-cases check-pll-model check-pll-model-cases \
+  bench-signoff place early-signoff \
   route routed-check spare-cells check-sim-cases scan-sim reset-sim equivalence equivalence-cases \
   check-handoff-cases check-hold-cases check-top-cells-cases
 
