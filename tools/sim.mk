@@ -71,3 +71,18 @@ check-sim-cases:
 	$(call sim_case,reset,reset_small,pass,^PASS reset_small reset,,$(RESET_CASE) --netlist tests/cases/reset_small.v)
 	$(call sim_case,reset,reset_stuck_valid,fail,out_valid is x,,$(RESET_CASE) --netlist tests/cases/reset_stuck_valid.v)
 	@echo "simulation cases: 3 good inputs passed, 8 bad inputs failed"
+
+# PLL simulation model from unknown inputs, and a model that stalls at time 0 in one simulator
+.PHONY: check-pll-model check-pll-model-cases
+check-pll-model:
+	@tools/pll_model_check.sh views/core_pll/core_pll.v build/pll_model
+
+check-pll-model-cases:
+	@mkdir -p build/pll_model_cases
+	@PLL_MODEL_TIMEOUT=20 tools/pll_model_check.sh tests/cases/core_pll_time0_stall.v build/pll_model_cases/stall \
+	  > build/pll_model_cases/stall.txt 2>&1; \
+	status=$$?; \
+	grep -q '^FAIL core_pll model in icarus: time-out' build/pll_model_cases/stall.txt \
+	  || { cat build/pll_model_cases/stall.txt; echo "core_pll_time0_stall: no time-out in icarus"; exit 1; }; \
+	test $$status -ne 0 || { echo "core_pll_time0_stall: exit status 0"; exit 1; }; \
+	echo "core_pll_time0_stall: $$(grep -m1 '^FAIL' build/pll_model_cases/stall.txt)"
