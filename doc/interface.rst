@@ -309,7 +309,7 @@ the cumulative point is by definition missing.
      - 0 success (other codes are reserved)
    * - 39:16
      - ``last_psn``
-     - PSN of the last packet of the newest message completed
+     - PSN of the last packet of the last message completed, in PSN order
    * - 63:40
      - reserved
      - Zero
@@ -386,7 +386,7 @@ point to its end PSN, a packet counter that falls by ``n`` whenever the point ad
 
 A header that completes at least one message produces one completion, whose ``count`` is the number of
 messages completed (its own end included, so at most 5) and whose ``last_psn`` is the end PSN of the
-newest of them. A header that completes none produces no completion.
+last of them in PSN order. A header that completes none produces no completion.
 
 QP setup. A setup runs through the slice like a header. It waits behind an operation on its QP in the
 loop and reserves an entry in each result buffer, although it produces no result. A setup for QP *q*
@@ -445,7 +445,9 @@ Requests that meet
      - A slice admits a loop operation only with a free entry reserved in each of its three result
        buffers, so back-pressure stalls the slice front, then the hub queue, then ``hdr_ready``.
        No result is dropped. While its slice takes nothing, the hub holds 66 headers for it, 64 in
-       the queue and two in its output stage, before ``hdr_ready`` falls.
+       the queue and two in its output stage, before ``hdr_ready`` falls, when every header goes to
+       that slice. With headers for other slices among them, ``hdr_ready`` can fall with 64 or 65
+       held.
    * - A setup of a QP in use
      - The state is replaced, and pending message ends are dropped without a completion.
    * - A ring setup while another is busy
@@ -554,7 +556,8 @@ for one cycle, whichever node answers it (``RING_LATENCY`` = 8 in ``rxv_pkg``).
      - 0x021
      - ``SETUP_CMD``
      - RW
-     - Write bits 10:0 with a QP number to start a setup at ``SETUP_PSN``. Reads the last value written.
+     - Write bits 10:0 with a QP number to start a setup at ``SETUP_PSN``. Reads the QP number last
+       written.
    * - hub
      - 0x022
      - ``SETUP_STATUS``
@@ -566,7 +569,8 @@ for one cycle, whichever node answers it (``RING_LATENCY`` = 8 in ``rxv_pkg``).
      - RO
      - 0 sweep done, 1 asleep (``sleep_ack``)
 
-``SETUP_PSN``, ``SETUP_CMD`` and ``PLL_APPLY`` have no reset. The ring's reset leaves their last value.
+Bits outside a register's listed fields are ignored on write and read as zero. ``SETUP_PSN``,
+``SETUP_CMD`` and ``PLL_APPLY`` have no reset. The ring's reset leaves their last value.
 Status bits that come from another clock are read through synchronizers and lag by up to three ring
 cycles.
 
@@ -587,9 +591,9 @@ A ring reset never changes it. An apply runs in the reference domain in this ord
 #. The apply is acknowledged to the ring domain once the new value is on the pins, and
    ``PLL_STATUS.busy`` clears.
 
-A multiplier of 0 never locks, so the core stays in reset until ``pll_rst_n``. The clock good flag is
-cleared on the first reference cycle at which ``lock`` is sampled low, and set after 64 consecutive
-cycles sampled high. The PLL's own reset pin is held while the reference domain is in reset and released
+A multiplier of 0 never locks, so the core stays in reset until ``pll_rst_n`` or a later apply of a
+multiplier from 1 to 15. The clock good flag is cleared on the first reference cycle at which ``lock``
+is sampled low, and set after 64 consecutive cycles sampled high. The PLL's own reset pin is held while the reference domain is in reset and released
 at the first reference edge after.
 
 Resets
@@ -642,8 +646,8 @@ The core is also held in reset while the clock good flag is low.
      - After it
    * - ``hdr_ready``
      - Low
-     - High from the fourth ``core_clk`` edge after the reset ends. Headers wait in the hub's queues
-       while the slices sweep.
+     - High from the first ``core_clk`` edge after the reset ends (the fourth after the pin rises).
+       Headers wait in the hub's queues while the slices sweep.
    * - ``dma_valid``, ``ack_valid``, ``cpl_valid``
      - Low
      - Low until a result is ready
