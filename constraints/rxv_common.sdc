@@ -25,6 +25,23 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_64x64 core_pll} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# Forwarded clock lag
+# The parser, DMA engine and scheduler are clocked by core_clk_out, which leaves the top later than the
+# mean register clock that every core port budget counts from. The budgets allow this much lag (ps) at
+# each corner. A session of one corner takes its own figure. A session of several gives inputs the slow
+# corner's figure and outputs the fast corner's, where each binds.
+set ::clock_out_lag_allowance {slow 60 typical 45 fast 30}
+if {[info exists ::env(SIGNOFF_ROLE)]} {
+    set clock_out_input_lag [dict get $::clock_out_lag_allowance $::env(SIGNOFF_ROLE)]
+    set clock_out_output_lag $clock_out_input_lag
+} elseif {[info exists ::env(CORNER)] && $::env(CORNER) in {SS TT FF}} {
+    set clock_out_input_lag [dict get $::clock_out_lag_allowance [dict get {SS slow TT typical FF fast} $::env(CORNER)]]
+    set clock_out_output_lag $clock_out_input_lag
+} else {
+    set clock_out_input_lag [dict get $::clock_out_lag_allowance slow]
+    set clock_out_output_lag [dict get $::clock_out_lag_allowance fast]
+}
+
 # Data inputs of the two-flop synchronizers clocked by one clock, reset synchronizers aside
 proc synchronizer_inputs {clock} {
     set pins {}

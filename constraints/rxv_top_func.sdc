@@ -25,29 +25,30 @@ set core [at_mean_arrival core_clk]
 set ring [at_mean_arrival ring_clk]
 set reference [at_mean_arrival ref_clk]
 
-# West headers, 380 ps
-set_input_delay {*}$core -max 380 [get_ports {hdr_valid hdr_data*}]
-set_input_delay {*}$core -min 0 [get_ports {hdr_valid hdr_data*}]
-set_output_delay {*}$core -max 380 [get_ports hdr_ready]
-set_output_delay {*}$core -min 0 [get_ports hdr_ready]
-
-# Placement commands, 520 ps
-set_input_delay {*}$core -max 520 [get_ports dma_ready]
-set_input_delay {*}$core -min 0 [get_ports dma_ready]
-set_output_delay {*}$core -max 520 [get_ports {dma_valid dma_data*}]
-set_output_delay {*}$core -min 0 [get_ports {dma_valid dma_data*}]
-
-# ACK requests, 470 ps
-set_input_delay {*}$core -max 470 [get_ports ack_ready]
-set_input_delay {*}$core -min 0 [get_ports ack_ready]
-set_output_delay {*}$core -max 470 [get_ports {ack_valid ack_data*}]
-set_output_delay {*}$core -min 0 [get_ports {ack_valid ack_data*}]
-
-# Completions, 430 ps
-set_input_delay {*}$core -max 430 [get_ports cpl_ready]
-set_input_delay {*}$core -min 0 [get_ports cpl_ready]
-set_output_delay {*}$core -max 430 [get_ports {cpl_valid cpl_data*}]
-set_output_delay {*}$core -min 0 [get_ports {cpl_valid cpl_data*}]
+# Core ports
+# The partners launch and capture on core_clk_out. Each input therefore arrives later by the lag that
+# the budgets allow, and each output must hold that much longer. The other two edges keep the plain
+# budget, which is the safe side of the same lag.
+set partner_inputs {
+    {hdr_valid hdr_data*} 380
+    dma_ready 520
+    ack_ready 470
+    cpl_ready 430
+}
+foreach {ports budget} $partner_inputs {
+    set_input_delay {*}$core -max [expr {$budget + $clock_out_input_lag}] [get_ports $ports]
+    set_input_delay {*}$core -min 0 [get_ports $ports]
+}
+set partner_outputs {
+    hdr_ready 380
+    {dma_valid dma_data*} 520
+    {ack_valid ack_data*} 470
+    {cpl_valid cpl_data*} 430
+}
+foreach {ports budget} $partner_outputs {
+    set_output_delay {*}$core -max $budget [get_ports $ports]
+    set_output_delay {*}$core -min [expr {-$clock_out_output_lag}] [get_ports $ports]
+}
 
 # Register ring, 1800 ps
 set_input_delay {*}$ring -max 1800 [get_ports ring_in*]

@@ -49,8 +49,6 @@ shift paths between the two domains are timed as synchronous ones.
 Port budgets count from the mean clock arrival at the level's registers, through the sign-off command's
 ``at_mean_arrival`` procedure (``/opt/signoff/sdc.tcl``). A budget is the time that the outside of a level takes, written as the input or
 output delay. Where the three netlists are timed flat, the mean takes in the partitions' registers too.
-``core_clk_out`` is a generated clock on its port and lags that mean. ``make clock-out-latency``
-measures the lag at SS, TT and FF, and the integration notes give the figures.
 
 Top-level budgets
 -----------------
@@ -60,6 +58,37 @@ The top's budgets are those of the interface page, each with a minimum of 0. In 
 reference clock behind the bypass, ``ring_rst_n`` against ``ring_clk`` and ``pll_rst_n`` against
 ``ref_clk``. The PLL's configuration pins are timed by its Liberty (150 ps setup and 50 ps hold to
 ``ref_clk``), and ``lock`` by its 300 ps arc.
+
+The parser, the DMA engine and the scheduler are clocked from ``core_clk_out``, a generated clock on its
+port, and their budgets count from that port. The SDC counts from the mean register clock instead, which
+``core_clk_out`` lags, so ``rxv_common.sdc`` sets an allowance for the lag at each corner and the top adds
+it to the maximum input delay of every core port and takes it off the minimum output delay. A partner's
+input then arrives later by the lag and its outputs must hold longer by it. The other two edges keep
+the plain budget, because a late partner clock only gives them time. Sign-off reads the SDC once a
+corner and takes that corner's figure. A layout session with SS and FF loaded gives the inputs the SS
+figure and the outputs the FF figure, because setup binds at SS and hold at FF.
+
+.. list-table:: Allowance for the lag of ``core_clk_out``
+   :header-rows: 1
+
+   * - Corner
+     - Allowance
+     - ``hdr_data`` in, for example
+   * - SS
+     - 60 ps
+     - 440 ps maximum
+   * - TT
+     - 45 ps
+     - 425 ps maximum
+   * - FF
+     - 30 ps
+     - -30 ps minimum on ``hdr_ready``
+
+The lag is the late rising arrival of ``core_clk_out`` at its port less the mean late rising arrival at
+the top's own registers, which the SDC's reference register stands for. The top's final layout stage
+measures it at SS and FF on the flow's extraction and fails beyond the allowance, and ``make
+clock-out-latency`` does the same at SS, TT and FF on the sign-off extraction. The integration notes
+give the figures of the released layout.
 
 Scan ports
 ----------
@@ -118,7 +147,9 @@ The hub's west header port takes its input straight from the top's pins. Its out
 on ``hdr_ready``. The inputs ``hdr_valid`` and ``hdr_data`` first had the same 520 ps, but the routed top
 took up to 167 ps from its pins to the hub's, skew included (partition budget check on the flat timing
 of the layouts of commit f3c9ef0 with the top's M8 grid, ``hdr_data[95]``), so they have 580 ps: 180 ps
-for the top's input buffers and wire, and 20 ps of skew. That leaves 342 ps inside the hub, where each
+for the top's input buffers and wire, and 20 ps of skew. The 60 ps allowance for the lag of
+``core_clk_out`` at SS comes on top, since the top's inputs arrive that much later, which makes 640 ps
+at every corner. That leaves 282 ps inside the hub, where each
 header bit passes one buffer and one gate before its register (about 135 ps with the setup time at SS in
 the same run).
 
@@ -129,7 +160,7 @@ the same run).
      - Functional mode
      - Shift mode
    * - Hub ``hdr_valid``, ``hdr_data``
-     - 580 in
+     - 640 in
      - 4020 in
    * - Hub ``hdr_ready``
      - 520 out

@@ -35,4 +35,24 @@ foreach corner $timing_corners {
   puts $summary [format "setup_wns_ps_%s %.1f" $corner [sta::worst_slack -max -corner $corner]]
   puts $summary [format "hold_wns_ps_%s %.1f" $corner [sta::worst_slack -min -corner $corner]]
 }
+
+# Forwarded clock
+# The core port budgets allow core_clk_out to lag the registers by the constraints' allowance at
+# each corner. A layout that lags further fails here, after its views are written.
+set lag_faults {}
+if {[llength [get_ports -quiet core_clk_out]]} {
+  source [file join [file dirname [info script]] clock_out_lag.tcl]
+  foreach corner $timing_corners {
+    lassign [clock_out_lag [list -scene $corner]] lag port mean registers
+    set allowance [dict get $::clock_out_lag_allowance [dict get {SS slow TT typical FF fast} $corner]]
+    puts $summary [format "clock_out_lag_ps_%s %.1f allowance %.1f port %.1f register_mean %.1f registers %d" \
+      $corner $lag $allowance $port $mean $registers]
+    if {$lag > $allowance} {
+      lappend lag_faults [format "%s %.1f ps against %.1f" $corner $lag $allowance]
+    }
+  }
+}
 close $summary
+if {[llength $lag_faults]} {
+  error "core_clk_out lags the registers beyond the budgets' allowance: [join $lag_faults {, }]"
+}

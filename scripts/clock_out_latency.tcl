@@ -127,6 +127,13 @@ puts $summary [format "register_mean_ps %.1f %d" $register_mean [llength $all]]
 puts $summary [format "register_range_ps %.1f %.1f" [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all]]
 puts $summary "skipped_registers $skipped"
 puts $summary [format "offset_ps %.1f" [expr {$port_latency - $register_mean}]]
+
+# Lag that the core port budgets allow for, late arrivals against the top's own registers
+source flow/clock_out_lag.tcl
+lassign [clock_out_lag {} [dict keys $partitions]] lag port_late mean_late registers
+set allowance [dict get $::clock_out_lag_allowance [dict get {SS slow TT typical FF fast} $corner]]
+puts $summary [format "lag_ps %.1f %.1f %.1f %d" $lag $port_late $mean_late $registers]
+puts $summary [format "allowance_ps %.1f" $allowance]
 puts $summary end
 close $summary
 file rename -force $out_dir/summary.txt.new $out_dir/summary.txt
