@@ -51,7 +51,7 @@ stage_constraints = $(FUNC_SDC_$(1)) $(wildcard constraints/rxv_common.sdc const
 # Stage rules: level, stage, previous stage
 define pnr_stage
 build/$(1)/layout/$(2).hash: $(if $(3),build/$(1)/layout/$(3).odb,$(pnr_inputs_$(1))) FORCE
-	$$(call pnr_hash,flow/setup.tcl flow/spare_mix.tcl flow/$(1).tcl flow/$(2).tcl $$(call stage_constraints,$(1)) $(if $(3),build/$(1)/layout/$(3).odb,$(pnr_inputs_$(1))),$(NETLIST_$(1)) $(FUNC_SDC_$(1)))
+	$$(call pnr_hash,flow/setup.tcl flow/spare_mix.tcl flow/$(1).tcl flow/$(2).tcl $(if $(filter final,$(2)),flow/clock_out_lag.tcl) $$(call stage_constraints,$(1)) $(if $(3),build/$(1)/layout/$(3).odb,$(pnr_inputs_$(1))),$(NETLIST_$(1)) $(FUNC_SDC_$(1)))
 
 build/$(1)/layout/$(2).odb: build/$(1)/layout/$(2).hash
 	@mkdir -p build/$(1)/layout/logs

@@ -187,13 +187,20 @@ clock-out-latency: $(foreach c,$(LATENCY_CORNERS),$(LATENCY_DIR)/$(c)/summary.tx
 	  $$1 == "parasitics" {inputs[corner] = $$2} $$1 == "port_ps" {port[corner] = $$4} \
 	  $$1 == "register_mean_ps" {mean[corner] = $$2; registers[corner] = $$3} \
 	  $$1 == "offset_ps" {offset[corner] = $$2} \
+	  $$1 == "lag_ps" {lag[corner] = $$2} $$1 == "allowance_ps" {allowance[corner] = $$2} \
 	  END {print "core_clk_out against the mean register clock arrival, functional mode, routed netlists"; \
 	    for (i = 1; i <= count; i++) print "  " corners[i] " parasitics: " inputs[corners[i]]; print ""; \
-	    printf "%-6s %8s %10s %10s %8s\n", "corner", "port", "mean", "registers", "offset"; \
-	    for (i = 1; i <= count; i++) {c = corners[i]; printf "%-6s %8s %10s %10s %8s\n", c, port[c], mean[c], registers[c], offset[c]} \
-	    print "(ps; offset is the port less the mean)"}' \
+	    printf "%-6s %8s %10s %10s %8s %8s %10s\n", "corner", "port", "mean", "registers", "offset", "lag", "allowance"; \
+	    for (i = 1; i <= count; i++) {c = corners[i]; printf "%-6s %8s %10s %10s %8s %8s %10s\n", c, port[c], mean[c], registers[c], offset[c], lag[c], allowance[c]; \
+	      if (lag[c] == "" || allowance[c] == "") missing = missing " " c; else if (lag[c] + 0 > allowance[c] + 0) over = over " " c} \
+	    print "(ps; offset is the port less the mean of every register, midway between early and late; lag is the"; \
+	    print "port less the mean of the top level registers, late arrivals, which the core port budgets allow for)"; \
+	    if (missing != "") print "FAIL no lag or allowance at" missing; \
+	    if (over != "") print "FAIL lag beyond the allowance at" over; \
+	    if (missing == "" && over == "") print "PASS lag within the allowance at every corner"}' \
 	  $(foreach c,$(LATENCY_CORNERS),$(LATENCY_DIR)/$(c)/summary.txt) > $(LATENCY_DIR)/latency.txt
 	@cat $(LATENCY_DIR)/latency.txt
+	@grep -q '^PASS lag within the allowance' $(LATENCY_DIR)/latency.txt
 
 # Bad input: the session must fail on a missing SPEF
 check-latency-cases:
