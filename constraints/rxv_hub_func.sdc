@@ -18,9 +18,9 @@ set core [at_mean_arrival core_clk]
 set ring [at_mean_arrival ring_clk]
 
 # West headers: 380 ps outside the block, 60 ps for the lag of core_clk_out that the top allows
-# at SS, 180 ps of the top's input buffers and wire, 20 ps of skew. The routed top took up to
-# 167 ps there with its skew, against 140 first planned.
-set_input_delay {*}$core -max 640 [get_ports {hdr_valid hdr_data*}]
+# at SS, 120 ps of the top's input buffers and wire, 20 ps of skew. The release 1.3 top took
+# 123 ps there with its skew.
+set_input_delay {*}$core -max 580 [get_ports {hdr_valid hdr_data*}]
 set_input_delay {*}$core -min 0 [get_ports {hdr_valid hdr_data*}]
 # hdr_ready: 380 ps outside the block, 120 ps of top wire, 20 ps of skew
 set_output_delay {*}$core -max 520 [get_ports hdr_ready]

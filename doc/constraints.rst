@@ -146,10 +146,11 @@ The hub's west header port takes its input straight from the top's pins. Its out
 380 ps outside the block, 120 ps for the top's buffer and about 100 um of wire, and 20 ps of skew: 520 ps
 on ``hdr_ready``. The inputs ``hdr_valid`` and ``hdr_data`` first had the same 520 ps, but the routed top
 took up to 167 ps from its pins to the hub's, skew included (partition budget check on the flat timing
-of the layouts of commit f3c9ef0 with the top's M8 grid, ``hdr_data[95]``), so they have 580 ps: 180 ps
-for the top's input buffers and wire, and 20 ps of skew. The 60 ps allowance for the lag of
-``core_clk_out`` at SS comes on top, since the top's inputs arrive that much later, which makes 640 ps
-at every corner. That leaves 282 ps inside the hub, where each
+of the layouts of commit f3c9ef0 with the top's M8 grid, ``hdr_data[95]``), so they got 580 ps: 180 ps
+for the top's input buffers and wire, and 20 ps of skew. The top's inputs now arrive later by the
+allowance for the lag of ``core_clk_out``, 60 ps at SS, which the same 580 ps take from the top's share:
+120 ps for its buffers and wire and 20 ps of skew. The release 1.3 top took 123 ps there with its skew
+(``hdr_data[79]``, partition budget check of that release). That leaves 342 ps inside the hub, where each
 header bit passes one buffer and one gate before its register (about 135 ps with the setup time at SS in
 the same run).
 
@@ -160,7 +161,7 @@ the same run).
      - Functional mode
      - Shift mode
    * - Hub ``hdr_valid``, ``hdr_data``
-     - 640 in
+     - 580 in
      - 4020 in
    * - Hub ``hdr_ready``
      - 520 out

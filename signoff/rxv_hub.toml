@@ -19,7 +19,7 @@ sdc = ["constraints/rxv_hub_shift.sdc"]
 [[timing.port]]
 name = ["hdr_*"]
 modes = ["func"]
-input_ns = [0.0, 0.64]
+input_ns = [0.0, 0.58]
 output_ns = [0.0, 0.52]
 
 [[timing.port]]
