@@ -19,6 +19,7 @@ module rxv_tb;
   localparam int HUB_HOLD = QUEUE_DEPTH + 2;
   localparam int SWEEP_CYCLES = 256;
   localparam int RERUN_LIMIT = 6;
+  localparam int RERUN_MARGIN = 3;
   localparam real THROUGHPUT_GOAL = 99.0;
   localparam int DRAIN_TIMEOUT = 3000;
   localparam int HOP_TOP = 0;
@@ -2256,6 +2257,8 @@ module rxv_tb;
       drain("setup ending around a core reset");
     end
 
+    setup_reset_cases();
+
     // Test mode: the core runs on the reference clock, and a reset pulse acts one edge after the pin
     switch_test_mode(1'b1);
     check_core_period(1, "test mode");
@@ -2279,6 +2282,139 @@ module rxv_tb;
     setup(q, 24'h00_3100);
     send(make_header(q, 24'h00_3100, 1'b1, 1'b1, 1'b1));
     drain("after test mode");
+  endtask
+
+  // One QP setup against a core reset. The first setup's SETUP_CMD is frame 0 and SETUP_PSN for the second
+  // is frame 1. Frame second_frame carries the second SETUP_CMD and every other frame reads SETUP_STATUS, so
+  // busy is read in every ring cycle but those three. The reset pin falls reset_delay core cycles after the
+  // first core edge that follows ring edge reset_frame, counted like the frames, so that it takes effect
+  // in that ring cycle when reset_delay is 0. A frame driven at ring step s is taken by the hub at step s + 3.
+  task automatic setup_meets_reset(int first_q, logic [23:0] first_psn, int second_q, logic [23:0] second_psn,
+                                   int reset_frame, int reset_delay, int second_frame, bit promised, string what);
+    localparam int FRAMES = 52;
+    int          ids [FRAMES];
+    longint      first_step;
+    realtime     arrival;
+    realtime     state_time;
+    realtime     clear_time = -1.0;
+    real         offset;
+    real         margin;
+    bit          busy;
+    bit          seen_busy = 1'b0;
+    bit          seen_clear = 1'b0;
+    bit          rerun = 1'b0;
+    bit          dip = 1'b0;
+    bit          dropped;
+    bit          lost;
+    int          busy_steps;
+    logic [31:0] status;
+    string       trace = "";
+
+    // Frames and reset
+    write_setup_psn(first_psn);
+    for (int i = 0; i < FRAMES; i++) begin
+      if (i == 0)
+        ids[i] = ring.post(ring.request(1'b1, HOP_HUB, REG_SETUP_CMD, 32'(first_q)));
+      else if (i == 1)
+        ids[i] = ring.post(ring.request(1'b1, HOP_HUB, REG_SETUP_PSN, {8'd0, second_psn}));
+      else if (i == second_frame)
+        ids[i] = ring.post(ring.request(1'b1, HOP_HUB, REG_SETUP_CMD, 32'(second_q)));
+      else
+        ids[i] = ring.post(ring.request(1'b0, HOP_HUB, REG_SETUP_STATUS, 32'd0));
+    end
+    setup_psn_written = second_psn;
+    first_step = ring.step + 1;
+    ring.wait_steps(int'(first_step + reset_frame - ring.step));
+    repeat (reset_delay)
+      @(posedge core_clk_out);
+    core_reset_pulse(8, 1'b0, 1'b0);
+    wait_core_ready();
+
+    // Busy trace, by the ring cycle whose state each read returns
+    foreach (ids[i]) begin
+      ring.wait_done(ids[i]);
+      lost = ring.lost[ids[i]];
+      if (i == 0)
+        arrival = ring.sample_time[ids[i]] + 2.0 * RING_PERIOD;
+      if (lost && (i <= 1 || i == second_frame))
+        fail($sformatf("%s: setup frame %0d lost", what, i));
+      if (i == 1) begin
+        trace = {trace, "p"};
+      end else if (i == 0 || i == second_frame) begin
+        trace = {trace, "w"};
+      end else if (lost) begin
+        trace = {trace, "-"};
+      end else begin
+        busy = ring.reply[ids[i]][0];
+        status = ring.reply[ids[i]][31:0];
+        state_time = ring.sample_time[ids[i]] + RING_PERIOD;
+        trace = {trace, busy ? "1" : "0"};
+        if (i < second_frame || status[1]) begin
+          if (busy && seen_clear)
+            dip = 1'b1;
+          if (busy)
+            seen_busy = 1'b1;
+          if (!busy && seen_busy && !seen_clear) begin
+            seen_clear = 1'b1;
+            clear_time = state_time;
+          end
+          if (busy && state_time >= reset_effect_time + 3.0 * RING_PERIOD)
+            rerun = 1'b1;
+        end
+      end
+      ring.forget(ids[i]);
+    end
+    wait_setup_idle(busy_steps, dropped);
+    ring.read_checked(HOP_HUB, REG_SETUP_STATUS, status);
+    dropped = status[1];
+    ring.write_checked(HOP_HUB, REG_SETUP_STATUS, 32'd0);
+
+    offset = (reset_effect_time - arrival) / RING_PERIOD;
+    margin = clear_time < 0.0 ? 0.0 : (clear_time - reset_effect_time) / RING_PERIOD;
+    note($sformatf("%s: reset %0.2f ring cycles after the setup reached the hub, busy %s, %0s, second setup %0s",
+                   what, offset, trace, rerun ? "run again" : (clear_time < 0.0 ? "not run again"
+                   : $sformatf("not run again, busy cleared %0.2f cycles after the reset", margin)),
+                   dropped ? "dropped" : "accepted"));
+
+    // Judgement: busy never dips, and a setup that met the reset early enough runs again
+    if (dip)
+      fail($sformatf("%s: SETUP_STATUS.busy cleared and rose again for one setup (%s)", what, trace));
+    if (promised && !rerun)
+      fail($sformatf("%s: the setup busy at the core reset was not carried out after it", what));
+    if (!rerun && clear_time >= 0.0 && margin > real'(RERUN_MARGIN))
+      fail($sformatf("%s: busy cleared %0.2f ring cycles after the core reset and the setup did not run again",
+                     what, margin));
+
+    // Results: the first QP valid when its setup ran again, the second valid unless it was dropped
+    if (rerun || promised)
+      apply_setup(first_q, first_psn);
+    if (!dropped)
+      apply_setup(second_q, second_psn);
+    send(make_header(first_q, first_psn, 1'b1, 1'b1, 1'b1));
+    send(make_header(second_q, second_psn, 1'b1, 1'b1, 1'b1));
+    drain(what);
+  endtask
+
+  // Second setups where the first could be displaced, then the reset swept in core-cycle steps from before
+  // the first setup reaches the hub to past the end of its busy flag
+  task automatic setup_reset_cases();
+    int step = 0;
+    setup_meets_reset(qp_of(0, 380), 24'h00_a100, qp_of(1, 381), 24'h00_b100, 7, 0, 7, 1'b1, "busy dip");
+    setup_meets_reset(qp_of(2, 382), 24'h00_a200, qp_of(3, 383), 24'h00_b200, 12, 0, 11, 1'b1,
+                      "reset after busy");
+    for (int frame = 2; frame < 22; frame++)
+      for (int delay = 0; delay < 4; delay++) begin
+        setup_meets_reset(qp_of(step % 4, 384), 24'h00_c000 + 24'(step * 16), qp_of((step + 1) % 4, 385),
+                          24'h00_d000 + 24'(step * 16), frame, delay, frame + 4, 1'b0,
+                          $sformatf("sweep %0d", step));
+        step++;
+      end
+  endtask
+
+  task automatic run_reset_setup();
+    watchdog_us = 300.0;
+    start_up();
+    setup_reset_cases();
   endtask
 
   // Reads of every node's SCRATCH around a ring reset: the written value before it, zero after it, and an
@@ -2518,6 +2654,7 @@ module rxv_tb;
       "reset_ring": run_reset_ring();
       "reset_pll": run_reset_pll();
       "reset_all": run_reset_all();
+      "reset_setup": run_reset_setup();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
