@@ -1,8 +1,9 @@
 // Ring side of the hub: its ring node, its registers and the request half of the QP setup crossing.
 // A SETUP_CMD write while idle copies the QP and SETUP_PSN into hold registers and raises the request,
-// which stays high until the core domain acknowledges. The setup stays busy until that acknowledge has
-// fallen again. When the core domain is seen in reset before that, or within a few ring cycles after it,
-// the request is raised once more, so the setup is carried out after the core reset.
+// which stays high until the core domain acknowledges. After the acknowledge has fallen the setup stays
+// busy for RERUN_CYCLES more ring cycles, and a core reset seen before then raises the request once more,
+// so the setup is carried out after the reset. A SETUP_CMD while busy is dropped, so nothing that a rerun
+// needs is overwritten.
 
 module rxv_hub_ring
   import rxv_pkg::*;
@@ -20,9 +21,10 @@ module rxv_hub_ring
 
   localparam logic [31:0] HUB_ID = ID_BASE + 32'd1;
 
-  // A core reset is seen here two or three ring cycles late, and a setup that finished just before it
-  // was cleared from the queue with the rest. A setup that finished within this many cycles is run again.
-  localparam logic [3:0] RERUN_CYCLES = 4'd8;
+  // A core reset is seen here two or three ring cycles after it takes effect, and a setup that finished
+  // just before it was cleared from the queue with the rest. The window keeps the setup busy, so a reset in
+  // all but its last three cycles is seen in time to run the setup again.
+  localparam logic [3:0] RERUN_CYCLES = 4'd9;
 
   logic        access_valid;
   logic        access_write;
@@ -70,7 +72,7 @@ module rxv_hub_ring
   // Register writes
   assign command_write = access_valid & access_write & (access_address == REG_SETUP_CMD);
   assign status_write = access_valid & access_write & (access_address == REG_SETUP_STATUS);
-  assign busy = setup_request | release_wait | acknowledge_sync;
+  assign busy = setup_request | release_wait | acknowledge_sync | (rerun_window != '0);
   assign start = command_write & ~busy;
 
   always_ff @(posedge clk) begin
@@ -103,7 +105,6 @@ module rxv_hub_ring
       rerun_window <= '0;
     end else if (start) begin
       setup_request <= 1'b1;
-      rerun_window <= '0;
     end else if (setup_request & acknowledge_sync & core_active_sync) begin
       setup_request <= 1'b0;
       release_wait <= 1'b1;

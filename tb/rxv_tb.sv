@@ -18,7 +18,6 @@ module rxv_tb;
   localparam int TOP_LATENCY_BUDGET = 6;
   localparam int HUB_HOLD = QUEUE_DEPTH + 2;
   localparam int SWEEP_CYCLES = 256;
-  localparam int RERUN_LIMIT = 6;
   localparam int RERUN_MARGIN = 3;
   localparam real THROUGHPUT_GOAL = 99.0;
   localparam int DRAIN_TIMEOUT = 3000;
@@ -2214,9 +2213,8 @@ module rxv_tb;
       drain("setup across a core reset");
     end
 
-    // The reset swept over the end of a setup's busy flag. A setup busy when the reset takes effect, or
-    // whose flag cleared at most RERUN_LIMIT ring cycles before, leaves a valid QP; long before, the reset
-    // clears it.
+    // The reset swept over the end of a setup's busy flag. A setup whose flag is still set RERUN_MARGIN ring
+    // cycles after the reset takes effect leaves a valid QP, and one whose flag cleared before it does not.
     for (int k = 0; k < 24; k++) begin
       q = qp_of(k % 4, 200 + k);
       write_setup_psn(24'h00_3300);
@@ -2242,10 +2240,10 @@ module rxv_tb;
       wait_setup_idle(busy_steps, dropped);
       // The status is read at the hub one ring cycle after ring_in samples the frame.
       gap = clear_time < 0.0 ? -1.0 : (reset_effect_time - clear_time) / RING_PERIOD;
-      if (clear_time < 0.0 || gap <= real'(RERUN_LIMIT)) begin
+      if (clear_time < 0.0 || gap <= -real'(RERUN_MARGIN)) begin
         apply_setup(q, 24'h00_3300);
         outcome = "valid";
-      end else if (gap <= 16.0) begin
+      end else if (gap <= 0.0) begin
         post_setup(q, 24'h00_3300);
         wait_setup_idle(busy_steps, dropped);
         outcome = "either, set up again";
