@@ -19,6 +19,7 @@ module rxv_tb;
   localparam int HUB_HOLD = QUEUE_DEPTH + 2;
   localparam int SWEEP_CYCLES = 256;
   localparam int RERUN_MARGIN = 3;
+  localparam int RERUN_REACH = 12;
   localparam real THROUGHPUT_GOAL = 99.0;
   localparam int DRAIN_TIMEOUT = 3000;
   localparam int HOP_TOP = 0;
@@ -2284,9 +2285,10 @@ module rxv_tb;
 
   // One QP setup against a core reset. The first setup's SETUP_CMD is frame 0 and SETUP_PSN for the second
   // is frame 1. Frame second_frame carries the second SETUP_CMD and every other frame reads SETUP_STATUS, so
-  // busy is read in every ring cycle but those three. The reset pin falls reset_delay core cycles after the
-  // first core edge that follows ring edge reset_frame, counted like the frames, so that it takes effect
-  // in that ring cycle when reset_delay is 0. A frame driven at ring step s is taken by the hub at step s + 3.
+  // busy is read in every ring cycle but those three. The reset pin falls half a core cycle after the first
+  // core edge that follows ring step reset_frame (counted from frame 0's step), reset_delay core cycles
+  // later still, so that with no delay the reset takes effect within the next ring cycle. A frame driven at
+  // ring step s is taken by the hub at step s + 3.
   task automatic setup_meets_reset(int first_q, logic [23:0] first_psn, int second_q, logic [23:0] second_psn,
                                    int reset_frame, int reset_delay, int second_frame, bit promised, string what);
     localparam int FRAMES = 52;
@@ -2382,6 +2384,11 @@ module rxv_tb;
     if (!rerun && clear_time >= 0.0 && margin > real'(RERUN_MARGIN))
       fail($sformatf("%s: busy cleared %0.2f ring cycles after the core reset and the setup did not run again",
                      what, margin));
+    // At the bench's core clock an idle hub acknowledges within the setup's first ring cycle and busy clears
+    // 15 ring cycles after the setup reaches the hub, so this also holds the rerun window to its length.
+    if (!rerun && offset < real'(RERUN_REACH))
+      fail($sformatf("%s: a core reset %0.2f ring cycles after the setup reached an idle hub did not run it again",
+                     what, offset));
 
     // Results: the first QP valid when its setup ran again, the second valid unless it was dropped
     if (rerun || promised)
