@@ -2645,6 +2645,201 @@ module rxv_tb;
     drain("traffic after all resets");
   endtask
 
+  // Apply of 5 with a reference reset at each point of its busy stretch
+
+  // PLL_STATUS as read on every ring cycle of one apply, with the time at which the node read it
+  realtime     status_time [$];
+  logic [7:0]  status_value [$];
+  realtime     pin_effect_time;
+  realtime     pin_rise_time;
+
+  // Writes PLL_APPLY and reads PLL_STATUS on every ring cycle until busy has cleared after the reset. The
+  // reference reset pin falls the given time after ring_in takes the write, or not at all when negative,
+  // and stays low for at least eight reference cycles.
+  task automatic apply_across_reset(int multiplier, realtime offset, output realtime taken_time);
+    int     ids [$];
+    int     id;
+    bit     settled = 1'b0;
+    bit     seen_busy = 1'b0;
+    longint start;
+    status_time.delete();
+    status_value.delete();
+    pin_effect_time = -1.0;
+    pin_rise_time = -1.0;
+    ring.wait_steps(1);
+    start = ring.step;
+    // The frame goes out at the next ring edge and ring_in takes it at the one after.
+    taken_time = $realtime - 0.1 + 2.0 * RING_PERIOD;
+    void'(ring.post(ring.request(1'b1, HOP_TOP, REG_PLL_APPLY, 32'(multiplier))));
+    fork
+      begin
+        if (offset >= 0.0) begin
+          #(taken_time + offset - $realtime);
+          pll_rst_n = 1'b0;
+          repeat (3)
+            @(posedge ref_clk);
+          pin_effect_time = $realtime;
+          repeat (6)
+            @(posedge ref_clk);
+          #(ref_period / 2.0);
+          pll_rst_n = 1'b1;
+          pin_rise_time = $realtime;
+        end
+      end
+      begin
+        while (!settled) begin
+          ids.push_back(ring.post(ring.request(1'b0, HOP_TOP, REG_PLL_STATUS, 32'd0)));
+          ring.wait_steps(1);
+          while (ids.size() > 0 && ring.done[ids[0]]) begin
+            id = ids.pop_front();
+            if (ring.lost[id]) begin
+              fail("PLL_STATUS read lost");
+            end else begin
+              // The node reads the status one ring cycle after ring_in takes the frame.
+              status_time.push_back(ring.sample_time[id] + RING_PERIOD);
+              status_value.push_back(ring.reply[id][7:0]);
+              if (ring.reply[id][6])
+                seen_busy = 1'b1;
+              else if (seen_busy && (offset < 0.0 || (pin_rise_time > 0.0 && ring.sample_time[id] > pin_rise_time)))
+                settled = 1'b1;
+            end
+            ring.forget(id);
+          end
+          if (ring.step - start > 2000) begin
+            fail($sformatf("apply of %0d with a reference reset %0.1f ns after it: busy did not clear", multiplier, offset));
+            settled = 1'b1;
+          end
+        end
+        // Some more reads, which must not find busy again
+        repeat (16) begin
+          ids.push_back(ring.post(ring.request(1'b0, HOP_TOP, REG_PLL_STATUS, 32'd0)));
+          ring.wait_steps(1);
+        end
+        foreach (ids[i]) begin
+          ring.wait_done(ids[i]);
+          if (!ring.lost[ids[i]]) begin
+            status_time.push_back(ring.sample_time[ids[i]] + RING_PERIOD);
+            status_value.push_back(ring.reply[ids[i]][7:0]);
+          end
+          ring.forget(ids[i]);
+        end
+      end
+    join
+  endtask
+
+  // Back to the default multiplier by a reference reset
+  task automatic restore_default();
+    int multiplier;
+    watch_effect_edge = -1;
+    core_watch = 1'b1;
+    pll_reset_pulse(8);
+    wait_pll_quiet(multiplier);
+    wait_core_ready();
+    core_watch = 1'b0;
+    if (multiplier != PLL_DEFAULT_MULT)
+      fail($sformatf("reference reset left multiplier %0d", multiplier));
+  endtask
+
+  task automatic run_reset_apply();
+    localparam int TARGET = 5;
+    localparam realtime FALL_STEP = 2.3;
+    realtime taken_time;
+    realtime busy_length;
+    realtime offset;
+    realtime clear_time;
+    realtime effect;
+    int      falls;
+    int      result_multiplier;
+    int      cleared_multiplier;
+    bit      busy_at_effect;
+    bit      cleared;
+    bit      either;
+    int      expected;
+    logic [7:0] status;
+    watchdog_us = 400.0;
+    start_up();
+    ring.read_expect(HOP_TOP, REG_PLL_STATUS, 32'hff, 32'h37, "PLL_STATUS after power-up");
+
+    // Busy stretch of an apply without a reset, as a reference for the sweep
+    watch_effect_edge = -1;
+    check_clock_order = 1'b0;
+    core_watch = 1'b1;
+    apply_across_reset(TARGET, -1.0, taken_time);
+    busy_length = -1.0;
+    foreach (status_value[i])
+      if (busy_length < 0.0 && i > 0 && !status_value[i][6] && status_value[i - 1][6])
+        busy_length = status_time[i] - taken_time;
+    wait_pll_quiet(result_multiplier);
+    if (result_multiplier != TARGET)
+      fail($sformatf("apply of %0d without a reset left multiplier %0d", TARGET, result_multiplier));
+    wait_core_ready();
+    core_watch = 1'b0;
+    check_core_period(TARGET, "apply without a reset");
+    note($sformatf("apply of %0d: busy for %0.1f ns (%0.1f ring cycles) after ring_in took the write", TARGET,
+                   busy_length, busy_length / RING_PERIOD));
+    restore_default();
+
+    // The sweep runs from the write to two ring cycles past the end of a busy stretch without a reset.
+    falls = int'((busy_length + 2.0 * RING_PERIOD) / FALL_STEP) + 1;
+    for (int k = 0; k < falls; k++) begin
+      offset = real'(k) * FALL_STEP;
+      ring.read_expect(HOP_TOP, REG_PLL_STATUS, 32'hff, 32'h37, "PLL_STATUS before the apply");
+      watch_effect_edge = -1;
+      check_clock_order = 1'b0;
+      core_watch = 1'b1;
+      apply_across_reset(TARGET, offset, taken_time);
+
+      // Busy as read when the reset took effect, and the first read after the apply with busy clear
+      busy_at_effect = 1'b0;
+      cleared = 1'b0;
+      clear_time = -1.0;
+      cleared_multiplier = -1;
+      foreach (status_value[i]) begin
+        status = status_value[i];
+        if (status[7])
+          fail($sformatf("reference reset %0.1f ns after the apply: PLL_STATUS.dropped set", offset));
+        if (status_time[i] - RING_PERIOD < pin_effect_time && status_time[i] >= pin_effect_time)
+          busy_at_effect = status[6];
+        if (!status[6] && i > 0 && status_value[i - 1][6] && !cleared) begin
+          cleared = 1'b1;
+          clear_time = status_time[i];
+          cleared_multiplier = int'(status[3:0]);
+        end else if (status[6] && cleared) begin
+          fail($sformatf("reference reset %0.1f ns after the apply: busy set again after it cleared", offset));
+        end
+      end
+      wait_pll_quiet(result_multiplier);
+      wait_core_ready();
+      core_watch = 1'b0;
+      if (watch_effect_edge < 0)
+        fail($sformatf("reference reset %0.1f ns after the apply: no core reset seen", offset));
+      check_core_period(result_multiplier, $sformatf("apply with a reference reset %0.1f ns after it", offset));
+
+      // A reset in effect while busy reads 1 repeats the apply, unless it falls in the last two ring cycles
+      // of busy. The acknowledge may then have fallen before the reset, which restores the default after
+      // the apply. Busy clears three ring cycles after the acknowledge falls, and the reset is seen two
+      // after it takes effect, so the read after it clears is at most three ring cycles after the reset.
+      effect = pin_effect_time - taken_time;
+      either = busy_at_effect && cleared && clear_time - pin_effect_time < 3.0 * RING_PERIOD;
+      expected = busy_at_effect ? TARGET : PLL_DEFAULT_MULT;
+      if (!either && result_multiplier != expected)
+        fail($sformatf("reference reset %0.1f ns after the apply, in effect at %0.1f ns with busy %0d: multiplier %0d, expected %0d",
+                       offset, effect, busy_at_effect, result_multiplier, expected));
+      if (either && result_multiplier != TARGET && result_multiplier != PLL_DEFAULT_MULT)
+        fail($sformatf("reference reset %0.1f ns after the apply: multiplier %0d", offset, result_multiplier));
+      if (busy_at_effect && !either && (clear_time < pin_rise_time || cleared_multiplier != TARGET))
+        fail($sformatf("reference reset %0.1f ns after the apply: busy cleared at %0.1f ns with multiplier %0d, the reset ending at %0.1f ns",
+                       offset, clear_time - taken_time, cleared_multiplier, pin_rise_time - taken_time));
+      note($sformatf("reference reset %0.1f ns after the apply: in effect at %0.1f ns, busy %0d, busy cleared at %0.1f ns with multiplier %0d, final multiplier %0d%0s",
+                     offset, effect, busy_at_effect, clear_time - taken_time, cleared_multiplier, result_multiplier,
+                     either ? " (either)" : ""));
+
+      if (result_multiplier != PLL_DEFAULT_MULT)
+        restore_default();
+    end
+    ring.read_expect(HOP_TOP, REG_PLL_APPLY, 32'hf, 32'(TARGET), "PLL_APPLY after the sweep");
+  endtask
+
   task automatic run_selected();
     case (test_name)
       "workload": run_workload();
@@ -2660,6 +2855,7 @@ module rxv_tb;
       "reset_pll": run_reset_pll();
       "reset_all": run_reset_all();
       "reset_setup": run_reset_setup();
+      "reset_apply": run_reset_apply();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
