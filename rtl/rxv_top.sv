@@ -58,6 +58,7 @@ module rxv_top
   logic               apply_request;
   logic [3:0]         apply_value;
   logic               apply_acknowledge;
+  logic               reference_active;
 
   // Sleep
   logic [SLICES-1:0]  queue_busy;
@@ -154,6 +155,7 @@ module rxv_top
     .apply_request     (apply_request),
     .apply_value       (apply_value),
     .apply_acknowledge (apply_acknowledge),
+    .reference_active  (reference_active),
     .pll_reset         (pll_reset),
     .pll_mult          (pll_mult),
     .pll_lock          (pll_lock),
@@ -241,6 +243,7 @@ module rxv_top
     .apply_request     (apply_request),
     .apply_value       (apply_value),
     .apply_acknowledge (apply_acknowledge),
+    .reference_active  (reference_active),
     .pll_mult          (pll_mult),
     .lock_sample       (lock_sample),
     .clock_good        (clock_good),

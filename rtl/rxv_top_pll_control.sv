@@ -2,7 +2,8 @@
 // The multiplier lives only here and is reset to the default by pll_rst_n. An apply request from the ring
 // clears clock good, which resets the core, writes the held value to the PLL four reference cycles later
 // and then acknowledges; the acknowledge falls when the request does. Clock good returns after 64
-// consecutive locked samples.
+// consecutive locked samples. The domain's registered reset goes to the ring side as well, so that the
+// ring can tell a reset that clears the acknowledge from the end of the handshake.
 
 module rxv_top_pll_control
   import rxv_pkg::*;
@@ -13,6 +14,7 @@ module rxv_top_pll_control
   input  logic       apply_request,
   input  logic [3:0] apply_value,
   output logic       apply_acknowledge,
+  output logic       reference_active,
   output logic       pll_reset,
   output logic [3:0] pll_mult,
   input  logic       pll_lock,
@@ -51,6 +53,8 @@ module rxv_top_pll_control
   always_ff @(posedge ref_clk) begin
     reset_n <= reset_sync_n;
   end
+
+  assign reference_active = reset_n;
 
   // PLL reset pin, released at the first edge after the domain leaves reset
   always_ff @(posedge ref_clk) begin

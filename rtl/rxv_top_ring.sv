@@ -1,7 +1,8 @@
 // Ring side of the top: pin registers, the top's ring node and its registers, and the request half of
 // the PLL apply crossing. A PLL_APPLY write while idle holds the value and raises the request until the
-// reference domain acknowledges; busy lasts until that acknowledge has fallen again. Status from the
-// reference and core domains is read through synchronizers.
+// reference domain acknowledges; busy lasts until that acknowledge has fallen again. When the reference
+// domain is seen in reset before that, the request is raised once more, so the apply is carried out after
+// the reference reset. Status from the reference and core domains is read through synchronizers.
 
 module rxv_top_ring
   import rxv_pkg::*;
@@ -16,6 +17,7 @@ module rxv_top_ring
   output logic          apply_request,
   output logic [3:0]    apply_value,
   input  logic          apply_acknowledge,
+  input  logic          reference_active,
   input  logic [3:0]    pll_mult,
   input  logic          lock_sample,
   input  logic          clock_good,
@@ -37,11 +39,15 @@ module rxv_top_ring
   logic [31:0]   access_read_data;
 
   logic [31:0]   scratch;
+  logic          release_wait;
   logic          dropped;
   logic          busy;
   logic          register_write;
+  logic          apply_write;
+  logic          start;
 
   logic          acknowledge_sync;
+  logic          reference_active_sync;
   logic [3:0]    mult_sync;
   logic [3:0]    mult_previous;
   logic [3:0]    mult_status;
@@ -125,32 +131,43 @@ module rxv_top_ring
     end
   end
 
-  // Apply handshake, ring side. The acknowledge is synchronized without reset, so an apply that the
-  // reference side is still finishing keeps busy high across a ring reset.
+  // Reference domain state, synchronized without reset, so an apply that the reference side is still
+  // finishing keeps busy high across a ring reset. Both bits pass one synchronizer to be seen at one edge.
   rxv_sync #(
-    .WIDTH (1)
-  ) u_acknowledge_sync (
+    .WIDTH (2)
+  ) u_reference_sync (
     .clk   (ring_clk),
     .rst_n (1'b1),
-    .d     (apply_acknowledge),
-    .q     (acknowledge_sync)
+    .d     ({apply_acknowledge, reference_active}),
+    .q     ({acknowledge_sync, reference_active_sync})
   );
 
-  assign busy = apply_request | acknowledge_sync;
+  // Apply handshake. The reference reset clears the acknowledge one reference edge after the domain
+  // reports the reset, so the ring sees the reset first and raises the request again.
+  assign apply_write = register_write & (access_address == REG_PLL_APPLY);
+  assign busy = apply_request | release_wait | acknowledge_sync;
+  assign start = apply_write & ~busy;
 
   always_ff @(posedge ring_clk) begin
     if (!reset_n) begin
       apply_request <= 1'b0;
-    end else if (acknowledge_sync) begin
-      apply_request <= 1'b0;
-    end else if (register_write && access_address == REG_PLL_APPLY && !busy) begin
+      release_wait <= 1'b0;
+    end else if (start) begin
       apply_request <= 1'b1;
+    end else if (apply_request & acknowledge_sync & reference_active_sync) begin
+      apply_request <= 1'b0;
+      release_wait <= 1'b1;
+    end else if (release_wait & ~reference_active_sync) begin
+      apply_request <= 1'b1;
+      release_wait <= 1'b0;
+    end else if (release_wait & ~acknowledge_sync) begin
+      release_wait <= 1'b0;
     end
   end
 
   // PLL_APPLY has no reset; a write that is dropped leaves the value being applied.
   always_ff @(posedge ring_clk) begin
-    if (register_write && access_address == REG_PLL_APPLY && !busy) begin
+    if (start) begin
       apply_value <= access_write_data[3:0];
     end
   end
@@ -160,7 +177,7 @@ module rxv_top_ring
       dropped <= 1'b0;
     end else if (register_write && access_address == REG_PLL_STATUS) begin
       dropped <= 1'b0;
-    end else if (register_write && access_address == REG_PLL_APPLY && busy) begin
+    end else if (apply_write & busy) begin
       dropped <= 1'b1;
     end
   end
