@@ -2523,7 +2523,7 @@ module rxv_tb;
     int          old_multiplier;
     int          new_multiplier;
     int          result_multiplier;
-    watchdog_us = 300.0;
+    watchdog_us = 400.0;
     start_up();
     pick_qps(4, 80, qps);
     setup_many(qps, 24'h00_6000);
@@ -2607,6 +2607,8 @@ module rxv_tb;
     setup_quiet(qps, 24'h00_6600);
     traffic(qps, 50, 300);
     drain("after the applies across ring resets");
+
+    apply_reset_cases();
   endtask
 
   task automatic run_reset_all();
@@ -2740,7 +2742,7 @@ module rxv_tb;
       fail($sformatf("reference reset left multiplier %0d", multiplier));
   endtask
 
-  task automatic run_reset_apply();
+  task automatic apply_reset_cases();
     localparam int TARGET = 5;
     localparam realtime FALL_STEP = 2.3;
     realtime taken_time;
@@ -2756,8 +2758,6 @@ module rxv_tb;
     bit      either;
     int      expected;
     logic [7:0] status;
-    watchdog_us = 400.0;
-    start_up();
     ring.read_expect(HOP_TOP, REG_PLL_STATUS, 32'hff, 32'h37, "PLL_STATUS after power-up");
 
     // Busy stretch of an apply without a reset, as a reference for the sweep
@@ -2838,6 +2838,12 @@ module rxv_tb;
         restore_default();
     end
     ring.read_expect(HOP_TOP, REG_PLL_APPLY, 32'hf, 32'(TARGET), "PLL_APPLY after the sweep");
+  endtask
+
+  task automatic run_reset_apply();
+    watchdog_us = 400.0;
+    start_up();
+    apply_reset_cases();
   endtask
 
   task automatic run_selected();
