@@ -575,7 +575,11 @@ Status bits that come from another clock are read through synchronizers and lag 
 cycles.
 
 A setup is busy from the write of ``SETUP_CMD`` until the hub's core domain has inserted the command
-entry into its queue and the acknowledgement has come back. No ring access waits for a core clock.
+entry into its queue, the acknowledgement has come back and fallen, and nine more ring cycles have
+passed. Busy stays set until a core reset can no longer make the setup run again, so a second setup
+never displaces one that may still be run again. At an idle hub and multiplier 7 a setup is busy for
+about 15 ring cycles from its ``SETUP_CMD`` write reaching the hub. No ring access waits for a core
+clock.
 
 PLL control
 -----------
@@ -589,7 +593,8 @@ A ring reset never changes it. An apply runs in the reference domain in this ord
 #. The PLL relocks. The clock good flag is set again after 64 consecutive locked reference cycles, and
    the core leaves reset.
 #. The apply is acknowledged to the ring domain once the new value is on the pins, and
-   ``PLL_STATUS.busy`` clears.
+   ``PLL_STATUS.busy`` clears when the acknowledgement has fallen again, about 22 ring cycles after the
+   top's ``ring_in`` takes the write when no reset meets the apply.
 
 A multiplier of 0 never locks, so the core stays in reset until ``pll_rst_n`` or a later apply of a
 multiplier from 1 to 15. The clock good flag is cleared on the first reference cycle at which ``lock``
@@ -664,13 +669,16 @@ The core is also held in reset while the clock good flag is low.
 Resets of one domain alone meet the other domains only in the ring crossings:
 
 * A core reset while a setup is busy: the hub carries the setup out after the reset and the slices run
-  it after their sweep, so that QP is valid after the reset. A setup whose busy flag cleared at most
-  six ring cycles before a core reset takes effect is run again after it (the outcome, a valid QP at the
-  written PSN, is the same).
+  it after their sweep, so that QP is valid at the written PSN after the reset, and busy stays set
+  until then. The ring side sees the core reset up to three ring cycles late, so a reset that takes
+  effect in the last three ring cycles of busy may or may not run the setup again. A reset after busy
+  has cleared does not.
 * A ring reset while a setup or an apply is busy: it may or may not be carried out. Software repeats it
   after the ring reset.
 * A reference reset while an apply is busy: the apply is carried out after the reference domain leaves
-  reset.
+  reset, and busy stays set until the new multiplier is on the pins. A reset that takes effect in the
+  last three ring cycles of busy may find the apply already made, and then leaves the multiplier at 7,
+  as a reset after busy has cleared does.
 
 Power and sleep
 ---------------

@@ -424,6 +424,9 @@ apart from the RTL. It drives all four slices, and the partitions are tested whe
    * - ``test=reset_core``, ``test=reset_ring``, ``test=reset_pll``
      - Each reset alone in mid-traffic, at its minimum length, with an access in the first cycle after,
        and asserted in each cycle of a transfer. ``reset_core`` also fills the hub's queue for each slice
-       while the slices sweep, and clears a setup's busy flag at each ring cycle before the reset.
+       while the slices sweep, ends a setup's busy flag at each ring cycle around the reset, and writes a
+       second setup where it could displace the first (the cases of ``test=reset_setup``).
+       ``reset_pll`` also sweeps a reference reset in 2.3 ns steps across an apply and past its busy
+       flag, reading ``PLL_STATUS`` in every ring cycle (the cases of ``test=reset_apply``).
    * - ``test=reset_all``
      - All resets together from a random start state.

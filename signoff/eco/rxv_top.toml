@@ -89,8 +89,8 @@ reason = "raw resets and the clock good flag go into reset synchronizers here an
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_pll_control.apply_acknowledge", "u_pll_control.lock_sample", "u_pll_control.pll_mult", "u_pll_control.clock_good", "u_ring.apply_request", "u_sleep.gate_state"]
-reason = "PLL apply handshake, lock sample, clock good flag and sleep state, each through a two-flop synchronizer"
+from = ["u_pll_control.apply_acknowledge", "u_pll_control.reset_n", "u_pll_control.lock_sample", "u_pll_control.pll_mult", "u_pll_control.clock_good", "u_ring.apply_request", "u_sleep.gate_state"]
+reason = "PLL apply handshake with the reference domain's registered reset, lock sample, clock good flag and sleep state, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "other"
