@@ -24,6 +24,10 @@ def read_summary(path):
                 figures["extraction_failed"] = True
             elif len(words) == 2 and re.fullmatch(r"(setup|hold)_wns_ps_[A-Z]+", words[0]):
                 figures[words[0]] = float(words[1])
+            elif (len(words) == 10 and re.fullmatch(r"clock_out_lag_ps_[A-Z]+", words[0])
+                  and words[2::2] == ["allowance", "port", "register_mean", "registers"]):
+                figures[words[0]] = float(words[1])
+                figures[words[0].replace("lag", "allowance")] = float(words[3])
             else:
                 raise ValueError(f"{path}:{number}: unread line: {line.rstrip()}")
     return figures
@@ -64,6 +68,13 @@ def main():
                     failures.append(f"no {key} in {args.summary}")
                 elif figures[key] < 0 and f"{args.level}:routed_{kind}" not in listed:
                     failures.append(f"{kind} slack {figures[key]} ps at {corner}, not listed as {args.level}:routed_{kind}")
+
+        for key in sorted(figures):
+            if key.startswith("clock_out_lag_ps_"):
+                allowance = figures[key.replace("lag", "allowance")]
+                if figures[key] > allowance:
+                    failures.append(f"core_clk_out lags the registers by {figures[key]} ps at {key[-2:]}, "
+                                    f"beyond the allowance of {allowance} ps")
 
     for failure in failures:
         print(f"FAIL {args.level}: {failure}")

@@ -39,3 +39,15 @@ def test_unread_line_fails():
 def test_missing_report_fails():
     result = run("routed_clean.txt", "routed_absent.rpt")
     assert result.returncode == 1
+
+
+def test_clock_out_lag_within_allowance_passes():
+    result = run("routed_clock_out_lag.txt", "routed_no_violation.rpt")
+    assert result.returncode == 0, result.stdout
+    assert "clock_out_lag_ps_SS 18.5" in result.stdout
+
+
+def test_clock_out_lag_beyond_allowance_fails():
+    result = run("routed_clock_out_late.txt", "routed_no_violation.rpt")
+    assert result.returncode == 1
+    assert "core_clk_out lags the registers by 64.7 ps at SS, beyond the allowance of 60.0 ps" in result.stdout
