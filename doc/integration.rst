@@ -364,62 +364,57 @@ capture the results (``runs/2026-12-25-slice-clock-pins.rst``). The clock reache
 slices 1 and 3 about 40 ps later at SS than those of slices 0 and 2, which widens the spread of
 register arrivals below.
 
-Every port budget of the block counts from the mean clock arrival at the block's registers, not from
-``core_clk_out``. We measured both on the routed top with the hub's and the slices' netlists read
-flat, so that the mean takes in all 26,243 registers on the rising edge of ``core_clk`` (the top's
-6,226, the hub's 1,169 and 4,712 in each slice). Macros and clock gates are left out of the mean. Each
-time is taken midway between its early and late arrival with the 5% derates, and counts from the
-ideal edge, so the 60 ps source latency is part of every figure.
+The parser, the DMA engine and the scheduler are clocked from ``core_clk_out``, and every core port
+budget counts from ``core_clk_out`` at the block's port. The constraints count from the mean clock
+arrival at the top's registers instead, and allow for the lag of ``core_clk_out`` behind that mean: each
+core input's maximum delay is raised and each core output's minimum delay lowered by 60 ps at SS, 45 ps
+at TT and 30 ps at FF (constraints page). The lag is measured as the late rising arrival at the port
+less the mean late rising arrival at the top's 6,308 registers on the rising edge of ``core_clk``, with
+the 5% derates, counted from the ideal edge.
 
-.. list-table:: ``core_clk_out`` against the mean register clock arrival, functional mode
+.. list-table:: Lag of ``core_clk_out`` behind the top's registers, functional mode, release 1.4
    :header-rows: 1
 
    * - Corner
-     - ``core_clk_out`` at the port
-     - Mean register arrival
-     - Registers, earliest to latest
-     - ``core_clk_out`` lags the mean by
+     - ``core_clk_out`` at the port, late
+     - Mean register arrival, late
+     - Lag
+     - Allowance
    * - SS
-     - 532.6 ps
-     - 489.7 ps
-     - 456.5 to 557.2 ps
-     - 42.9 ps
+     - 546.8 ps
+     - 526.4 ps
+     - 20.4 ps
+     - 60 ps
    * - TT
-     - 413.2 ps
-     - 382.2 ps
-     - 358.3 to 428.7 ps
-     - 31.0 ps
+     - 424.4 ps
+     - 405.5 ps
+     - 19.0 ps
+     - 45 ps
    * - FF
-     - 344.6 ps
-     - 320.9 ps
-     - 302.8 to 355.5 ps
-     - 23.6 ps
+     - 353.1 ps
+     - 336.6 ps
+     - 16.5 ps
+     - 30 ps
 
-These figures come from ``make clock-out-latency`` on the release layouts with the parasitics of their
-whole sign-off runs. They were taken with the 4 fF load that the SDC puts on every output.
-The port is driven by one ``BUFx3`` buffer, so a heavier load outside will delay it further.
+These figures come from ``make clock-out-latency`` on the release 1.4 layouts with the parasitics of
+their whole sign-off runs. Taken midway between early and late against all 26,443 registers, the
+partitions' included, the same port lags by 26.2, 22.8 and 19.1 ps. The figures hold for the 4 fF load
+that the SDC puts on every output. The port is driven by one ``BUFx3`` buffer, so a heavier load
+outside delays it further and uses up the allowance. The top's final layout stage measures the lag at
+SS and FF and fails beyond the allowance, and ``make clock-out-latency`` does the same at all three
+corners.
 
-The parser, the DMA engine and the scheduler are clocked from ``core_clk_out``. Their registers see the
-edge later than the block's mean by the lag above plus the insertion delay of their own tree, and the
-budgets do not include that difference. The owner must therefore time each interface with that offset.
-
-* Inputs of the block (``hdr_valid``, ``hdr_data``, ``dma_ready``, ``ack_ready``, ``cpl_ready``) are
-  launched late by the offset, so it comes out of their budget. At SS with no tree outside, the
-  parser has 380 - 42.9 = 337.1 ps for its clock to output and wire to the west pins.
-* Outputs of the block are captured late by the offset, so setup gains it and hold loses it. The
-  outputs are only known not to change before the mean register arrival plus 8 ps (a minimum output
-  delay of 0). The paths from the block's outputs to the partners' registers therefore need a minimum
-  delay of at least the offset at each corner, for example 23.6 ps at FF plus the insertion delay of
-  the partners' tree.
-
-The partners' own tree should be short and balanced, since every picosecond of it adds to the
-offset.
+Within the allowance the partners' interfaces need no further offset: an input launched on
+``core_clk_out`` has its whole budget (380 ps for the parser), and no output of the block changes
+before the ``core_clk_out`` edge at the port, which meets the partners' minimum of 0 ps. The insertion delay of the partners' own tree
+lies outside the block and is theirs to take from their budget, so it should be short and balanced.
 
 Port budgets
 ------------
 
 A budget is the time outside the block, written as the input or output delay. Each counts from the
-mean register clock arrival of its clock, with a minimum of 0. In the SDC the mean is stood for by
+mean register clock arrival of its clock, with a minimum of 0, and the core ports' budgets carry the
+allowance for the lag of ``core_clk_out`` described under Clocks. In the SDC the mean is stood for by
 one register, the one of the top's own registers whose arrival lies nearest the mean at that corner,
 found as the top's sign-off finds it, with the partitions as timing views. The hand-off's SDC files
 name that register for each corner, so they hold for the release layout only. Every input is driven by a
@@ -533,33 +528,35 @@ budgets, at all four slice placements (``make partition-budgets``).
    * - ``u_slice0``
      - ``sleep_ack`` (out)
      - 672.0 ps
-     - 653.7 ps
-     - 18.3 ps
+     - 632.1 ps
+     - 39.9 ps
    * - ``u_slice1``
      - ``sleep_ack`` (out)
      - 672.0 ps
-     - 556.1 ps
-     - 115.9 ps
+     - 567.8 ps
+     - 104.2 ps
    * - ``u_slice2``
      - ``sleep_ack`` (out)
      - 672.0 ps
-     - 631.7 ps
-     - 40.3 ps
+     - 648.1 ps
+     - 23.9 ps
    * - ``u_slice3``
-     - ``sleep_ack`` (out)
-     - 672.0 ps
-     - 613.7 ps
-     - 58.3 ps
+     - ``res_cpl_ready`` (in)
+     - 470.0 ps
+     - 373.2 ps
+     - 96.8 ps
    * - ``u_hub``
-     - ``hdr_data[93]`` (in)
+     - ``hdr_data[89]`` (in)
      - 580.0 ps
-     - 526.1 ps
-     - 53.9 ps
+     - 571.2 ps
+     - 8.8 ps
 
-The margins are from ``make partition-budgets`` on the release layouts with the sign-off parasitics.
-Every pin meets its budget. The slices' ready inputs, which the top forms from each capture's skid
-register and a twin of the registered core reset beside the capture, take at most 381.2 ps of their
-470 ps. The pins of slices 1 and 3 take the clock about 70 ps later at SS than in release 1.1 (see
+The margins are from ``make partition-budgets`` on the release 1.4 layouts with the sign-off
+parasitics. Every pin meets its budget. The hub's header inputs arrive 60 ps later at SS than in
+release 1.3, by the allowance for the lag of ``core_clk_out``, and keep 8.8 ps. ``hdr_ready`` keeps
+10.5 ps. The
+slices' ready inputs, which the top forms from each capture's skid register and a twin of the
+registered core reset beside the capture, take at most 385.6 ps of their 470 ps. The pins of slices 1 and 3 take the clock about 70 ps later at SS than in release 1.1 (see
 Clocks), which their outputs' budgets pay for. The flat timing counts the top's port budgets from the resolved SDC files of the hand-off, so
 the hub's header inputs take the budget from the same reference pin as the top's sign-off. In the first release run of commit e0af0d0 the ready of ``u_slice1`` took 485.1 ps, since its
 reset term came from the core reset register through eight buffers of the reset net.
@@ -814,7 +811,6 @@ folder. When none of them holds the patch, ``--only drc --seed N`` draws again.
 Open items
 ----------
 
-* ``core_clk_out`` lags the mean register clock arrival by 23.6 to 42.9 ps, which the partners' timing
-  must take up as described under Clocks. It was measured with a 4 fF load only.
+* The lag of ``core_clk_out`` was measured with a 4 fF load at the port only (see Clocks).
 * The power and IR figures rest on typical-only SRAM and register file views, and the PLL's views on
   data sheet figures.

@@ -144,9 +144,9 @@ top's chain 16 shift on ``ring_clk``. The top's chain 17 shifts on ``ref_clk``, 
 ``core_clk``, which in scan shift is ``ref_clk`` through the PLL bypass.
 
 Each interface has a budget, the time taken outside the block, which inputs and outputs of the
-interface share. Budgets count from the mean clock arrival at the block's registers, and each has a
-minimum of 0. ``core_clk_out`` lags that mean arrival, and the integration notes give the lag at each
-corner with its run.
+interface share. The budgets of the core ports count from ``core_clk_out`` at its port, which clocks
+the partners, and the others from the mean clock arrival at the block's registers. Each has a minimum
+of 0.
 
 .. list-table:: Port budgets
    :header-rows: 1

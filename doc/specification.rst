@@ -157,8 +157,8 @@ other. Every crossing passes a synchronizer wrapper and is bounded by a maximum 
 The clock tree starts at the PLL output at the east end of the hub row. The root gates of the four slices
 and of the merge branches stand just outside the PLL's 5 um halo, so each slice's tree can be stopped at
 its root. The hub and the top's control logic take the free clock. ``core_clk_out`` forwards the core
-clock to the parser, the DMA engine and the scheduler on the south side, and every port budget counts
-from the mean clock arrival at the block's registers.
+clock to the parser, the DMA engine and the scheduler on the south side, and the budgets of the core
+ports count from it.
 
 In the ``shift`` mode ``test_mode`` selects the PLL bypass, so ``core_clk`` is the tester's ``ref_clk``
 at 100 MHz. ``ring_clk`` also runs at 100 MHz, every clock gate is open and ``scan_en`` is a timed
