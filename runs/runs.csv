@@ -48,3 +48,6 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 17,2026-12-25,089a07d,rxv_hub,sign-off,33.2,0,7.2,10,0,11654,release 1.3 clean run: SIGNOFF PASS with --record; 18 spare groups (3.39% of cell area; every cell within 27.3 um of a group); IR 0.26%; mutants 28/30 19/20
 17,2026-12-25,089a07d,rxv_slice,sign-off,31.7,0,9.9,0,0,18188,release 1.3 clean run: SIGNOFF PASS with --record; 25 spare groups (1.42%; 18.7 um); setup below 1.2's 49.6 less 5 ps (worst path e1_entry[89] to e2_highest[23] left with RVT cells by the flow's repair); IR 0.20%; mutants 27/30 19/20
 17,2026-12-25,089a07d,rxv_top,sign-off,49.2,0,10.5,13,0,142259,release 1.3 clean run: SIGNOFF PASS with --record; 82 spare groups (3.06%; 28.0 um); 715 hold buffers; flat timing +31.6/+9.9 ps; budgets met (closest u_slice2/res_dma_ready 0.5 ps); metal-only ECO rehearsal on these layouts passed frozen equiv rtl routing drc lvs slack
+18,2026-12-26,a21165e,rxv_hub,sign-off,25.8,0,6.7,25,0,11654,release 1.4 clean run: SIGNOFF PASS with --record; setup ring side keeps busy through its rerun window (f904c43); worst path hdr_valid to u_input.queue_busy[0]; IR 0.20%; mutants 28/30 19/20
+18,2026-12-26,a21165e,rxv_slice,sign-off,31.7,0,9.9,0,0,18188,release 1.4 clean run: SIGNOFF PASS with --record; RTL and constraints unchanged, same figures as 1.3; IR 0.12%; mutants 27/30 19/20
+18,2026-12-26,a21165e,rxv_top,sign-off,62.2,0,11.6,10,0,142259,release 1.4 clean run: SIGNOFF PASS with --record; core ports with the lag allowance of core_clk_out (lag 20.4/19.0/16.5 ps); apply repeated after a reference reset (2e89e28); 986 hold buffers; flat timing +31.6/+9.9 ps; budgets met (closest u_hub/hdr_data[89] 8.8 ps)

@@ -8,7 +8,7 @@ holds 40 memories (32 SRAMs in the slices and 8 register files in the hub).
 
 ![rxv_top routed](runs/images/rxv_top_routed_small.png)
 
-The picture is the routed top of release 1.3 (commit 089a07d): the four slices 2 x 2 (the southern
+The picture is the routed top of release 1.4 (commit a21165e): the four slices 2 x 2 (the southern
 pair mirrored), the hub spine between them from the slices' west edge to the PLL's halo, the PLL at the
 east end of the spine, the top's capture and merge logic in the north and south strips and the spine
 channels, and the output stage in the east column. The top's wires cross the partitions on M7 only.
@@ -16,81 +16,80 @@ channels, and the output stage in the east column. The top's wires cross the par
 
 ## State
 
-Release 1.3 is commit 089a07d. A clone of it with the locked files beside it and an empty build folder
+Release 1.4 is commit a21165e. A clone of it with the locked files beside it and an empty build folder
 ran `make gds` and `make -j2 signoff`: every level from RTL to GDS, the whole sign-off with SIGNOFF
 PASS at the hub, the slice and the top, each with its lock check comparing the locked limits and bench
 files, and the project's own checks, which all pass (scan shift, reset, flat timing in both modes,
 partition budgets at all four slice placements, SLVT share, idle power, equivalence). `make handoff`,
 `make handoff-check`, `make spare-cells`, `make clock-out-latency`, `make layout-figures`, `make
-hold-buffers` and `make top-cells` ran in the same clone (`runs/2026-12-25-release-1.3.rst`, excerpts
-in `runs/signoff/2026-12-25-*-release-1.3.txt`). `signoff/pending` is empty. The die is 1.6:1 at
+hold-buffers` and `make top-cells` ran in the same clone (`runs/2026-12-26-release-1.4.rst`, excerpts
+in `runs/signoff/2026-12-26-*-release-1.4.txt`). `signoff/pending` is empty. The die is 1.6:1 at
 142,259 um2 with every channel between partitions within 12 um, and the floorplan check in `make test`
-holds both. The RTL and the bench are frozen and unchanged since 1.2.
+holds both.
 
-Changes since release 1.2 (commit 08eb0c4):
+Changes since release 1.3 (commit 089a07d), each fault with a test that failed before its repair:
 
-- Every level carries spare cells in its base layers: groups of 16 cells (inverters and buffers of
-  two strengths, NAND2, NOR2, AND2, OR2, AOI21, OAI22, XOR2, AO22, the scan flop, the clock gate and
-  ties), placed by the layout stage `spares` after detailed placement so that every cell lies within
-  30 um of a whole group. The hub holds 18 groups, the slice 25 and the top 82 (specification,
-  floorplan section; `runs/2026-12-25-spare-cells.rst`). Scan stitching and the scan-shift check leave
-  the spares out by their prefix `spare_`, and the hand-off lists them.
-- A metal-only ECO stage (`make metal-eco-<level>`) applies a patch of connect and disconnect lines to
-  a routed level, routes only the touched nets and refuses anything else, and `signoff/eco/` holds the
-  sign-off configurations of an ECO'd level with `[frozen]` (integration notes, Metal-only ECO).
-- The top's setup repair at global routing sizes no cell down, which had left the 1.2 worst path
-  (`dma_ready` to `u_cpl_order.marked_taken`) with a `BUFx2` on an 84 um wire
-  (`runs/2026-12-25-top-setup-path.rst`).
-- The eco stage judges each slice clock pin's buffer delay against its limit on the extracted wires.
-  Slices 0 and 2 now take one buffer each (limit 40 ps at SS, 32 ps routed) and 1 and 3 two each.
-- `make hold-buffers` and `make top-cells` fail on a SPEF that was not extracted from the database
-  that they read, and `make top-cells` takes any level (`TOP_CELLS_LEVEL`).
+- A reference reset that took effect after the ring side had seen an apply's acknowledge lost the
+  apply, and `PLL_STATUS.busy` cleared as if it had been made. The reference domain now reports its
+  registered reset through the acknowledge's synchronizer, and the ring side requests the apply again
+  when it sees that reset before the acknowledge has fallen; busy stays set until the new multiplier is
+  on the pins. `reset_pll` sweeps the reset across an apply in 2.3 ns steps.
+- A `SETUP_CMD` written in the rerun window of an earlier setup took its hold registers, so a core
+  reset seen a little later had nothing to run again. `SETUP_STATUS.busy` now lasts until a core reset
+  can no longer make the setup run again (9 ring cycles after its acknowledge falls), a setup written
+  then is dropped with `dropped` set, and busy no longer dips for a cycle before a rerun. `reset_core`
+  writes a second setup where it could displace the first and sweeps the reset over the first's busy
+  flag.
+- The core ports were timed from the mean register clock, which `core_clk_out`, the partners' clock,
+  lags. Each core input's maximum delay and each core output's minimum delay now allow 60, 45 and 30 ps
+  of that lag at SS, TT and FF, and the top's final layout stage, `make clock-out-latency` and the
+  routed check in `make test` fail a layout that lags further. The release layout lags by 20.4, 19.0
+  and 16.5 ps (constraints page, integration notes).
+- The PLL's simulation model, which the hand-off carries, stopped Icarus Verilog at time 0 with an
+  unknown multiplier. It now takes its rate only from a known multiplier and bounds every wait, and
+  `make check-pll-model` runs it from unknown inputs in two event-driven four-state simulators.
+- The interface page says what the design does for `hdr_ready` after a reset, the headers held for a
+  stalled slice, bits outside a register's fields, `last_psn` and leaving a multiplier of 0.
 
-The rehearsal of the ECO put a spare inverter pair into one net of the routed slice and of the routed
-top, on the release's layouts in a work folder. Both routed in one attempt with no violation and no
-wire moved beyond the patch, and both pass the frozen, equiv, rtl, routing, drc, lvs and slack checks
-(antenna: the kit has none), with 0 cells added, removed, resized or moved and 4 nets rerouted
-(`runs/2026-12-25-metal-eco-rehearsal.rst`).
+The layouts were made again from RTL, since the hub's and the top's RTL changed. The slice's RTL and
+constraints did not change, and its layout gives the same figures as in 1.3. The metal-only ECO
+rehearsal's patches (`eco/rxv_slice/rehearsal.patch`, `eco/rxv_top/rehearsal.patch`) name nets of the
+1.3 layouts, so they apply only at commit 089a07d (`make metal-eco-<level> ECO=rehearsal` there). They
+stay in the tree outside the build and CI, beside `signoff/eco/`, whose configurations serve any
+ECO'd layout.
 
-| | Hub 1.2 | Hub 1.3 | Slice 1.2 | Slice 1.3 | Top 1.2 | Top 1.3 |
+| | Hub 1.3 | Hub 1.4 | Slice 1.3 | Slice 1.4 | Top 1.3 | Top 1.4 |
 |---|---|---|---|---|---|---|
-| Routed cells (fill, decap and taps apart) | 7,236 | 7,625 | 22,088 | 22,286 | 34,656 | 36,263 |
-| Cell area (um2) | 978.99 | 1,023.18 | 3,368.84 | 3,397.48 | 4,967.89 | 5,157.11 |
-| Utilization | 24.8% | 25.1% | 65.0% | 65.2% | 63.9% | 64.0% |
-| Sign-off setup / hold (ps) | +27.3 / +7.3 | +33.2 / +7.2 | +49.6 / +10.0 | +31.7 / +9.9 | +30.2 / +7.7 | +49.2 / +10.5 |
-| Top hold buffers |  |  |  |  | 712 | 715 |
-| Leakage of own cells, TT / SS (uW) | 22.45 / 158.4 | 20.54 / 149.1 | 21.51 / 169.4 | 18.97 / 154.1 | 72.63 / 524.1 | 65.14 / 482.3 |
-| `power_mw` | 42.74 | 42.81 | 45.51 | 45.52 | 235.99 | 236.42 |
-| Global route overflow (tracks) | 13 | 10 | 0 | 0 | 7 | 13 |
+| Routed cells (fill, decap and taps apart) | 7,625 | 7,637 | 22,286 | 22,286 | 36,263 | 36,802 |
+| Cell area (um2) | 1,023.18 | 1,023.53 | 3,397.48 | 3,397.48 | 5,157.11 | 5,201.84 |
+| Utilization | 25.1% | 25.2% | 65.2% | 65.2% | 64.0% | 64.0% |
+| Sign-off setup / hold (ps) | +33.2 / +7.2 | +25.8 / +6.7 | +31.7 / +9.9 | +31.7 / +9.9 | +49.2 / +10.5 | +62.2 / +11.6 |
+| Top hold buffers |  |  |  |  | 715 | 986 |
+| Leakage of own cells, TT / SS (uW) | 20.54 / 149.1 | 21.77 / 154.4 | 18.97 / 154.1 | 18.97 / 154.1 | 65.14 / 482.3 | 68.86 / 502.6 |
+| `power_mw` | 42.81 | 32.41 | 45.52 | 43.70 | 236.42 | 215.99 |
+| Global route overflow (tracks) | 10 | 25 | 0 | 0 | 13 | 10 |
 
-The columns come from the clean runs of 08eb0c4 and 089a07d: the sign-off reports, `make hold-buffers`,
-and `make top-cells` (`TOP_CELLS_LEVEL` for the hub and the slice, run with the scripts of commit
-6edb352 on both releases' databases and sign-off extraction). Cell area and utilization include the
-spares (34.64, 48.11 and 157.81 um2). The slice's overflow is the final count of its global route
-(`runs/2026-12-25-partition-overflow.rst`); the router ends with no violation at every level.
-
-The bounds of release 1.3 against 1.2 (every timing figure at or above 1.2's less 5 ps, at most 783
-hold buffers at the top) hold except one:
-
-- The slice's sign-off setup is +31.7 ps against a bound of +44.6 ps. Its worst path,
-  `u_loop.e1_entry[89]` to `u_loop.e2_highest[23]` through a ripple chain of 20 AND gates, had 137.2 ps
-  in 1.2 and has 31.6 ps now, with the same clock skew (capture 43 ps before launch in both) and the
-  same sign-off extraction: the layout flow's repair left 13 of its 25 cells RVT where 1.2's had 3,
-  since the flow's own timing met its 20 ps margin (+24.6 ps). A higher setup margin for the slice's
-  repair would take the path back and needs a new layout of the slice and the top; it was not run.
+The columns come from the clean runs of 089a07d and a21165e: the sign-off reports, `make hold-buffers`,
+`make top-cells` (`TOP_CELLS_LEVEL` for the hub and the slice) and each level's final congestion table
+of global routing. Utilization is the design area with blocks and taps over the die. The 1.4 top's setup
+is taken on its core inputs with the 60 ps lag allowance in their budget. `power_mw` reads the activity
+of the bench's workload run, whose setups now take longer, and the lower 1.4 figures were not traced
+further (`runs/2026-12-26-release-1.4.rst`).
 
 Open items, none of which a sign-off check judges:
 
-- The slice's sign-off setup misses its bound against 1.2 (+31.7 ps against +44.6 ps), as above.
-- The partition budgets pass at all four placements, but `u_slice2/res_dma_ready` keeps only 0.5 ps:
-  on the layout of the work build its driver, `g_capture[2].u_dma_capture.skid_valid`, fanned out
-  through a chain of buffers to the ready logic and clocked after the mean arrival, and the top's
-  repair does not see the budget split, only the slice's setup at the pin.
-- The top's global route ends with 13 tracks of overflow (7 in 1.2), not located in this release; the
-  hub's ends with 10 in the strip under its westmost register file, whose cause is in
-  `runs/2026-12-25-partition-overflow.rst`. The detailed router ends every level with no violation.
-- 715 hold buffers remain at the top: 260 on slice results, 249 on shift paths into SI pins, 197 on
-  the inputs `ring_in` and `hdr_data`, 9 others (`make hold-buffers`).
+- The hub's header inputs keep only 8.8 ps of their partition budget (`u_hub/hdr_data[89]`, 571.2 of
+  580 ps, the top's inputs now arriving 60 ps later at SS by the lag allowance), and `hdr_ready` 10.5 ps.
+- The top holds 986 hold buffers, 570 of them on slice results into `g_capture` (260 in 1.3), where the
+  partitions' clock pins lead the capture registers by about 160 ps at FF. Why the new tree needs twice
+  the 1.3 count there was not traced.
+- The hub's global route ends with 25 tracks of overflow (10 in 1.3) and the top's with 10, not
+  located in this release. The detailed router ends every level with no violation.
+- The slice's sign-off setup stays +31.7 ps, below 1.2's +49.6 ps: its worst path,
+  `u_loop.e1_entry[89]` to `u_loop.e2_highest[23]`, keeps 13 of its 25 cells RVT, since the layout
+  flow's repair met its own 20 ps margin there (`runs/2026-12-25-release-1.3.rst`).
+- A probe that drops the ring side's wait for the reference domain to be seen active passes the bench,
+  as the hub's equivalent mutant does (`rxv_hub:survivor-23`).
 - In the hub and the slice a spare flop's clock pin sits on the leaf of its nearest register, which
   may be gated and up to 62 um away; those pins are the slowest clock pins of each partition, about
   50 ps at SS with the flow's extraction, against sign-off's 60 ps at TT.
@@ -103,22 +102,23 @@ Open items, none of which a sign-off check judges:
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Die aspect ratio | 1.6:1 within 1%, long side east-west | 1.601:1 (477.25 x 298.08 um) | release 1.3 sign-off runs, `make layout-figures` |
-| Channels between partitions | at most 12 um | 11.98 um widest (column channel), spine 11.87 and 11.93 um | `make layout-figures`, release 1.3 |
-| Die area | at most 142,400 um2 | 142,259 um2 | release 1.3 sign-off runs |
-| Partition utilization | partitions start at 62% | slice 65.2% routed (62% of its synthesized area at the outline); hub 25.1% routed, since the spine row sets its width (specification, floorplan section) | release 1.3 sign-off runs |
-| Throughput | at least 99 headers per 100 cycles | 100 | bench `test=workload`, release 1.3 sign-off runs |
-| Latency, hub input to east output | at most 22 cycles | 19 (18 with sleeping slices) | bench `test=latency`, release 1.3 sign-off runs |
-| Same-QP gap | at most 8 cycles | 8 | bench `test=same_qp`, release 1.3 sign-off runs |
-| Setup and hold, both modes, SS/TT/FF, extracted, 5% OCV | met | hub +33.2/+7.2 ps, slice +31.7/+9.9 ps, top +49.2/+10.5 ps | release 1.3 sign-off runs |
-| Flat timing of the hierarchy | met | setup +31.6 ps (SS), hold +9.9 ps (FF) in both modes | `make flat-timing`, release 1.3, sign-off parasitics; the same from the hand-off alone (`make handoff-check`) |
-| Partition budgets at the four slice placements | met | every pin inside its budget; closest `u_slice2/res_dma_ready`, 469.5 of 470 ps | `make partition-budgets`, release 1.3 |
-| SLVT share of cells | at most 32% | 3.4% slice, 16.3% hub, 7.1% top, 5.1% overall | `make slvt-share`, release 1.3 |
-| Idle over full-load standard-cell power | at most 15% at TT | 3.90% at TT, 7.70% at SS (estimate: typical-only SRAM views) | `make idle-power`, release 1.3 |
-| Static IR drop | 0.5% in a partition, 1.5% at the top | hub 0.26%, slice 0.20%, top 1.27% on VSS, 0.96% on VDD and 0.54% on VDDPLL (estimates) | release 1.3 sign-off runs |
-| Coverage of lines and branches | at least 90% | 100% at every level | sign-off coverage check, release 1.3 |
-| Mutants caught | 26 of 30 and 14 of 20 | top 27/20, hub 28/19, slice 27/19; every survivor with its reason in `tb/survivors` | sign-off mutant check, release 1.3 |
-| Size | about 55,000 cells per slice, 30,000 in hub and top | 17,321 slice, 4,884 hub, 19,316 top (synthesis, sign-off size check); 22,286, 7,625 and 36,263 routed without fill, tap and decap cells, spares included (`make slvt-share`) | release 1.3 |
+| Die aspect ratio | 1.6:1 within 1%, long side east-west | 1.601:1 (477.25 x 298.08 um) | release 1.4 sign-off runs, `make layout-figures` |
+| Channels between partitions | at most 12 um | 11.98 um widest (column channel), spine 11.87 and 11.93 um | `make layout-figures`, release 1.4 |
+| Die area | at most 142,400 um2 | 142,259 um2 | release 1.4 sign-off runs |
+| Partition utilization | partitions start at 62% | slice 65.2% routed (62% of its synthesized area at the outline); hub 25.2% routed, since the spine row sets its width (specification, floorplan section) | release 1.4 sign-off runs |
+| Throughput | at least 99 headers per 100 cycles | 100 | bench `test=workload`, release 1.4 sign-off runs |
+| Latency, hub input to east output | at most 22 cycles | 19 (18 with sleeping slices) | bench `test=latency`, release 1.4 sign-off runs |
+| Same-QP gap | at most 8 cycles | 8 | bench `test=same_qp`, release 1.4 sign-off runs |
+| Setup and hold, both modes, SS/TT/FF, extracted, 5% OCV | met | hub +25.8/+6.7 ps, slice +31.7/+9.9 ps, top +62.2/+11.6 ps | release 1.4 sign-off runs |
+| Partners' I/O delays (380, 520, 470 and 430 ps) from `core_clk_out` | met | met at sign-off with every core input later, and every core output held longer, by the lag allowance of 60, 45 and 30 ps at SS, TT and FF; `core_clk_out` lags the top's registers by 20.4, 19.0 and 16.5 ps | release 1.4 sign-off runs, `make clock-out-latency` |
+| Flat timing of the hierarchy | met | setup +31.6 ps (SS), hold +9.9 ps (FF) in both modes | `make flat-timing`, release 1.4, sign-off parasitics; the same from the hand-off alone (`make handoff-check`) |
+| Partition budgets at the four slice placements | met | every pin inside its budget; closest `u_hub/hdr_data[89]`, 571.2 of 580 ps | `make partition-budgets`, release 1.4 |
+| SLVT share of cells | at most 32% | 3.4% slice, 15.6% hub, 7.6% top, 5.2% overall | `make slvt-share`, release 1.4 |
+| Idle over full-load standard-cell power | at most 15% at TT | 3.71% at TT, 7.59% at SS (estimate: typical-only SRAM views) | `make idle-power`, release 1.4 |
+| Static IR drop | 0.5% in a partition, 1.5% at the top | hub 0.20%, slice 0.12%, top 1.07% on VDD, 0.96% on VSS and 0.54% on VDDPLL (estimates) | release 1.4 sign-off runs |
+| Coverage of lines and branches | at least 90% | 100% at every level | sign-off coverage check, release 1.4 |
+| Mutants caught | 26 of 30 and 14 of 20 | top 27/19, hub 28/19, slice 27/19; every survivor with its reason in `tb/survivors` | sign-off mutant check, release 1.4 |
+| Size | about 55,000 cells per slice, 30,000 in hub and top | 17,321 slice, 4,879 hub, 19,337 top (synthesis, sign-off size check); 22,286, 7,637 and 36,802 routed without fill, tap and decap cells, spares included (`make slvt-share`) | release 1.4 |
 
 Size is an estimate in the specification, and the window already stands at its largest accepted value
 (256). Power and IR figures rest on typical-only SRAM views and are estimates. The sign-off command's
@@ -149,8 +149,9 @@ sign-off and must be installed on the machine.
 
     make test        # what CI runs: model and script tests, bench, coverage and mutants at every level,
                      # the flow through detailed routing, early sign-off, placed and routed slack and
-                     # router violations against signoff/pending, the spare-cell cases, the metal-only
-                     # ECO's patch refusals, scan shift, reset and equivalence checks
+                     # router violations against signoff/pending, the lag of core_clk_out, the spare-cell
+                     # cases, the metal-only ECO's patch refusals, the PLL model from unknown inputs,
+                     # scan shift, reset and equivalence checks
     make gds         # every level to GDS (gds-rxv_hub, gds-rxv_slice, gds-rxv_top)
     make signoff     # every level to GDS, the whole sign-off at hub, slice and top, then the project's own checks;
                      # under make -j2 the checks that read only the layouts run beside the levels
@@ -169,7 +170,9 @@ every level), `reset-sim` (four-state, no control output unknown after reset), `
 `partition-budgets`, `slvt-share`, `idle-power` and `equivalence`. Each has a target that shows it
 failing on a kept bad input (`check-sim-cases`, `check-timing-cases`, `check-slvt-cases`,
 `check-power-cases`, `equivalence-cases`, and the pytest cases in `tests/`). `make handoff-check` fails
-on an SDC that sources a missing file (`check-handoff-cases`, in `make test`). The metal-only ECO stage
+on an SDC that sources a missing file (`check-handoff-cases`, in `make test`). `make check-pll-model`
+runs the PLL's simulation model from unknown inputs in two simulators and fails when time stops, and
+`check-pll-model-cases` shows it failing on a model that stalls at time 0 (both in `make test`). The metal-only ECO stage
 refuses a patch that names a cell that is not in the database, would add or move a cell, or has a line
 that it cannot parse (`check-eco-cases`, in `make test`, on a small DEF; the patch format is in
 `doc/integration.rst`). The two reports of the
