@@ -62,33 +62,38 @@ reference clock behind the bypass, ``ring_rst_n`` against ``ring_clk`` and ``pll
 The parser, the DMA engine and the scheduler are clocked from ``core_clk_out``, a generated clock on its
 port, and their budgets count from that port. The SDC counts from the mean register clock instead, which
 ``core_clk_out`` lags, so ``rxv_common.sdc`` sets an allowance for the lag at each corner and the top adds
-it to the maximum input delay of every core port and takes it off the minimum output delay. A partner's
-input then arrives later by the lag and its outputs must hold longer by it. The other two edges keep
+it to the maximum input delay of every core port and takes it off the minimum output delay. An input
+from a partner then arrives later by the lag, and an output to a partner must hold longer by it. The other two edges keep
 the plain budget, because a late partner clock only gives them time. Sign-off reads the SDC once a
 corner and takes that corner's figure. A layout session with SS and FF loaded gives the inputs the SS
 figure and the outputs the FF figure, because setup binds at SS and hold at FF.
 
-.. list-table:: Allowance for the lag of ``core_clk_out``
+.. list-table:: Allowance for the lag of ``core_clk_out``, with the west header port as an example
    :header-rows: 1
 
    * - Corner
      - Allowance
-     - ``hdr_data`` in, for example
+     - ``hdr_data`` maximum input delay
+     - ``hdr_ready`` minimum output delay
    * - SS
      - 60 ps
-     - 440 ps maximum
+     - 440 ps
+     - -60 ps
    * - TT
      - 45 ps
-     - 425 ps maximum
+     - 425 ps
+     - -45 ps
    * - FF
      - 30 ps
-     - -30 ps minimum on ``hdr_ready``
+     - 410 ps
+     - -30 ps
 
 The lag is the late rising arrival of ``core_clk_out`` at its port less the mean late rising arrival at
 the top's own registers, which the SDC's reference register stands for. The top's final layout stage
 measures it at SS and FF on the flow's extraction and fails beyond the allowance, and ``make
-clock-out-latency`` does the same at SS, TT and FF on the sign-off extraction. The integration notes
-give the figures of the released layout.
+clock-out-latency`` does the same at SS, TT and FF on the sign-off extraction. The release 1.4 layout
+lags by 20.4, 19.0 and 16.5 ps at SS, TT and FF (``make clock-out-latency`` of the release run), and
+the integration notes give the arrivals behind those figures.
 
 Scan ports
 ----------
